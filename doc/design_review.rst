@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second reading of the plan
+against the requirements added cases 14 to 16. Each row gives the failing
+case, its severity, the fix taken, and the test or run that shows the fix.
+Where the covering test is not written or not run yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a 16 x 64 bit input FIFO per engine, the dispatcher waits on one
+       engine for most of a luma component. A mixed frame (1.8 bits per
+       sample on average, 40% of slices at 3.0 in runs of four) modelled at
+       124 Msample/s.
+     - serious
+     - 32 x 64 bit FIFO per engine. The sustained workload is such a mixed
+       frame.
+     - Bench run ``test=workload``, ``FIGURE throughput_msps`` at least
+       125.4, and ``model/throughput.py``.
+   * - 2
+     - Three engines with three components a slice send every luma
+       component to engine 0, which then waits for its own 1,024-cycle
+       drain (101 to 119 Msample/s for luma-heavy content).
+     - serious
+     - ``ENGINES`` is 3 only if the luma-heavy workload still reaches 125.4.
+     - Workload throughput and cell count at 3 and 4 engines, recorded in
+       ``runs/``.
+   * - 3
+     - A buffer read repeated after a stall returns a word that the clear
+       has zeroed in the meantime.
+     - serious
+     - Reads are issued only with credit for every stage behind the capture
+       register and are never repeated. A word is cleared only after the
+       stage behind its capture register has taken it.
+     - Bench run ``test=stalls`` (``pix_ready`` low in random bursts of 1
+       to 16 cycles) against the model.
+   * - 4
+     - The throughput need was computed for 1,080 lines. The codec codes
+       1,088, so 1080p30 needs 125.3 Msample/s.
+     - minor
+     - Goal ``bench_throughput_msps`` at least 125.4.
+     - Bench run ``test=workload``.
+   * - 5
+     - A header whose sizes exceed the packet stalls the rotation for good,
+       and a Y size of 0xF000 swallows later slices.
+     - serious
+     - Every slice ends at ``s_axis_tlast``. Short components end there,
+       empty ones are still decoded, extra bytes go to Cr, and the reader
+       always drains the full block count.
+     - Bench run ``test=damaged`` (16 bytes short, Y size 0xF000 in a
+       900-byte packet, header size below 6) and ``test=core_reset``
+       (``rst_n`` in mid-packet).
+   * - 6
+     - Scan shift passes through the reset synchronizers, so a 0 shifted
+       into the last stage resets the whole domain during shift.
+     - serious
+     - In test mode each domain's reset comes straight from its port.
+     - Scan shift simulation through every chain (not written yet).
+   * - 7
+     - Fine clock gates from synthesis have no working test enable, so a
+       FIFO word's flops cannot shift.
+     - serious
+     - Every gate is ``sdlclkp``. Synthesis ties the test enable low and the
+       scan step connects it to ``scan_en``.
+     - ``scripts/check_clock_gates.tcl`` on the placed netlist, and the
+       scan shift simulation (not written yet).
+   * - 8
+     - The ECO adds about 0.8 ns to the adaptation loop, more than a reserve
+       measured at placement would show.
+     - serious
+     - The loop keeps at least 0.9 ns of reserve at ss with OCV. The
+       reserve is measured on the routed, extracted base.
+     - Loop slack reported separately at placement (this run), and on the
+       routed base and the ECO database (not run yet).
+   * - 9
+     - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
+       both in frozen regions, and the four engine copies already use about
+       250 of the 300 cells.
+     - serious
+     - Spare flops and gates beside ``vdec_regs``, in a core chain, and
+       spare buffers about every 500 um along the spine and centre
+       channels.
+     - Spare placement in the floorplan stage. The ECO script and its
+       gate-level run are not written yet.
+   * - 10
+     - The heaviest load sits at the spine centre, farthest from the west
+       and east feeds. With met5 straps every 200 um the drop there is 2.2%
+       to 3.9%.
+     - serious
+     - met5 sized from a power map, denser over the spine, checked at
+       floorplan with sources at the strap ends only.
+     - ``analyze_power_grid`` at floorplan (``runs/``) and the sign-off ir
+       check (not run yet).
+   * - 11
+     - Seven of nine read-address pins of each macro face away from the
+       spine, and a transpose macro at the centre blocks both centre
+       channels.
+     - minor
+     - A read-address register copy at each macro's side channel, and the
+       transpose placed off the centre line.
+     - Global-route congestion around the macro edges (not run yet).
+   * - 12
+     - Matrix writes can be lost behind the dequantizer's clock gate, or
+       mix within a slice.
+     - minor
+     - The unit gate's enable covers matrix writes. A write applies from
+       the next word read, and ``STATUS.BUSY`` tells software when a change
+       is clean.
+     - Bench run ``test=qmat`` (load while idle, write during a slice).
+   * - 13
+     - A register-port reset in mid-crossing could make the core write 0 to
+       address 0 if the bridge's held fields were reset.
+     - minor
+     - The held fields have no reset and change only while request and
+       acknowledge are both low.
+     - Bench run ``test=reg_reset`` (``reg_rst_n`` swept over the cycles
+       after a request reaches the core, every register read back).
+   * - 14
+     - Nothing told the decoder a slice's macroblock count. A 720-wide
+       picture has slices of 8, 4 and 1 macroblocks, and assuming 32 luma
+       blocks puts coefficients in the wrong blocks and doubles the output.
+       A register would also reach slices already inside the engines.
+     - serious
+     - ``s_axis_tuser[1:0]`` carries log2 of the macroblock count and
+       ``s_axis_tuser[2]`` the scan order, sampled with each packet's first
+       beat and carried with every component to the engine and the reader.
+     - Bench run ``test=sizes`` (1, 2, 4 and 8 macroblocks, both scans,
+       mixed in one stream).
+   * - 15
+     - A loop reserve taken from a fresh synthesis of the patched RTL can be
+       too small, since the real ECO adds its gates in series on a frozen
+       netlist.
+     - serious
+     - The reserve stays at least 0.9 ns until the actual incremental ECO
+       script has been run on a routed trial base under the 300-cell limit
+       and its extracted loop delay is known.
+     - Not built yet: the ECO script and its run on a routed trial base.
+   * - 16
+     - The new exp-Golomb parameter set of the ECO had no values, so model,
+       RTL and tests could share a wrong guess.
+     - serious
+     - The interface specification states a working assumption (codebook E8,
+       Rice order 2, exp-Golomb order 4, switch 0). It stays an open item
+       until the customer's parameters and sample codewords arrive, and
+       those codewords then become an independent test.
+     - Open.
+
+The reviewers did not reach clock-tree skew with the unit gates, the
+``pix_ready`` stall path through the transpose macro, scan stitching detail
+or the adaptation loop's own timing. Those are covered by the runs listed in
+``runs/``.

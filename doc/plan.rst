@@ -1,0 +1,304 @@
+Design plan
+===========
+
+vdec is the slice decoder of a broadcast playback controller. It takes the
+slices of a DCT intermediate codec from a 64-bit AXI4-Stream, decodes their
+entropy code in four slice engines, dequantizes, runs a 2D inverse DCT and
+sends two 10-bit samples per cycle to the display pipeline. It is closed flat
+in sky130hd at 80 MHz with nine SRAM macros. What is seen at the ports and
+registers is defined in the interface specification. This page covers how
+the block is built.
+
+Data flow
+---------
+
+The dispatcher parses each slice header and hands the three components of
+the slice (Y, Cb, Cr) to the engines in strict rotation, so component ``k``
+of the stream goes to engine ``k mod ENGINES``. Each engine has a 32 x 64 bit
+input FIFO, decodes one codeword per cycle and writes the coefficients into
+its own pair of buffer macros. The reader in the dequantizer drains the
+buffers in the same rotation, so samples leave in stream order. It reads the
+buffers through the inverse scan, multiplies by the quantization matrix entry
+and the slice scale, and feeds the IDCT. The IDCT runs its column pass into
+the transpose macro, then its row pass, and drives the pixel port.
+
+We hand out components rather than whole slices because the stream is in
+order. With whole slices an engine would also stall while its own buffer
+drains, since a buffer holds one component.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 12
+
+   * - Module
+     - Function
+     - Estimate (cells)
+   * - ``vdec``
+     - Top: reset synchronizers, unit wiring, scan ports
+     - 
+   * - ``vdec_dispatch``
+     - AXI4-Stream slave, header parse, byte alignment of each component,
+       rotation, register slices towards engines 2 and 3, FIFO credits
+     - 2,500
+   * - ``vdec_engine``
+     - Input FIFO, bit window, adaptation loop, DC prediction, run/level
+       position, buffer writes
+     - 4,600 each
+   * - ``vdec_coef_buffer``
+     - Two 512 x 32 macros, port-0 select between engine writes and reader
+       clears, clear sweep after reset
+     - 150 each
+   * - ``vdec_dequant``
+     - Reader, read address copies and capture registers beside each macro,
+       select, inverse scan tables, quantization matrices in flops,
+       multipliers
+     - 4,500
+   * - ``vdec_idct``
+     - Column pass, transpose macro, row pass, round and clip, output queue
+     - 8,500
+   * - ``vdec_regs``
+     - Register file in the core domain
+     - 900
+   * - ``vdec_reg_bridge``
+     - Request/acknowledge bridge in the register domain
+     - 300
+   * - ``vdec_sram_512x32``, ``vdec_sram_256x32``
+     - Wrappers of ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
+       ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 
+   * - ``vdec_clock_gate``
+     - Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+     - 
+   * - ``vdec_sync``, ``vdec_reset_sync``
+     - Two-stage synchronizer and reset synchronizer with test bypass
+     - 
+
+``ENGINES`` is the top's sizing parameter (default 4, range 3 to 4).
+
+Internal interfaces
+-------------------
+
+All of these run on ``clk`` and reset with the synchronized core reset
+``rst_n`` (active low, asynchronous assertion).
+
+Engine FIFO words
+~~~~~~~~~~~~~~~~~
+
+The dispatcher writes each engine's FIFO with ``fifo_valid``,
+``fifo_data[63:0]`` and ``fifo_tag[4:0]``, and the engine returns one
+``fifo_pop`` pulse for each word it removes. The dispatcher keeps a credit
+count of 32 per engine and writes only while it holds a credit. Engines 2 and
+3 get one register stage on the write and on the credit return.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Tag bits
+     - Meaning
+   * - 4
+     - Descriptor word. One starts every component.
+   * - 3
+     - Last data word of the component
+   * - 2:0
+     - Valid bytes minus one, in the last data word (earlier words are full)
+
+A data word carries the first byte of the component's bit string in bits
+63:56, so the bit string runs from bit 63 down. A descriptor word holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Component: 0 Y, 1 Cb, 2 Cr
+   * - 3:2
+     - log2 of the macroblock count
+   * - 4
+     - Interlaced scan
+   * - 14:5
+     - Slice scale ``S`` (1 to 512)
+   * - 15
+     - Empty: no data words follow
+   * - 16
+     - Last component of the slice
+   * - 63:17
+     - Zero
+
+Engine to buffer
+~~~~~~~~~~~~~~~~
+
+``buf_we``, ``buf_addr[9:0]``, ``buf_half`` and ``buf_data[15:0]`` write one
+coefficient. The word address is ``(block >> 1) * 64 + scan index``, bit 9
+selecting macro B, and ``buf_half`` is ``block & 1`` (0 writes bits 15:0, 1
+writes bits 31:16).
+
+Engine to reader
+~~~~~~~~~~~~~~~~
+
+When a component is decoded the engine raises ``comp_valid`` with
+``comp_desc[16:0]`` (the descriptor fields above) and holds them until the
+reader pulses ``comp_take``. The engine then writes nothing into its buffers
+until the reader pulses ``buf_free``, once the last word of the component has
+been read and cleared.
+
+Reader to buffer
+~~~~~~~~~~~~~~~~
+
+Port 1 of each macro is driven from a read address register beside that
+macro (``rd_csb``, ``rd_addr[8:0]``). Its ``dout`` is captured on the rising
+edge after the read, by a capture register beside the macro. The reader
+clears each word through port 0 (``clr_en``, ``clr_addr[9:0]``) once the
+stage behind the capture register has taken it. A component of ``B`` blocks
+occupies words 0 to ``32 B - 1``.
+
+Reader to IDCT
+~~~~~~~~~~~~~~
+
+``coef_valid``, ``coef0[15:0]`` (block ``2j``), ``coef1[15:0]`` (block
+``2j+1``) and ``coef_slice_last`` carry one dequantized word. A pair's 64
+words come in column order: word ``k`` is raster position ``(k mod 8) * 8 +
+k / 8``. ``coef_slice_last`` is 1 on every word of a slice's last pair.
+Words may have gaps between them, never reorder. The reader starts a pair
+only while it holds a credit. It starts with ``TRANSPOSE_BUFFERS`` credits
+and the IDCT returns one by ``pair_credit`` each time a transpose buffer has
+been read out.
+
+Register file
+~~~~~~~~~~~~~
+
+The bridge passes ``req_level``, ``held_we``, ``held_addr[7:0]`` and
+``held_wdata[31:0]`` to ``vdec_regs`` and gets back ``ack_level`` and
+``rdata_hold[31:0]``. The held fields have no reset and change only while
+``req_level`` and the synchronized ``ack_level`` are both low. ``vdec_regs``
+performs the access on the rising edge of its synchronized ``req_level``.
+Matrix accesses go to ``vdec_dequant`` over ``qm_we``, ``qm_addr[4:0]`` (0 to
+15 luma, 16 to 31 chroma), ``qm_wdata[31:0]`` and ``qm_rdata[31:0]``.
+
+Clocks and gating
+-----------------
+
+Each engine, the dequantizer and each IDCT pass has its own unit clock gate
+(``vdec_clock_gate``) at its clock entry. The enable covers every write into
+the unit, including matrix writes. Finer gates come from synthesis and are
+connected to ``scan_en`` by the scan step.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 8 28
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - Coefficient buffers A and B of each engine
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+     - 8
+     - Port 0 engine writes and reader clears, port 1 reader
+   * - Transpose
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.8 x 397.5 um)
+     - 1
+     - Port 0 column-pass writes, port 1 row-pass reads
+
+A buffer word holds the coefficients at one scan position of two
+neighbouring blocks, 16 bits each. A luma component of eight macroblocks has
+32 blocks and fills both macros (1,024 words). A chroma component uses
+macro A only. The macros give read data after the falling edge, and it is
+gone after the next rising edge, so each ``dout1`` bus is captured by a
+register beside the macro on that rising edge. That path has half a period.
+The select among the capture registers then has a full cycle.
+
+The macros have typical Liberty only. Their timing takes a 10% derate at
+every corner, and every figure that rests on it is an estimate.
+
+Sizes and margins
+-----------------
+
+Output rate
+  Two samples per cycle at 80 MHz give 160 Msample/s. 1080p30 4:2:2 needs
+  1920 x 1088 x 2 x 30 = 125.3 Msample/s, because the codec codes 1,088
+  lines, so the goal is 125.4 and the output runs at 78% of its peak.
+
+Engine FIFO
+  An engine consumes about 3 bits a cycle. The dispatcher works in stream
+  order, so while a detailed luma component (about 8,600 bits) trickles into
+  one engine, the others can run dry. 32 words of 64 bits per engine carry
+  the mixed frame at the goal with a margin, where 16 words did not
+  (``model/throughput.py``).
+
+Buffer size
+  One luma component of eight macroblocks is 2,048 coefficients of 16 bits,
+  exactly the two 512 x 32 macros.
+
+Transpose
+  The column pass of block pair ``j + 1`` runs while the row pass reads out
+  pair ``j``, so two 64-word buffers are used out of the 256 words.
+
+Adaptation loop
+  Each stage holds about seven levels at ss (1.2 ns for a mux4 or a full
+  adder). The loop has none to spare: a shift of the bit window (three mux4
+  levels), a 32-bit leading-zero count, the codebook table and the length
+  adder. It is restructured so that the length and the next codebook class
+  are computed for every codebook in parallel from the prefix and suffix
+  bits, and only selected at the end. It keeps at least 0.9 ns of reserve for
+  the ECO's extra select.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns
+     - Core. Setup at ss_100C_1v60, hold at every corner.
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 40 ns
+     - Register port only, asynchronous to ``clk``.
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Every
+cell and net takes a 5% derate, the macros 10%.
+
+The two modes are func and shift. In shift, ``test_mode`` and ``scan_en`` are
+1 and both clocks run at 50 ns. Full scan uses mux-D scan flops, eight chains
+on ``clk`` and one on ``reg_clk``, so no chain needs a lockup latch. The reset
+synchronizers are scanned too, and in test mode each domain's reset comes
+straight from its port.
+
+Every clock gate is ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
+``scan_en``. The register bridge crosses with two-stage synchronizers on the
+request and acknowledge levels, and the held fields are qualified by them.
+
+Power
+-----
+
+Layers met1 to met5 carry signals, met4 and met5 the grid. The parent's grid
+meets ours only at the ends of the met5 straps on the west and east edges.
+The heaviest load (IDCT, dequantizer and transpose, about 20 mW) sits in the
+spine centre, the point farthest from both feeds, so the met5 straps are
+denser over the spine. Each macro is counted at 4 mW.
+
+ECO
+---
+
+Revision A leaves ``CONTROL`` bit 0 reserved. Revision B adds the bit and the
+level rule as a script on the routed base database, with the RTL and test
+changes as a patch in ``eco/``. Spare flops, buffers and gates are placed from
+the first placement beside each engine's adaptation loop, beside
+``vdec_regs`` on its ungated clock leaf and in a core scan chain, and about
+every 500 um along the spine and centre channels.
