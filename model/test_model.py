@@ -102,7 +102,7 @@ def test_uncodable_values_raise():
     # after a zero DC code the C04 book cannot reach a step of 32768, and
     # every coefficient must fit in 16 bits
     with pytest.raises(ValueError):
-        encoder.encode_component(component_with(2, [(0, 0, 0), (1, 0, -32768)]))
+        encoder.encode_component(component_with(3, [(0, 0, 0), (1, 0, 0), (2, 0, -32768)]))
     with pytest.raises(ValueError):
         encoder.encode_component(component_with(2, [(0, 1, 40000)]))
 
@@ -110,7 +110,7 @@ def test_uncodable_values_raise():
 def test_hand_worked_codewords():
     # blocks 2: DC 3 and 3, then -5 at scan index 1 of block 1
     first_dc = "1" + "00110"   # DC0, value 6, Rice n 0 and r 6
-    second_dc = "1" + "000"    # C70 after code 6, value 0
+    second_dc = "1" + "000"    # C70 from start value 5, value 0
     run = "010"                # C04 from start value 4, run 1 is exp-Golomb b 2
     level = "000100" + "1"     # C05 from start value 2, level 4 is b 4, then sign
     stream = first_dc + second_dc + run + level
@@ -126,10 +126,11 @@ def test_hand_worked_codewords():
 
 
 def test_dc_sign_state():
-    # odd codes flip the sign, code 0 clears it
-    codes = ["100000", "00100", "110", "10", "010", "0110", "0101", "1010"]
+    # odd codes flip the sign, code 0 clears it; codes 0, then 3 0 1 2 5 4 1
+    # in C70 C4D C04 C28 C28 C70 C4D
+    codes = ["100000", "1011", "100", "010", "0100", "0111", "1100", "101"]
     data = bits_to_bytes("".join(codes))
-    expected = [0, -2, -3, -3, -4, -6, -3, -2]
+    expected = [0, -2, -2, -3, -4, -1, 1, 0]
     decoded = model.decode_component(data, 8)
     assert [block[0] for block in decoded] == expected
     assert encoder.encode_component(component_with(
@@ -146,7 +147,7 @@ def test_dc_and_level_wrap_at_16_bits():
 
     # a plus sign on level 32767 gives magnitude 32768, kept as -32768
     bits, length = encoder.codeword(32767, model.CODEBOOKS["C05"])
-    stream = "100000" + "1" + "1" + format(bits, f"0{length}b") + "0"
+    stream = "100000" + "1000" + "1" + format(bits, f"0{length}b") + "0"
     decoded = model.decode_component(bits_to_bytes(stream), 2)
     assert decoded[0][1] == -32768
 

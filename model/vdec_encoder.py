@@ -80,6 +80,7 @@ def encode_component_ex(coefs, level_rule=False):
     code = 2 * dc if dc >= 0 else -2 * dc - 1
     writer.write(*codeword(code, model.CODEBOOKS["DC0"]))
     ends.append(writer.length)
+    code = model.DC_START
     sign = 0
     for block in range(1, blocks):
         wrapped = model.wrap16(coefs[block][0] - dc)

@@ -200,6 +200,7 @@ def decode_component_ex(data, blocks, level_rule=False, trace=None):
     note()
     dc = wrap16((code >> 1) ^ -(code & 1))
     coefs[0][0] = dc
+    code = DC_START
     sign = 0
     for block in range(1, blocks):
         code = reader.read_codeword(dc_book(code))
