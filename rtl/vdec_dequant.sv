@@ -329,6 +329,8 @@ module vdec_dequant #(
   assign busy = active || take_request || (|comp_take)
              || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || coef_valid
              || (|clr_en) || (|buf_free);
-  assign clock_enable = busy || qm_we || pair_credit;
+  // The gate stays open during reset, so that the flops behind it also see
+  // the reset when it is held from power-up.
+  assign clock_enable = busy || qm_we || pair_credit || !rst_n;
 
 endmodule

@@ -87,7 +87,9 @@ module vdec_engine (
   logic [63:0] write_data;
 
   assign busy = phase != IDLE || head_valid || pop_pulse;
-  assign clock_enable = busy || fifo_valid || buf_free;
+  // The gate stays open during reset, so that the flops behind it also see
+  // the reset when it is held from power-up.
+  assign clock_enable = busy || fifo_valid || buf_free || !rst_n;
 
   always_comb begin
     write_data = fifo_data;

@@ -55,7 +55,9 @@ module vdec_idct (
   logic        output_busy;
 
   // column pass
-  assign column_enable = coef_valid || column_busy || column_done;
+  // The gates stay open during reset, so that the flops behind them also
+  // see the reset when it is held from power-up.
+  assign column_enable = coef_valid || column_busy || column_done || !rst_n;
 
   vdec_clock_gate u_column_gate (
     .clk       (clk),
@@ -132,7 +134,7 @@ module vdec_idct (
 
   // row pass
   assign row_enable = column_done || ready_buffers != '0 || !read_csb || read_returned
-                   || row_busy || output_busy || pair_credit;
+                   || row_busy || output_busy || pair_credit || !rst_n;
 
   vdec_clock_gate u_row_gate (
     .clk       (clk),

@@ -99,7 +99,8 @@ module vdec_engine_ref (
   logic [63:0] write_data;
 
   assign busy = phase != IDLE || head_valid || pop_pulse;
-  assign clock_enable = busy || fifo_valid || buf_free;
+  // open during reset
+  assign clock_enable = busy || fifo_valid || buf_free || !rst_n;
 
   always_comb begin
     write_data = fifo_data;
