@@ -192,8 +192,8 @@ module vdec_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     cycle = 0;
+    #(period_ns / 2.0);
     forever begin
-      #(period_ns / 2.0);
       clk = 1'b1;
       cycle = cycle + 1;
       #(period_ns / 4.0);
