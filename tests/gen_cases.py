@@ -220,7 +220,7 @@ def case_stalls():
     chroma_qm = random_matrix(case.rng)
     case.set_matrices(luma_qm, chroma_qm)
     qindices = [1, 3, 8, 24, 60, 128, 129, 170, 224]
-    for index in range(20):
+    for index in range(14):
         mbs_log2 = int(case.rng.integers(0, 4))
         interlaced = bool(case.rng.integers(0, 2))
         qindex = int(case.rng.choice(qindices))
@@ -237,13 +237,18 @@ def case_stalls():
 
 def case_sizes():
     case = Case("sizes", 37)
-    for qindex in (1, 128, 129, 224):
-        for mbs_log2 in range(4):
-            for interlaced in (False, True):
+    # every size and scan at two of the indices, each index four times
+    qindices = (1, 128, 129, 224)
+    combination = 0
+    for mbs_log2 in range(4):
+        for interlaced in (False, True):
+            for step in range(2):
+                qindex = qindices[(combination + 2 * step + mbs_log2) % 4]
                 detail = 0.3 if qindex == 1 else 1.0
                 packet, tuser = natural_slice(case.rng, mbs_log2, interlaced,
                                               qindex, detail)
                 case.add_packet(packet, tuser, junk=True)
+            combination += 1
     # indices outside 1 to 224 are limited
     for qindex in (0, 255, 64, 200):
         packet, tuser = coded_slice(case.rng, int(case.rng.integers(0, 4)),

@@ -1,0 +1,218 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench,
+``tb/vdec_tb.sv`` (module ``vdec_tb``), written from the interface
+specification. It drives compressed slices into ``s_axis``, takes the pixel
+beats and compares every one of them, data and ``pix_last``, with the output
+of the reference model ``model/vdec_model.py``. The register port is driven
+with the four-phase handshake on its own clock, and every read is checked
+against the value the specification gives.
+
+The stimulus and the expected beats come from ``tests/gen_cases.py``, which
+builds the slices with the stream writer ``model/vdec_encoder.py``, decodes
+them with the reference model and writes the files under ``tests/cases``.
+The files are committed, so the bench needs no Python to run. After a change
+to the model or the writer they are written again with::
+
+   python3 tests/gen_cases.py
+
+The bench reaches nothing inside ``dut``, writes no files and uses no DPI, so
+the same runs serve the RTL and the gate-level netlists.
+
+Running the bench
+-----------------
+
+Verilator builds the bench with ``--binary --timing``, top ``vdec_tb``, from
+the RTL files, the SRAM models in ``tb/models`` and ``tb/vdec_tb.sv``. Each
+run is selected with ``+test=NAME`` and takes the core clock period from
+``+period_ns`` (12.5 ns). The register clock is 40 ns and starts 7.3 ns after
+the core clock, so its edges walk across the core period. A passing run ends
+with the line ``BENCH PASS``, followed only by the simulator's own report.
+Every failed check prints a line starting with ``BENCH FAIL``, and the run
+stops after five of them.
+
+The bench drives its inputs a quarter period after the rising edge and judges
+both handshakes at three quarters. A netlist with a zero-delay clock tree
+therefore sees the same stimulus as the RTL, with no race at the edge. Lanes
+that are not in use carry noise: ``s_axis`` data while ``s_axis_tvalid`` is
+low, and the register address, data and write flag while ``reg_req`` is low.
+In the ``stalls``, ``sizes`` and ``damaged`` runs the fields that the block
+must ignore carry random values too: ``s_axis_tkeep`` before the last beat,
+``s_axis_tuser`` after the first beat and the byte lanes beyond the count on
+the last beat. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Together the eight runs simulate about 250,000 core cycles and take about
+22 s on the RTL with Verilator 5.046, within the 40 s that gate-level and
+mutation runs allow for.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``workload``
+     - 30 slices of 8 macroblocks from ``make_workload``: 1.86 coded bits per
+       sample, four detailed slices (3.0 bits) in every ten, 69.5% of the
+       codewords in luma, ``pix_ready`` high
+     - Every beat against the model, throughput at least 125.4 Msample/s,
+       then a 5 us idle window with no beat, ``SLICES`` and ``STATUS``
+   * - ``stalls``
+     - 14 slices of random size and scan, quantizer indices 1 to 224,
+       random matrices, gaps in ``s_axis_tvalid``, ``pix_ready`` low in
+       bursts of 1 to 16 cycles
+     - Every beat, no loss or repeat, pixel beats stable while stalled
+   * - ``sizes``
+     - 1, 2, 4 and 8 macroblocks in both scans, each at two of the
+       quantizer indices 1, 128, 129 and 224, then indices 0, 255, 64 and
+       200, and two slices with full-range DC steps and saturating
+       coefficients
+     - Every beat, ``SLICES``
+   * - ``damaged``
+     - Damaged packets sent one at a time into an empty block: 16 bytes
+       short of the header sizes, Y size 0xF000 in a 900-byte packet,
+       header size field 0, 3 and 5, a 31-byte header, empty Y, Cb, Cr and
+       all three, packets of 6, 3 and 0 bytes, random data and special bit
+       strings. Then ten last-beat ``s_axis_tkeep`` patterns and normal
+       slices back to back
+     - Every slice gives its full beat count and matches the model, the
+       latency bound below, the following slices match
+   * - ``quant``
+     - Non-default matrices loaded while ``BUSY`` is 0, four slices, then a
+       write of one luma entry during a slice and later one chroma entry
+     - Read-back of all 32 matrix words, every beat, the switch rule below
+   * - ``registers``
+     - ``STATUS`` read raised during the power-up reset, all registers,
+       writes to read-only and unmapped addresses, two slices with the last
+       beat held
+     - Reset values, ``ID``, ``CONTROL`` bit 0 reads 0, unmapped addresses
+       read 0 and leave every register unchanged, ``BUSY`` from the first
+       beat to the last beat of every accepted slice, ``SLICES``
+   * - ``core_reset``
+     - Three ``rst_n`` pulses: inside a packet while beats leave, while idle
+       and during the clear that follows
+     - Reset behaviour and clear time, register reset values, a read raised
+       during the reset, a read in the first register cycle after it,
+       slices after each reset against the model
+   * - ``reg_reset``
+     - Nine slices streaming while ``reg_rst_n`` is asserted 1 to 12 core
+       cycles after a matrix write is raised
+     - Every beat, the written word holds the old or the new value, all
+       other registers unchanged, a read in the first register cycle after
+       the reset
+
+The slices of ``reg_reset`` carry no coefficient at raster positions 56 to
+63, and the writes go to the matrix words holding those entries (0x4E, 0x4F,
+0x5E and 0x5F). The pixel stream is then the same whichever value the word
+holds, so any change in it is an error.
+
+Checks in every run
+-------------------
+
+The following hold throughout every run and are checked on every cycle.
+
+* ``pix_valid`` never falls and ``pix_data`` and ``pix_last`` never change
+  while a beat waits for ``pix_ready``.
+* ``s_axis_tready``, ``pix_valid`` and ``reg_ack`` are never unknown after
+  reset, nor ``pix_data`` and ``pix_last`` while ``pix_valid`` is high.
+* ``s_axis_tready`` and ``pix_valid`` are low while ``rst_n`` is low.
+* ``reg_ack`` is low while ``reg_rst_n`` is low, never rises while the core
+  has been in reset for more than three register cycles, and never rises
+  without a request.
+* After the last expected beat, no further beat arrives for 200 cycles, and
+  every input beat has been accepted.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Quantity
+     - Limit
+     - Source
+   * - ``s_axis_tready`` rise after ``rst_n`` rises
+     - 512 to 520 cycles
+     - Specification (clear time and bound)
+   * - A damaged packet's ``tlast`` to the last beat of its slice, block
+       empty before the packet, ``pix_ready`` high
+     - 10,000 cycles
+     - Bench
+   * - Gap between pixel beats while the bench waits for them
+     - 15,000 cycles
+     - Bench watchdog
+   * - Register access, from ``reg_req`` to ``reg_ack``
+     - 400 register cycles
+     - Bench watchdog
+   * - Sustained throughput
+     - 125.4 Msample/s
+     - Sign-off goal
+
+The latency bound follows from one codeword per cycle in each engine. An
+8-macroblock Y component has at most 32 DC codewords and 2,048 run and level
+pairs, and the slice then leaves in 2,048 beats. A damaged packet never
+takes longer to decode than that, so 10,000 cycles leaves about 20% margin
+even when the sign bit costs its own cycle.
+
+Throughput and power windows
+----------------------------
+
+The workload run takes its figures from the beats of slices 10 to 29, two
+whole periods of the detailed and flat pattern after the first period has
+filled the decoder. ``FIGURE throughput_msps`` is twice the number of beats
+in that window divided by the time from the cycle of its first beat to the
+cycle of its last, in samples per microsecond. ``FIGURE load_start_ns`` and
+``FIGURE load_end_ns`` give the times of those two beats, so the load power is
+taken over the same steady stretch.
+
+Once every beat has been taken the bench waits 80 cycles, prints ``FIGURE
+idle_start_ns``, lets the clocks run for 5 us with no slice and no register
+access, and prints ``FIGURE idle_end_ns``. The register reads that close the
+run come after this window. Every run also prints ``FIGURE cycles`` with its
+length in core cycles.
+
+Quantization matrix writes
+--------------------------
+
+A matrix write during a slice may take effect at any block pair, so the
+``quant`` run accepts two results for the slice being decoded: the model's
+output with the old matrix and with the new one. Only the DC entry changes,
+so a pair read across the switch can still only give one of the two. The
+bench checks that every pair of the slice equals one of them, and that no
+pair equals only the old result once a pair has equalled only the new one.
+Slices sent after ``reg_ack`` of the write must match the new matrix. The
+run prints the pair at which the switch was seen.
+
+Register port reset
+-------------------
+
+Each step of ``reg_reset`` raises a write, waits 1 to 12 core cycles, then
+asserts ``reg_rst_n`` and lowers ``reg_req`` together for three register
+cycles. The request is registered at the next register clock edge, up to
+2.4 core cycles after it is raised, and then crosses a two-stage
+synchronizer, so the sweep covers a reset before the request reaches the
+core, one and two core cycles after, and later ones. After the
+release a read of the same word is raised in the first register cycle, and
+then every matrix word, ``ID`` and ``CONTROL`` are read back.
+
+Not covered
+-----------
+
+* The level rule of revision B. Every run decodes with ``LEVEL_RULE`` at 0,
+  and the model is called with ``level_rule=False``.
+* Scan shift and test mode, which the scan simulation covers.
+* A matrix word that changes in the middle of a block pair. Only whole pairs
+  can be told apart, because the order of reads within a pair is not part of
+  the specification.
+* ``SLICES`` wrapping at 2**32, and core and register clocks other than
+  80 MHz and 25 MHz.
+* A core reset while ``pix_ready`` is low, and a register access that is
+  acknowledged just as the core reset starts.
+* Unknown values: Verilator simulates two states, so the checks for unknown
+  outputs only act in a four-state simulator.
