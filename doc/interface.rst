@@ -409,8 +409,12 @@ A register access is a four-phase handshake on ``reg_clk``. The master sets
 performs the access in the core domain and raises ``reg_ack``, with
 ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
-The master must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` while
-``reg_req`` is high. An access takes about ten ``reg_clk`` cycles.
+The block takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` in the cycle in
+which it starts the access, and later changes to them do not affect it. A
+request raised at least five ``reg_clk`` cycles after ``reg_ack`` fell starts
+in the first cycle in which ``reg_req`` is high. One raised sooner waits
+until the previous access has left the bridge. An access takes about ten
+``reg_clk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -42,8 +42,8 @@ must ignore carry random values too: ``s_axis_tkeep`` before the last beat,
 ``s_axis_tuser`` after the first beat and the byte lanes beyond the count on
 the last beat. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 
-Together the eight runs simulate about 250,000 core cycles and take about
-22 s on the RTL with Verilator 5.046, within the 40 s that gate-level and
+Together the eight runs simulate about 365,000 core cycles and take about
+32 s on the RTL with Verilator 5.046, within the 40 s that gate-level and
 mutation runs allow for.
 
 Runs
@@ -78,8 +78,9 @@ Runs
        short of the header sizes, Y size 0xF000 in a 900-byte packet,
        header size field 0, 3 and 5, a 31-byte header, empty Y, Cb, Cr and
        all three, packets of 6, 3 and 0 bytes, random data and special bit
-       strings. Then ten last-beat ``s_axis_tkeep`` patterns and normal
-       slices back to back
+       strings. Then 63 packets of over-long codewords (below), ten
+       last-beat ``s_axis_tkeep`` patterns and normal slices, all back to
+       back
      - Every slice gives its full beat count and matches the model, the
        latency bound below, the following slices match
    * - ``quant``
@@ -88,17 +89,22 @@ Runs
      - Read-back of all 32 matrix words, every beat, the switch rule below
    * - ``registers``
      - ``STATUS`` read raised during the power-up reset, all registers,
-       writes to read-only and unmapped addresses, two slices with the last
+       writes to read-only and unmapped addresses, accesses whose request
+       fields change after the start (below), two slices with the last
        beat held
      - Reset values, ``ID``, ``CONTROL`` bit 0 reads 0, unmapped addresses
-       read 0 and leave every register unchanged, ``BUSY`` from the first
+       read 0 and leave every register unchanged, only the first address
+       and value of a changed access take effect, ``BUSY`` from the first
        beat to the last beat of every accepted slice, ``SLICES``
    * - ``core_reset``
      - Three ``rst_n`` pulses: inside a packet while beats leave, while idle
-       and during the clear that follows
+       and during the clear that follows. Then a sweep of twelve pulses at
+       spread offsets while pixels leave or while a slice is decoded
+       (below)
      - Reset behaviour and clear time, register reset values, a read raised
        during the reset, a read in the first register cycle after it,
-       slices after each reset against the model
+       slices after each reset against the model, the first slice after
+       every sweep pulse taken whole
    * - ``reg_reset``
      - Nine slices streaming while ``reg_rst_n`` is asserted 1 to 12 core
        cycles after a matrix write is raised
@@ -177,6 +183,57 @@ access, and prints ``FIGURE idle_end_ns``. The register reads that close the
 run come after this window. Every run also prints ``FIGURE cycles`` with its
 length in core cycles.
 
+Over-long codewords
+-------------------
+
+Each of the 63 packets in the middle of the ``damaged`` run carries three
+components that end at an invalid exp-Golomb codeword, followed by 40
+random bits and 8 to 39 random bytes that the decoder must drop. The
+codeword is placed as the first DC, a later DC, a run or a level, after
+valid codewords that select each codebook that place can reach. Its leading-zero count runs from
+the first one that makes ``L`` exceed 31 bits up to 16, and one random count
+from 17 to 31 is added. A run and a level also get a window with no one bit
+in 32. The generator checks with the model that every such component ends
+at exactly that codeword.
+
+The decoder hands out components to its four engines in rotation, counted
+from the first component after a core reset, so each case is repeated in
+four consecutive components and reaches every engine. The packets are
+single macroblocks, or two where a chroma component needs a DC after the
+second.
+
+Core reset sweep
+----------------
+
+After the first three pulses, the ``core_reset`` run sends groups of three
+slices. The first slice of a group is the first one after a reset and must
+leave whole before the next pulse. The pulse then cuts the other two, and
+the source restarts with the next group. Eight pulses come while pixels
+leave, at beats 0 to 1900 of the second slice and 0 to 62 cycles after that
+beat, so they fall at different points of a block pair. Four come while the
+second slice is being decoded, 3 to 640 cycles after its first beat is
+accepted, before any of its pixels leave. In four of the twelve the sink is
+random and holds ``pix_ready`` low for the last four cycles before the
+pulse. Three of those come while pixels leave, so a beat is waiting when
+the reset comes. ``rst_n`` is held low for one to four cycles.
+
+Register field capture
+----------------------
+
+The ``registers`` run raises accesses at least five register cycles after
+the previous ``reg_ack`` fell and changes ``reg_we``, ``reg_addr`` and
+``reg_wdata`` one cycle after the cycle in which the access starts, with
+``reg_req`` still high. A write changes to a read of another matrix word and
+to a write of another word with other data, a read of a matrix word changes
+to a write of another word, and a read of ``ID`` changes to a read of a
+matrix word. A further write and read change the fields again in every
+cycle until ``reg_ack``. Every register is then read back, and only the
+first address of each access may have taken its value. The round is
+repeated five times, starting each access 5 to 9 register cycles after the
+previous ``reg_ack`` fell. The register clock edge moves through five
+positions of the core period, so the core takes the request at a different
+point in each round. The matrices are loaded again before the slices.
+
 Quantization matrix writes
 --------------------------
 
@@ -212,7 +269,42 @@ Not covered
   the specification.
 * ``SLICES`` wrapping at 2**32, and core and register clocks other than
   80 MHz and 25 MHz.
-* A core reset while ``pix_ready`` is low, and a register access that is
-  acknowledged just as the core reset starts.
+* A register access that is acknowledged just as the core reset starts.
+* Clock gate enables that stay open longer than needed, which change power
+  and not the ports (see below).
 * Unknown values: Verilator simulates two states, so the checks for unknown
   outputs only act in a four-state simulator.
+
+Mutation survivors
+------------------
+
+Four mutants of the sign-off draw survive every run. None of them changes
+what the ports show in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Place
+     - Change
+     - Reason no run fails
+   * - ``vdec_idct_output.sv`` line 33
+     - One bit of the constant in the ``busy`` compare inverted
+     - ``busy`` only holds the IDCT clock gates open longer, so it changes
+       power, not function
+   * - ``vdec_idct.sv`` line 60
+     - ``!rst_n`` held at 1 in ``column_enable``
+     - The column pass clock gate stays open, which again changes only
+       power
+   * - ``vdec_engine_codeword.sv`` line 174, engine 2
+     - The length check of one prefix held at 1
+     - The mutated net is the OR of all ten bits of the one-hot codebook
+       select, for a prefix length that every codebook allows. It is
+       always 1, so the mutant is equivalent, although its proof did not
+       finish
+   * - ``vdec_idct_pass.sv`` line 79
+     - ``low_pending`` of the column pass without its reset
+     - The flag is loaded from ``sum_valid``, which the reset clears. The
+       synchronized core reset spans at least one column pass clock edge,
+       and the reset holds that gate open, so the flag is cleared anyway.
+       The reset sweep does not catch it either

@@ -52,6 +52,7 @@ module vdec_tb;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
 
   // design ports
   logic        clk;
@@ -116,6 +117,7 @@ module vdec_tb;
   int          out_count;
   int          slice_count;
   int          slice_start [SLICE_DEPTH];
+  int          packet_start [SLICE_DEPTH + 1];
 
   // timing
   real     period_ns;
@@ -308,6 +310,19 @@ module vdec_tb;
     end
     if (slice_count != par[PAR_PACKETS]) begin
       fail($sformatf("expected stream holds %0d slices, case has %0d packets", slice_count, par[PAR_PACKETS]));
+    end
+
+    // packet boundaries in the input stream
+    begin
+      int packets;
+      packets = 0;
+      for (int index = 0; index < in_count; index++) begin
+        if (in_mem[index][FIRST_BIT] && packets < SLICE_DEPTH) begin
+          packet_start[packets] = index;
+          packets = packets + 1;
+        end
+      end
+      packet_start[packets] = in_count;
     end
   endtask
 
@@ -551,6 +566,57 @@ module vdec_tb;
     reg_we = noise[0];
     reg_addr = noise[15:8];
     reg_wdata = next_random();
+    waited = 0;
+    while (reg_ack && waited < REG_TIMEOUT) begin
+      @(reg_sample);
+      waited = waited + 1;
+    end
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stayed high after reg_req fell, address %02h", address));
+    end
+    reg_busy = 1'b0;
+  endtask
+
+  // An access raised `quiet` register cycles after the previous reg_ack
+  // fell, whose request fields change to other values one cycle after the
+  // cycle in which it starts. With every_cycle set they change again in
+  // every later cycle until reg_ack, to random values after the first change.
+  task automatic reg_access_changing(input int quiet, input logic write, input logic [7:0] address, input logic [31:0] data,
+                                     input logic other_write, input logic [7:0] other_address, input logic [31:0] other_data,
+                                     input bit every_cycle, output logic [31:0] read_data);
+    int waited;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    while (reg_ack) begin
+      @(reg_sample);
+    end
+    repeat (quiet) @(reg_drive);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    @(reg_drive);
+    reg_we = other_write;
+    reg_addr = other_address;
+    reg_wdata = other_data;
+    waited = 0;
+    while (!reg_ack && waited < REG_TIMEOUT) begin
+      @(reg_sample);
+      waited = waited + 1;
+      if (!reg_ack && every_cycle) begin
+        @(reg_drive);
+        reg_we = next_random() % 2 == 1;
+        reg_addr = 8'(next_random());
+        reg_wdata = next_random();
+      end
+    end
+    read_data = reg_rdata;
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for an access to address %02h whose fields changed", address));
+    end
+    @(reg_drive);
+    reg_req = 1'b0;
     waited = 0;
     while (reg_ack && waited < REG_TIMEOUT) begin
       @(reg_sample);
@@ -867,6 +933,9 @@ module vdec_tb;
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after unmapped writes");
     check_matrices("matrices after unmapped writes");
 
+    // fields taken in the cycle in which the access starts
+    check_field_capture();
+
     // BUSY from the first beat accepted
     in_stop = 1;
     while (in_ptr < 1) begin
@@ -897,6 +966,50 @@ module vdec_tb;
     drain("registers");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the traffic");
     expect_slices(2, "SLICES after the traffic");
+  endtask
+
+  // Accesses whose request fields change after the start. Only the first
+  // address and value may take effect, so every register is read back. The
+  // register clock walks through five phases of the core clock, so each
+  // round starts its accesses one register cycle later.
+  task automatic check_field_capture();
+    logic [31:0] data;
+    logic [31:0] mark;
+
+    for (int quiet = 5; quiet < 10; quiet++) begin
+      mark = {4{8'(quiet)}};
+      reg_access_changing(quiet, 1'b1, 8'h45, 32'hA5C3_1E78 ^ mark, 1'b0, 8'h5A, 32'h3C5A_E187, 1'b0, data);
+      luma_shadow[5] = 32'hA5C3_1E78 ^ mark;
+      reg_access_changing(quiet, 1'b1, 8'h4C, 32'h1357_9BDF ^ mark, 1'b1, 8'h53, 32'h2468_ACE0 ^ mark, 1'b0, data);
+      luma_shadow[12] = 32'h1357_9BDF ^ mark;
+      reg_access_changing(quiet, 1'b0, 8'h5A, 32'h0F0F_0F0F, 1'b1, 8'h45, 32'h7777_1111 ^ mark, 1'b0, data);
+      if (data !== chroma_shadow[10]) begin
+        fail($sformatf("read of 5a whose fields changed to a write gives %08h, expected %08h", data, chroma_shadow[10]));
+      end
+      reg_access_changing(quiet, 1'b0, ADDR_ID, 32'h0, 1'b0, 8'h47, 32'h0, 1'b0, data);
+      if (data !== ID_VALUE) begin
+        fail($sformatf("read of ID whose address changed to 47 gives %08h", data));
+      end
+      reg_access_changing(quiet, 1'b1, 8'h58, 32'hC0DE_4B1D ^ mark, 1'b1, 8'h41, 32'h0BAD_F00D, 1'b1, data);
+      chroma_shadow[8] = 32'hC0DE_4B1D ^ mark;
+      reg_access_changing(quiet, 1'b0, 8'h58, 32'h0, 1'b1, 8'h4A, 32'hFACE_0FF5, 1'b1, data);
+      if (data !== chroma_shadow[8]) begin
+        fail($sformatf("read of 58 with fields changing every cycle gives %08h, expected %08h", data, chroma_shadow[8]));
+      end
+      check_all_registers($sformatf("round of accesses with changing fields, %0d quiet cycles", quiet));
+    end
+
+    // the slices expect the loaded matrices
+    load_matrices();
+    check_matrices("matrices reloaded");
+  endtask
+
+  task automatic check_all_registers(input string what);
+    reg_expect(ADDR_ID, ID_VALUE, {"ID after a ", what});
+    reg_expect(ADDR_CONTROL, 32'h0, {"CONTROL after a ", what});
+    reg_expect(ADDR_STATUS, 32'h0, {"STATUS after a ", what});
+    expect_slices(0, {"SLICES after a ", what});
+    check_matrices({"matrices after a ", what});
   endtask
 
   // Pulses rst_n. The input source restarts at restart_in with a beat
@@ -934,6 +1047,7 @@ module vdec_tb;
     longint release_cycle;
     logic [31:0] data;
     bit pending_done;
+    int sweep_first;
 
     b_in = par[PAR_EXTRA + 0];
     b_out = par[PAR_EXTRA + 1];
@@ -1014,11 +1128,70 @@ module vdec_tb;
       end
       waited = waited + 1;
     end
-    core_reset_pulse(2, c_in, in_count, c_out);
+    sweep_first = int'(par[PAR_EXTRA + 6]);
+    core_reset_pulse(2, c_in, packet_start[sweep_first], c_out);
     release_cycle = cycle;
     check_clear(release_cycle, "reset during the clear");
+    wait_beats(slice_start[sweep_first], int'(cycle_limit), "slices after the last reset");
+    wait_cycles(100);
+    expect_slices(slices_between(c_out, slice_start[sweep_first]), "SLICES after the last reset");
+
+    // reset sweep, each pulse cutting the slices that follow a check slice
+    for (int pulse = 0; pulse < int'(par[PAR_EXTRA + 5]); pulse++) begin
+      sweep_pulse(pulse, sweep_first + 3 * pulse);
+    end
+    ready_mode = READY_HIGH;
     drain("core_reset");
-    expect_slices(slices_between(c_out, out_count), "SLICES after the last reset");
+    expect_slices(slices_between(slice_start[sweep_first + 3 * int'(par[PAR_EXTRA + 5])], out_count), "SLICES after the reset sweep");
+  endtask
+
+  // One pulse of the reset sweep. The group's first slice is the first one
+  // after the previous reset and must leave whole before the pulse; the
+  // pulse then cuts the group's other two slices, and the source restarts
+  // with the next group.
+  task automatic sweep_pulse(input int pulse, input int check);
+    logic [31:0] setting;
+    bit decoding;
+    int beat;
+    int delay;
+    int victim;
+    int next;
+    longint release_cycle;
+
+    setting = par[PAR_EXTRA + 8 + pulse];
+    decoding = setting[31];
+    beat = int'(setting[29:16]);
+    delay = int'(setting[15:0]);
+    victim = check + 1;
+    next = check + 3;
+    ready_mode = setting[30] ? READY_RANDOM : READY_HIGH;
+
+    if (decoding) begin
+      in_stop = packet_start[victim];
+      wait_beats(slice_start[victim], int'(cycle_limit), "check slice");
+      in_stop = packet_start[next];
+      while (in_ptr <= packet_start[victim]) begin
+        @(clk_sample);
+      end
+    end else begin
+      in_stop = packet_start[next];
+      wait_beats(slice_start[victim] + beat, int'(cycle_limit), "check slice and the slice after it");
+    end
+    repeat (delay) @(clk_drive);
+
+    // with the random sink, a beat is left waiting when the reset comes
+    if (setting[30]) begin
+      ready_mode = READY_LOW;
+      wait_cycles(4);
+    end
+    $display("BENCH INFO sweep pulse %0d: %0d input beats and %0d pixel beats of the cut slices taken, pix_valid %0b, pix_ready %0b", pulse, in_ptr - packet_start[victim], out_ptr - slice_start[victim], pix_valid, pix_ready);
+    if (out_ptr < slice_start[victim]) begin
+      fail($sformatf("sweep pulse %0d: check slice incomplete", pulse));
+    end
+
+    core_reset_pulse(1 + pulse % 4, packet_start[next], packet_start[next + 1], slice_start[next]);
+    release_cycle = cycle;
+    check_clear(release_cycle, $sformatf("sweep pulse %0d", pulse));
   endtask
 
   task automatic run_reg_reset();

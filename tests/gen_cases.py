@@ -2,6 +2,7 @@
 """Write the testbench's stimulus and expected streams into tests/cases."""
 
 import argparse
+import collections
 import pathlib
 import sys
 
@@ -365,6 +366,28 @@ def case_damaged():
     for index, data in enumerate(specials):
         send(encoder.build_packet([data, specials[-1 - index], data], 100), index & 3)
 
+    # components that end at an over-long exp-Golomb codeword, each case in
+    # four consecutive components so that every engine gets one
+    pending = []
+    engines = collections.defaultdict(set)
+    for item in invalid_codeword_items(rng):
+        for _ in range(4):
+            pending.append(item)
+    while pending:
+        # single macroblocks, unless a chroma component needs a third DC
+        items = (pending + [("level", 9, 15)] * 3)[:3]
+        del pending[:3]
+        mbs_log2 = int(any(kind == "dc" and previous != model.DC_START
+                           for kind, previous, _ in items[1:]))
+        components = []
+        for component, blocks in enumerate(model.component_blocks(1 << mbs_log2)):
+            item = items[component]
+            components.append(invalid_component(rng, blocks, *item))
+            engines[item].add((3 * case.packets + component) % ENGINES)
+        packet = encoder.build_packet(components, int(rng.integers(1, 60)))
+        case.add_packet(packet, mbs_log2 | (int(rng.integers(0, 2)) << 2), junk=True)
+    assert all(found == set(range(ENGINES)) for found in engines.values())
+
     # last-beat tkeep patterns, with junk in the unused lanes, streamed back
     # to back
     for keep in (0x00, 0x01, 0x03, 0x07, 0x0F, 0x7F, 0xFF, 0x05, 0xFE, 0x3B):
@@ -382,6 +405,86 @@ def case_damaged():
 
     case.par[PAR_EXTRA + 0] = LATENCY_BOUND
     case.write(cycle_limit(case) + LATENCY_BOUND * case.packets // 2)
+
+
+# Over-long codewords. An item is (kind, previous value, leading zeros): the
+# kind is the codeword's place (first DC, later DC, run or level), and the
+# previous value of that kind selects the codebook.
+ENGINES = 4
+
+
+def first_invalid_zeros(book):
+    _, ke, s = book
+    return (model.MAX_CODEWORD_BITS - ke + s) // 2 + 1
+
+
+def invalid_codeword_items(rng):
+    """Every codebook that each place can reach, at every leading-zero count
+    from the first invalid one up to 16 (C06 at its first, 17), plus one
+    random count from 17 to 31. A count of 32 (no one bit in the window) is
+    added for a run and a level."""
+    setups = [("first", 0, model.CODEBOOKS["DC0"])]
+    setups += [("dc", value, model.dc_book(value)) for value in (0, 1, 3, 5)]
+    setups += [("run", value, model.run_book(value)) for value in (4, 0, 2, 6, 10, 15)]
+    setups += [("level", value, model.level_book(value)) for value in (2, 1, 3, 4, 6, 9)]
+    items = []
+    for kind, previous, book in setups:
+        for zeros in range(first_invalid_zeros(book), max(first_invalid_zeros(book) + 1, 17)):
+            items.append((kind, previous, zeros))
+        items.append((kind, previous, int(rng.integers(17, 32))))
+    items += [("run", 4, 32), ("level", 3, 32)]
+    return items
+
+
+def invalid_component(rng, blocks, kind, previous, zeros):
+    """Valid codewords up to the chosen place, the over-long codeword there,
+    then random data that the decoder must drop."""
+    writer = encoder.BitWriter()
+
+    def put(value, book):
+        writer.write(*encoder.codeword(value, book))
+
+    if kind != "first":
+        put(int(rng.integers(0, 300)), model.CODEBOOKS["DC0"])
+        code = model.DC_START
+        dc_count = blocks
+        if kind == "dc":
+            dc_count = 1 if previous == model.DC_START else int(rng.integers(2, blocks))
+        for position in range(1, dc_count):
+            value = int(rng.integers(0, 12))
+            if kind == "dc" and position == dc_count - 1:
+                value = previous
+            put(value, model.dc_book(code))
+            code = value
+
+    if kind in ("run", "level"):
+        run = model.RUN_START
+        magnitude = model.LEVEL_START
+        triples = int(rng.integers(0 if previous in (model.RUN_START, model.LEVEL_START) else 1, 4))
+        for index in range(triples):
+            value = int(rng.integers(0, 7))
+            level = int(rng.integers(1, 13))
+            if index == triples - 1 and kind == "run":
+                value = previous
+            if index == triples - 1 and kind == "level":
+                level = previous
+            put(value, model.run_book(run))
+            put(level - 1, model.level_book(magnitude))
+            writer.write(int(rng.integers(0, 2)), 1)
+            run = value
+            magnitude = level
+        if kind == "level":
+            value = int(rng.integers(0, 7))
+            put(value, model.run_book(run))
+
+    start = writer.length
+    writer.write(1, zeros + 1)
+    writer.write(int(rng.integers(0, 1 << 40)), 40)
+    data = writer.to_bytes() + bytes(rng.integers(0, 256, size=int(rng.integers(8, 40))))
+
+    _, reason, used = model.decode_component_ex(data, blocks)
+    assert reason == model.INVALID_CODEWORD and used == start, (kind, previous, zeros)
+    return data
 
 
 # Bound from the tlast of a packet, sent into an empty block, to the last beat
@@ -469,7 +572,36 @@ def case_core_reset():
     case.par[PAR_EXTRA:PAR_EXTRA + 4] = marks
     # first pulse once this many beats have left
     case.par[PAR_EXTRA + 4] = 2048 + 700
+
+    # Reset sweep. Each group is a check slice, the first after a reset and
+    # taken whole, and two slices that the next pulse cuts. The pulses land
+    # at spread offsets while the pixels leave or while the first slice
+    # after the check slice is being decoded.
+    case.par[PAR_EXTRA + 5] = len(SWEEP_PULSES)
+    case.par[PAR_EXTRA + 6] = case.packets
+    for index, (decoding, random_ready, beat, delay) in enumerate(SWEEP_PULSES):
+        case.par[PAR_EXTRA + 8 + index] = (decoding << 31) | (random_ready << 30) | \
+            (beat << 16) | delay
+    for group in range(len(SWEEP_PULSES) + 1):
+        sizes = [int(rng.integers(0, 3))]
+        if group < len(SWEEP_PULSES):
+            sizes += [3, int(rng.integers(1, 4))]
+        for mbs_log2 in sizes:
+            packet, tuser = natural_slice(rng, mbs_log2, bool(rng.integers(0, 2)), 14, 0.8)
+            case.add_packet(packet, tuser)
     case.write(cycle_limit(case))
+
+
+# (decoding, random pix_ready, beat, delay) of each sweep pulse. A pulse
+# while pixels leave comes `delay` cycles after beat `beat` of the slice that
+# follows the check slice. One during decoding holds that slice back until
+# the check slice has left and comes `delay` cycles after its first beat is
+# accepted.
+SWEEP_PULSES = [
+    (0, 0, 0, 0), (1, 0, 0, 3), (0, 0, 70, 13), (0, 1, 300, 29),
+    (1, 1, 0, 45), (0, 0, 777, 46), (1, 0, 0, 190), (0, 1, 1290, 58),
+    (1, 0, 0, 640), (0, 0, 1900, 7), (0, 0, 555, 35), (0, 1, 129, 62),
+]
 
 
 # High-frequency entries that the register port reset run writes. Its slices
