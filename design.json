@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/vdec_func.sdc"
+      "flow/constraints/vdec_flow.sdc"
     ]
   },
   "goal": {

@@ -319,7 +319,7 @@ def decode_slice(packet, tuser, luma_qm, chroma_qm, level_rule=False):
     return [tuple(beat) for beat in beats]
 
 
-# Stream and register helpers
+# Stream and register functions
 
 def beats_from_packet(packet):
     """AXI4-Stream beats (tdata, tkeep, tlast) carrying one packet."""

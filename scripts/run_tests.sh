@@ -28,8 +28,8 @@ run() {
 }
 
 # The flow runs beside the function checks; they share the cores.
-echo "== flow: make ci-flow (background)"
-(make ci-flow >"$logs/flow.log" 2>&1; echo $? >"$logs/flow.status") &
+echo "== flow: make place (background)"
+(make place >"$logs/flow.log" 2>&1; echo $? >"$logs/flow.status") &
 flow_job=$!
 
 run model-test make model-test
@@ -41,9 +41,8 @@ tail -n 15 "$logs/flow.log"
 record flow "$(cat "$logs/flow.status")"
 
 # A check whose input the flow did not leave fails as well.
+run flow-checks make flow-checks
 run early make early SIGNOFF_CORES=8
-run check-floorplan make check-floorplan
-run check-clock-gates make check-clock-gates
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,4 @@
-include = "signoff/vdec.limits.toml"
+include = ["signoff/vdec.limits.toml", "signoff/vdec_power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -17,10 +17,12 @@ sdc = ["flow/constraints/vdec_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
@@ -34,3 +36,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAMs' 0.04 ns transition limit on address and mask pins is only the edge of tables that do not change with slew; the SDC holds every net to 0.75 ns"

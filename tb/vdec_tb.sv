@@ -672,7 +672,7 @@ module vdec_tb;
     end
   endtask
 
-  // Flow helpers
+  // Flow tasks
 
   function automatic int slices_between(input int low, input int high);
     int count;

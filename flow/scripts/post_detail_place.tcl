@@ -1,0 +1,2 @@
+# Supply pins of the buffers that placement and repair added since the grid was built
+global_connect
