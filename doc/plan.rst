@@ -284,6 +284,44 @@ Every clock gate is ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
 ``scan_en``. The register bridge crosses with two-stage synchronizers on the
 request and acknowledge levels, and the held fields are qualified by them.
 
+Floorplan
+---------
+
+Utilization counts standard cells, taps and macros over the core, as the
+flow's ``CORE_UTILIZATION`` and sign-off's placement figure do, and starts
+at 45%. Synthesis gives 0.729 mm2 of standard cells. The floorplan strips
+0.020 mm2 of synthesis buffers, the scan swap adds 0.095 mm2 (15,069 flops)
+and the taps 0.082 mm2, so cells come to 0.886 mm2. With 2.467 mm2 of macros
+the core must be (2.467 + 0.886) / 0.45 = 7.45 mm2, or 3343 x 2229 um at
+1.5 to 1. Whole sites and rows make it 3350.18 x 2233.12 um (44.8% at the
+floorplan), 10 um inside a die of 3370.42 x 2254.88 um.
+
+.. code-block:: text
+
+                        north: s_axis_* pins, centre
+   +--------------------------------------------------------------+
+   |  engine 0            dispatcher              engine 1         |
+   |  [A0 MX][B0 MX]   centre channel    [A1 MX][B1 MX]           |
+   W  spine: capture registers, dequantizer, IDCT  [transpose R0]  |
+   |  [A2 R0][B2 R0]   centre channel    [A3 R0][B3 R0]           |
+   |  engine 2            output stage           engine 3         |
+   +--------------------------------------------------------------+
+                        south: pix_* pins, centre
+   west: reg_*, clocks, resets, scan
+
+The eight buffer macros stand in two rows of four, with 60 um side channels,
+a 150 um centre channel and a 560 um spine between the rows. The top row is
+mirrored (MX), so every ``dout1`` edge faces the spine and every port-0 edge
+faces its engine. The transpose macro sits in the spine just east of the
+centre channel, so the far engines' FIFO writes pass it on their way down.
+A macro's top edge goes 0.8 um above a multiple of 6.9 um, where the pins on
+its side edges meet their tracks. ``flow/scripts/macros.tcl`` finds the
+macros by master and path and checks the channels.
+
+Spare cells (flops, buffers, AND, OR and mux gates with tied inputs) are
+placed beside each engine's adaptation loop, beside ``vdec_regs``, and about
+every 500 um along the spine and centre channels.
+
 Power
 -----
 
@@ -291,7 +329,11 @@ Layers met1 to met5 carry signals, met4 and met5 the grid. The parent's grid
 meets ours only at the ends of the met5 straps on the west and east edges.
 The heaviest load (IDCT, dequantizer and transpose, about 20 mW) sits in the
 spine centre, the point farthest from both feeds, so the met5 straps are
-denser over the spine. Each macro is counted at 4 mW.
+denser over the spine. Each macro is counted at 4 mW. The met5 straps are
+3.2 um wide every 27.2 um, and 4.8 um over the spine, after a first grid
+dropped 1.94% at the south centre once placed. ``flow/scripts/ir_drop.tcl``
+writes the strap ends as the sign-off configuration's sources
+(``signoff/vdec_power_sources.toml``).
 
 ECO
 ---

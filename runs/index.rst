@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is the worst at
+ss_100C_1v60 (setup) or ff_n40C_1v95 (hold), with OCV and uncertainty.
+Before the clock tree, clocks are ideal. Records of each run follow the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01 trial synthesis, ENGINES 3
+     - d44d48c (``rtl/vdec.sv`` default 3, scratch)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 90,050
+     - 2,525,119 incl. 7 macros
+   * - r01 trial synthesis, ENGINES 4
+     - d44d48c
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 103,072
+     - 3,195,988 incl. 9 macros
+   * - r02 placement, engine regions kept to detailed placement
+     - RTL of d44d48c, flow scripts before 5d7ed7b
+     - detailed placement failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r03 placement
+     - 5d7ed7b
+     - global and detailed placement, scan
+     - +0.289
+     - 0
+     - +0.050
+     - 3 (trial global route)
+     - not routed
+     - 108,358 + 65,893 taps
+     - 887,000 cells, 46% utilization
+
+Records
+-------
+
+* ``r01_trial_synthesis.rst``
+* ``r03_placement.rst``
