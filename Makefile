@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: test model-test cases function early checks engine-equiv signoff
+.PHONY: test model-test cases function early engine-equiv scan-shift reset-x
 
 # CI: model tests, sign-off's function checks, the flow through global
 # placement, and the checks of the placed design
@@ -26,3 +26,11 @@ early:
 
 engine-equiv:
 	bash scripts/engine_equiv.sh
+
+# Shift through all nine chains of the placed netlist (about 8 minutes)
+scan-shift:
+	BUILD_DIR=$(BUILD_DIR) bash scripts/scan_shift_sim.sh $(FLOW_RESULTS)/3_place.odb
+
+# Four-state simulation: no control output unknown during and after reset
+reset-x:
+	BUILD_DIR=$(BUILD_DIR) bash scripts/reset_x_check.sh

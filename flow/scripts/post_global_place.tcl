@@ -319,7 +319,7 @@ namespace eval vdec_place {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set name scan_enable_${level}_[incr count]
       set buffer [odb::dbInst_create $block [$db findMaster ${library}$master] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
