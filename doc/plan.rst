@@ -338,7 +338,13 @@ writes the strap ends as the sign-off configuration's sources
 ECO
 ---
 
-Revision A leaves ``CONTROL`` bit 0 reserved. Revision B adds the bit and the
+Revision A leaves ``CONTROL`` bit 0 reserved. The ECO adds its codebook
+select in series on the frozen loop, about 0.7 to 0.9 ns at ss, so the loop
+keeps at least 0.9 ns of slack at ss with OCV. A fresh synthesis of the
+patched RTL would restructure the loop around the new class and understate
+that delay, so the reserve is set only by running the actual ECO script on a
+routed trial base, with the 300-cell limit and every freeze applied, and
+reading the extracted loop delay before and after. Revision B adds the bit and the
 level rule as a script on the routed base database, with the RTL and test
 changes as a patch in ``eco/``. Spare flops, buffers and gates are placed from
 the first placement beside each engine's adaptation loop, beside

@@ -262,8 +262,18 @@ Not covered
 -----------
 
 * The level rule of revision B. Every run decodes with ``LEVEL_RULE`` at 0,
-  and the model is called with ``level_rule=False``.
-* Scan shift and test mode, which the scan simulation covers.
+  and the model is called with ``level_rule=False``. The parameters of its
+  codebook E8 are a working assumption. Once the customer's encoder is
+  qualified, its sample codewords become a directed case of their own, so
+  that model, RTL and test no longer share one reading of the rule.
+* The adaptation loop's reserve for the ECO. It is measured by running the
+  ECO script itself on a routed trial base under the 300-cell limit, with
+  the loop's extracted delay before and after. Until that run exists the
+  reserve stays at 0.9 ns or more in placed and routed timing.
+* Scan shift and test mode. ``scripts/scan_shift_sim.sh`` shifts a pattern
+  longer than every chain through the placed netlist instead, and
+  ``scripts/reset_x_check.sh`` checks in a four-state simulator that no
+  control output is unknown during or after reset.
 * A matrix word that changes in the middle of a block pair. Only whole pairs
   can be told apart, because the order of reads within a pair is not part of
   the specification.

@@ -40,3 +40,8 @@ to_ns = "load_end_ns"
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAMs' 0.04 ns transition limit on address and mask pins is only the edge of tables that do not change with slew; the SDC holds every net to 0.75 ns"
+
+[[fault]]
+patch = "tests/faults/engine_equiv.patch"
+command = "bash scripts/engine_equiv.sh"
+says = "FAIL"

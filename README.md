@@ -56,11 +56,15 @@ Closed:
   database.
 - `ENGINES` is 4: three engines reach only 104.3 Msample/s
   (`runs/r01_trial_synthesis.rst`).
+- The scan shift simulation through all nine chains of the placed netlist
+  (`make scan-shift`, 2,003 bits a chain, no mismatch) and the four-state
+  reset check on the RTL (`make reset-x`, run in CI).
 
 Open:
 
-- Clock tree, routing, GDS and a whole `signoff run`; the skew, idle power,
-  scan shift and four-state reset checks on the final netlist; RTL freeze.
+- Clock tree, routing, GDS and a whole `signoff run` (`make signoff` does
+  not exist yet); the skew and idle power checks; the scan shift and reset
+  checks on a final netlist; RTL freeze.
 - The synthesized size is about three times the planned 36,000 cells, mostly
   the engine FIFOs (32,744 cells, of which a plainer mapping would save about
   half) and the IDCT multipliers (29,312). The locked planned size is 72,000.
@@ -99,3 +103,6 @@ off.
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
 | `make cases` | Regenerates `tests/cases` from the model |
+| `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
+| `make reset-x` | Four-state reset check of the RTL |
+| `make engine-equiv` | Proves the restructured engine equal to the first-written one |
