@@ -50,7 +50,7 @@ table.
      - 
      - 
    * - r03 placement
-     - 5d7ed7b
+     - 5d7ed7b, again on 3d77431
      - global and detailed placement, scan
      - +0.289
      - 0

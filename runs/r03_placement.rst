@@ -55,6 +55,11 @@ met1 and 1 on met3, in the 80 um gap between the transpose macro and the
 macro above it, crowded with IDCT multipliers. Usage was 18% overall. This is
 open for the routing stage.
 
+The same flow on commit 3d77431, from a clean clone with an empty home
+folder as CI runs it, gave the same figures to the last digit, and ``make
+scan-shift`` on that placed netlist shifted 2,003 bits through each of the
+nine chains with no mismatch (465 s in Icarus). The CI script took 21 minutes
+and passed all seven of its checks.
+
 Not checked at this stage: the clock tree, routing, extracted timing, hold
-after the tree, the scan shift simulation on this netlist, and the IR drop at
-the workload's activity.
+after the tree, and the IR drop at the workload's activity.
