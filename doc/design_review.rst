@@ -64,23 +64,26 @@ Where the covering test is not written or not run yet, the row says so.
        into the last stage resets the whole domain during shift.
      - serious
      - In test mode each domain's reset comes straight from its port.
-     - Scan shift simulation through every chain (not written yet).
+     - ``scripts/scan_shift_sim.sh`` on the placed netlist of run r03, with
+       the resets held inactive: 2,003 bits through each of the nine chains,
+       no mismatch.
    * - 7
      - Fine clock gates from synthesis have no working test enable, so a
        FIFO word's flops cannot shift.
      - serious
      - Every gate is ``sdlclkp``. Synthesis ties the test enable low and the
        scan step connects it to ``scan_en``.
-     - ``scripts/check_clock_gates.tcl`` on the placed netlist, and the
-       scan shift simulation (not written yet).
+     - ``scripts/check_clock_gates.tcl`` on the placed netlist (326 gates,
+       all on ``scan_en``), and ``scripts/scan_shift_sim.sh``, whose chains
+       run through the FIFO words.
    * - 8
      - The ECO adds about 0.8 ns to the adaptation loop, more than a reserve
        measured at placement would show.
      - serious
      - The loop keeps at least 0.9 ns of reserve at ss with OCV. The
        reserve is measured on the routed, extracted base.
-     - Loop slack reported separately at placement (this run), and on the
-       routed base and the ECO database (not run yet).
+     - Loop slack reported separately at placement (run r03: 2.68 ns or
+       more), and on the routed base and the ECO database (not run yet).
    * - 9
      - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
        both in frozen regions, and the four engine copies already use about
@@ -98,8 +101,8 @@ Where the covering test is not written or not run yet, the row says so.
      - serious
      - met5 sized from a power map, denser over the spine, checked at
        floorplan with sources at the strap ends only.
-     - ``analyze_power_grid`` at floorplan (``runs/``) and the sign-off ir
-       check (not run yet).
+     - ``analyze_power_grid`` at floorplan and placement (run r03: 0.69%
+       at worst) and the sign-off ir check (not run yet).
    * - 11
      - Seven of nine read-address pins of each macro face away from the
        spine, and a transpose macro at the centre blocks both centre
@@ -107,7 +110,9 @@ Where the covering test is not written or not run yet, the row says so.
      - minor
      - A read-address register copy at each macro's side channel, and the
        transpose placed off the centre line.
-     - Global-route congestion around the macro edges (not run yet).
+     - A trial global route after run r03 left 3 overflowing edges, all in
+       the gap between the transpose and the macro above it, not at the
+       buffer macros' read-address edges. Open for the routing stage.
    * - 12
      - Matrix writes can be lost behind the dequantizer's clock gate, or
        mix within a slice.
