@@ -18,8 +18,9 @@ The picture is the placed design of the run named in the table below.
 ## Targets and results
 
 Figures come from run r03 (`runs/r03_placement.rst`, commit 5d7ed7b) for
-the layout and from `signoff run --only lock,design,bench,coverage,mutants`
-on commit b47be3a for the function checks. Nothing is routed yet, so no
+the layout and from `signoff run --only lock,design,bench,mutants` on commit b47be3a
+(repeated by CI on 3d77431) and `--only coverage` on 87b885a for the
+function checks. Nothing is routed yet, so no
 figure here is signed off.
 
 | Target | Limit | Measured | Source |
@@ -34,7 +35,7 @@ figure here is signed off.
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
 | Utilization at the floorplan | 45% | 44.76% | r03 |
 | Bench on RTL | every run passes | 8 of 8 | b47be3a |
-| Coverage (lines, branches) | 90% | passes | b47be3a |
+| Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 87b885a |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | b47be3a |
 | Cells (planned 36,000, an estimate) | | 103,072 synthesized, 108,358 placed | r01, r03 |
 
