@@ -75,6 +75,23 @@ export POST_DETAIL_PLACE_TCL = $(VDEC_FLOW)/scripts/post_detail_place.tcl
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.03
 
+# Clock tree
+# The flow's repair after the tree would still see port delays counted from
+# ideal clocks, so repair runs in POST_CTS_TCL once the SDC is read again.
+export PRE_CTS_TCL = $(VDEC_FLOW)/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VDEC_FLOW)/scripts/post_cts.tcl
+export VDEC_SDC_FILE = $(VDEC_FLOW)/constraints/vdec_flow.sdc
+
+# Global route
+# Antenna repair runs in POST_GLOBAL_ROUTE_TCL with a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+# The flow's repair at this stage has no bound, and it cycles on the enable
+# paths into the unit clock gates, which the tree leaves short, so it stays off.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the
 # placement report (report_place.tcl) gives the figures that we use.

@@ -1,4 +1,4 @@
-# Physical flow: synthesis through global placement, and its checks
+# Physical flow: synthesis to GDS, and the checks of the placed design
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A check's log fails it on any object that an SDC names and the design lacks
 FLOW_UNMATCHED = not found|no valid objects
 
-.PHONY: synth floorplan place ci-flow flow-checks
+.PHONY: synth floorplan place cts global-route route finish ci-flow flow-checks
 
 $(FLOW_VIEWS)/done: flow/scripts/macro_views.py
 	python3 flow/scripts/macro_views.py $(FLOW_VIEWS)
@@ -53,6 +53,20 @@ $(FLOW_REPORTS)/ir_place/ir_drop.txt: $(FLOW_RESULTS)/3_place.odb flow/scripts/i
 	  openroad -no_splash -exit -threads $(FLOW_CORES) flow/scripts/ir_drop.tcl > $(FLOW_LOGS)/vdec_ir_place.log 2>&1 \
 	  || { tail -5 $(FLOW_LOGS)/vdec_ir_place.log; rm -f $@; exit 1; }
 	cat $@
+
+# The tree and global route write their reports from their own hooks
+cts: place
+	$(ORFS) cts
+
+global-route: cts
+	$(ORFS) grt
+
+route: global-route
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+	@echo "Final database: $(FLOW_RESULTS)/6_final.odb"
 
 # Constraints of every mode, supplies, floorplan and scan targets, clock gates
 flow-checks:
