@@ -60,8 +60,20 @@ table.
      - 108,358 + 65,893 taps
      - 887,000 cells, 46% utilization
 
+   * - r04 clock tree and global route
+     - after 3d77431
+     - clock tree; global route stopped
+     - -6.50 (after tree)
+     - -552
+     - +0.025
+     - 69 to 94 edges, not converged
+     - not routed
+     - 
+     - 
+
 Records
 -------
 
 * ``r01_trial_synthesis.rst``
 * ``r03_placement.rst``
+* ``r04_clock_tree.rst``

@@ -31,7 +31,7 @@ figure here is signed off.
 | Setup and hold, shift mode | at least 0 ns | not timed yet | |
 | Adaptation loop reserve for the ECO | at least 0.9 ns | 2.68 ns slack, placed | r03 |
 | Static IR drop per rail | at most 2% | 0.69% at default activity | r03 |
-| Core-domain skew | at most 0.7 ns | no clock tree yet | |
+| Core-domain skew | at most 0.7 ns | 1.91 ns arrival spread at ss, first tree, unrouted | r04 |
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
 | Utilization at the floorplan | 45% | 44.76% | r03 |
 | Bench on RTL | every run passes | 8 of 8 | b47be3a |
@@ -70,7 +70,10 @@ Open:
   the engine FIFOs (32,744 cells, of which a plainer mapping would save about
   half) and the IDCT multipliers (29,312). The locked planned size is 72,000.
   `signoff/pending` lists it.
-- Three overflowing global-route edges beside the transpose macro.
+- A first clock tree (run r04) spreads `clk` arrivals by 1.91 ns at ss
+  against the 0.7 ns target, and misses setup by up to 6.5 ns on the enable
+  paths into the unit clock gates; global routing overflows at the channel
+  mouths (69 to 94 edges) and has not converged (`runs/r04_clock_tree.rst`).
 - The ECO revision and the parameters of its new codebook, which are the
   project's working assumption until the customer confirms them.
 - Two mutation survivors change only clock gating, so no functional test can
