@@ -61,7 +61,7 @@ table.
      - 887,000 cells, 46% utilization
 
    * - r04 clock tree and global route
-     - after 3d77431
+     - 85890bd
      - clock tree; global route stopped
      - -6.50 (after tree)
      - -552

@@ -2,7 +2,7 @@ Clock tree and global route, first pass
 =======================================
 
 ``make cts`` and ``make global-route`` on the placed design of run r03, with
-the stages of commit after 3d77431 (``flow/scripts/post_cts.tcl``,
+the stages of commit 85890bd (``flow/scripts/post_cts.tcl``,
 ``pre_global_route.tcl``). This run failed. It is recorded because it
 decides the next work on the clock structure and the floorplan.
 
