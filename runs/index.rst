@@ -75,5 +75,6 @@ Records
 -------
 
 * ``r01_trial_synthesis.rst``
+* ``r02_regions_detail_place.rst``
 * ``r03_placement.rst``
 * ``r04_clock_tree.rst``
