@@ -142,8 +142,9 @@ Engine to reader
 ~~~~~~~~~~~~~~~~
 
 When a component is decoded the engine raises ``comp_valid`` with
-``comp_desc[16:0]`` (the descriptor fields above) and holds them until the
-reader pulses ``comp_take``. The engine then writes nothing into its buffers
+``comp_desc[15:0]`` (the descriptor's bits 16 and 14:0, without the empty
+flag, which only the engine reads) and holds them until the reader pulses
+``comp_take``. The engine then writes nothing into its buffers
 until the reader pulses ``buf_free``, once the last word of the component has
 been read and cleared.
 

@@ -44,7 +44,7 @@ module vdec #(
 
   // engines, buffers and reader
   logic [ENGINES-1:0]    comp_valid;
-  logic [ENGINES*17-1:0] comp_desc;
+  logic [ENGINES*16-1:0] comp_desc;
   logic [ENGINES-1:0]    comp_take;
   logic [ENGINES-1:0]    buf_free;
   logic [ENGINES-1:0]    clr_en;
@@ -134,7 +134,7 @@ module vdec #(
       .buf_half   (buf_half),
       .buf_data   (buf_data),
       .comp_valid (comp_valid[e]),
-      .comp_desc  (comp_desc[17*e +: 17]),
+      .comp_desc  (comp_desc[16*e +: 16]),
       .comp_take  (comp_take[e]),
       .buf_free   (buf_free[e]),
       .busy       ()

@@ -12,7 +12,7 @@ module vdec_dequant #(
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [ENGINES-1:0]    comp_valid,
-  input  logic [ENGINES*17-1:0] comp_desc,
+  input  logic [ENGINES*16-1:0] comp_desc,
   output logic [ENGINES-1:0]    comp_take,
   output logic [ENGINES-1:0]    buf_free,
   output logic [ENGINES-1:0]    clr_en,
@@ -183,7 +183,7 @@ module vdec_dequant #(
   end
 
   // capture registers beside the macros (stage 3)
-  logic [31:0]            capture [MACROS];
+  logic [MACROS-1:0][31:0] capture;
   logic                   s3_valid;
   logic [MACROS-1:0]      s3_select;
   logic [ENGINE_BITS-1:0] s3_engine;

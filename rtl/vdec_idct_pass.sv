@@ -106,7 +106,7 @@ module vdec_idct_pass #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [15:0]    in_word;
     logic signed [15:0]    collect [7];
-    logic signed [15:0]    working [8];
+    logic [7:0][15:0]      working;
     logic signed [27:0]    product [4];
     logic signed [31:0]    product_sum;
     logic signed [31:0]    even_sum;

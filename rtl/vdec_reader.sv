@@ -9,7 +9,7 @@ module vdec_reader #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic [ENGINES-1:0]         comp_valid,
-  input  logic [ENGINES*17-1:0]      comp_desc,
+  input  logic [ENGINES*16-1:0]      comp_desc,
   output logic [ENGINES-1:0]         comp_take,
   input  logic                       pair_credit,
   output logic                       take_request,
@@ -28,7 +28,7 @@ module vdec_reader #(
   localparam int CREDIT_BITS = $clog2(TRANSPOSE_BUFFERS + 1);
 
   logic [ENGINE_BITS-1:0] engine_pointer;
-  logic [16:0]            descriptor;
+  logic [15:0]            descriptor;
   logic [1:0]             component;
   logic [1:0]             log2_macroblocks;
   logic                   interlaced;
@@ -43,7 +43,7 @@ module vdec_reader #(
   logic [5:0]             scan_index;
 
   // component hand-over
-  assign descriptor = comp_desc[engine_pointer * 17 +: 17];
+  assign descriptor = comp_desc[engine_pointer * 16 +: 16];
   assign take_request = comp_valid[engine_pointer] && !active;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,7 +71,7 @@ module vdec_reader #(
       log2_macroblocks <= descriptor[3:2];
       interlaced <= descriptor[4];
       issue_scale <= descriptor[14:5];
-      slice_last <= descriptor[16];
+      slice_last <= descriptor[15];
     end
   end
 

@@ -18,7 +18,7 @@ module vdec_engine_ref (
   output logic        buf_half,
   output logic [15:0] buf_data,
   output logic        comp_valid,
-  output logic [16:0] comp_desc,
+  output logic [15:0] comp_desc,
   input  logic        comp_take,
   input  logic        buf_free,
   output logic        busy
@@ -56,7 +56,7 @@ module vdec_engine_ref (
 
   logic [2:0]  phase;
   logic        buffer_held;
-  logic [16:0] descriptor;
+  logic [15:0] descriptor;
   logic        pop_pulse;
   logic [63:0] word0;
   logic [63:0] word1;
@@ -390,7 +390,7 @@ module vdec_engine_ref (
         // descriptor changes only the phase and the held descriptor.
         IDLE: begin
           if (head_valid) begin
-            descriptor <= head_word[16:0];
+            descriptor <= {head_word[16], head_word[14:0]};
           end
           word_valid     <= '0;
           last_fetched   <= 1'b0;
