@@ -76,8 +76,13 @@ export POST_DETAIL_PLACE_TCL = $(VDEC_FLOW)/scripts/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The flow's repair after the tree would still see port delays counted from
-# ideal clocks, so repair runs in POST_CTS_TCL once the SDC is read again.
+# The tree builder's own latency balancing delayed whole units behind their
+# gates by up to 1.9 ns, so it is turned off and flow/scripts/clock_balance.tcl
+# balances the branches after the tree. The flow's repair after the tree would
+# still see port delays counted from ideal clocks, so repair runs in
+# POST_CTS_TCL once the SDC is read again, with a setup margin for routing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export SETUP_SLACK_MARGIN = 0.15
 export PRE_CTS_TCL = $(VDEC_FLOW)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VDEC_FLOW)/scripts/post_cts.tcl

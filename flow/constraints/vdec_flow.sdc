@@ -1,5 +1,5 @@
-# vdec flow constraints: the functional ones with scan_en and test_mode left
-# free, so that placement and repair also see the shift and bypass paths
+# vdec flow constraints: the functional ones with scan_en left free, so that
+# placement and repair also see the shift paths
 
 # Core clock
 create_clock -name clk -period 12.5 [get_ports clk]
@@ -76,6 +76,19 @@ set_output_delay {*}$register_clock -max 16.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_clock -min 0.0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_clock -max 5.0 [get_ports test_mode]
 set_input_delay {*}$core_clock -min 0.0 [get_ports test_mode]
+
+# test_mode is held at 0, as in the functional mode, because the bypass paths
+# that it selects lead from the reset ports straight to the flops, and only
+# the shift mode times them, at 20 MHz. Left free, it reached the unit clock
+# gates through the reset bypass 5 ns after the mean clock arrival.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en changes only between shift and capture, at the tester's pace, and
+# both sign-off modes hold it constant, so no timed cycle launches from it.
+# Counted from the mean clock arrival it would meet the clock gates' test
+# pins, which the tree reaches 3 to 5 ns earlier, so its setup is left out.
+# Hold stays, so that the shift paths that it selects are repaired.
+set_false_path -setup -from [get_ports scan_en]
 
 # Resets
 # Assertion is asynchronous and release goes through each domain's own

@@ -1,89 +1,42 @@
-# After the clock tree: port budgets against the built tree, then timing repair
+# After the clock tree: drive the clock ports, balance the gated branches,
+# then repair against port budgets counted from the built tree
+
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # The SDC counts port delays from the registers' mean clock arrival, which
 # it only reads from the tree once this is set. SDC_FILE is unset by this
 # stage, so the path comes in VDEC_SDC_FILE.
 set ::clock_tree_built 1
 source $::env(VDEC_SDC_FILE)
+
+# Clock ports
+vdec_balance::drive_port clk
+vdec_balance::drive_port reg_clk
 estimate_parasitics -placement
 
-# Unit gates
-# The tree builder left each unit's registers up to 1.5 ns early against
-# the rest of clk, and put its own delay buffers below the unit gates. We
-# add clkbuf_16 stages (0.215 ns each at the slow corner, measured in this
-# tree) ahead of each unit gate until its registers' mean arrival meets the
-# mean of the registers outside the unit gates, whose arrival stays put.
-set unit_gate_pattern {/u_gate$}
-set stage_delay 0.215e-9
-set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set arrivals {}
-set fixed {}
-foreach {pin corners} [dict get [::clock_arrival::latencies] clk] {
-  set arrival [dict get $corners slow]
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set unit ""
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" } {
-      error "post_cts: clock net [$net getName] has no driver"
-    }
-    if { [string match *sdlclkp* [[$driver getMaster] getName]] } {
-      if { [regexp $unit_gate_pattern [$driver getName]] } {
-        set unit $driver
-      }
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
-  }
-  if { $unit eq "" } {
-    lappend fixed $arrival
-  } else {
-    dict lappend arrivals $unit $arrival
+# Balance at the slow corner, in three passes
+foreach {port clock} {clk clk reg_clk reg_clk} {
+  set target [vdec_balance::run $port $clock slow 0.12e-9]
+  estimate_parasitics -placement
+  foreach pass {2 3} {
+    vdec_balance::run $port $clock slow 0.12e-9 $target
+    estimate_parasitics -placement
   }
 }
-if { [dict size $arrivals] == 0 || [llength $fixed] == 0 } {
-  error "post_cts: found [dict size $arrivals] unit gates and [llength $fixed] registers outside them"
-}
-set target [expr {[tcl::mathop::+ {*}$fixed] / [llength $fixed]}]
-foreach {gate values} $arrivals {
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set count [expr {int(round(($target - $mean) / $stage_delay))}]
-  utl::info FLW 910 "[$gate getName]: [llength $values] registers, mean arrival [format %.3f [expr {$mean * 1e9}]] ns, [expr {max($count, 0)}] delay stages"
-  set clock_pin [$gate findITerm CLK]
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set name [regsub -all {[][/\.]+} [$gate getName] _]delay_$stage
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    set source [$clock_pin getNet]
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    $clock_pin connect $net
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-  }
-}
-global_connect
-estimate_parasitics -placement
+utl::info FLW 921 "$vdec_balance::inserted clock delay stages"
 
-# Port budgets again, from the new mean arrival
+# Port budgets again, from the balanced arrival
 source $::env(VDEC_SDC_FILE)
 
-# Setup, then hold with HOLD_SLACK_MARGIN, at both corners. Setup repair
-# is bounded because paths into the clock gates lose the tree's insertion
-# delay, which no resizing wins back, and it cycled on them for minutes.
+# Setup with a margin for routing, then hold with HOLD_SLACK_MARGIN, at both corners
 repair_timing_helper -setup -max_iterations 300
 repair_timing_helper -hold
 
-# Legalize the delay stages and repair buffers
+# Legalize the delay stages and repair buffers. Legalization moves cells by
+# up to 150 um, so hold is repaired once more on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

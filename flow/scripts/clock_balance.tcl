@@ -1,0 +1,217 @@
+# Clock latency balancing after the tree
+#
+# The tree builder balances each gated net on its own, so sinks behind a unit
+# gate and a fine gate arrive up to 5 ns after those on the root net. We walk
+# the tree from the clock port and delay every branch whose latest sink is
+# early against the latest sink of the clock, at the highest point where a
+# whole branch is early. Delay stages are clock delay buffers for whole
+# multiples of their delay and small clock buffers for the rest. The stage
+# delays are those measured at the slow corner in this tree.
+
+namespace eval vdec_balance {
+  variable tree_pattern {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
+  variable stages {{sky130_fd_sc_hd__clkdlybuf4s50_1 0.85e-9} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60e-9} {sky130_fd_sc_hd__clkbuf_2 0.25e-9}}
+  variable arrival
+  variable latest
+  variable inserted 0
+
+  proc key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc is_tree_cell {inst} {
+    variable tree_pattern
+    return [regexp $tree_pattern [[$inst getMaster] getName]]
+  }
+
+  proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+
+  # Latest sink arrival below a load pin, or "" when no sink is below it
+  proc latest_below {iterm} {
+    variable arrival
+    variable latest
+    set name [key $iterm]
+    if { [info exists latest($name)] } {
+      return $latest($name)
+    }
+    set inst [$iterm getInst]
+    set value ""
+    if { [info exists arrival($name)] } {
+      set value $arrival($name)
+    } elseif { [is_tree_cell $inst] } {
+      set output [output_of $inst]
+      if { $output ne "" && [$output getNet] ne "NULL" } {
+        foreach load [loads [$output getNet]] {
+          set below [latest_below $load]
+          if { $below ne "" && ($value eq "" || $below > $value) } {
+            set value $below
+          }
+        }
+      }
+    }
+    set latest($name) $value
+    return $value
+  }
+
+  # Stage masters for a delay, coarse first
+  proc chain_for {need} {
+    variable stages
+    set chain {}
+    set rest $need
+    foreach stage [lrange $stages 0 end-1] {
+      lassign $stage master delay
+      while { $rest >= $delay } {
+        lappend chain $master
+        set rest [expr {$rest - $delay}]
+      }
+    }
+    lassign [lindex $stages end] master delay
+    set fine [expr {int(floor($rest / $delay + 0.5))}]
+    for {set i 0} {$i < $fine} {incr i} {
+      lappend chain $master
+    }
+    return $chain
+  }
+
+  proc chain_delay {chain} {
+    variable stages
+    set total 0.0
+    foreach master $chain {
+      foreach stage $stages {
+        if { [lindex $stage 0] eq $master } {
+          set total [expr {$total + [lindex $stage 1]}]
+        }
+      }
+    }
+    return $total
+  }
+
+  # Delay stages between a load pin and its net, placed at the pin. An SRAM's
+  # clock pin can lie 400 um from the macro's origin, and a delay stage left
+  # there drove that wire 1.5 ns slower than its estimate.
+  proc insert_chain {iterm chain} {
+    variable inserted
+    set block [ord::get_db_block]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source [$iterm getNet]
+    $iterm disconnect
+    foreach master_name $chain {
+      set master [[ord::get_db] findMaster $master_name]
+      set name "clock_delay_$inserted"
+      incr inserted
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      foreach pin [$buffer getITerms] {
+        set mterm [$pin getMTerm]
+        if { [$mterm getSigType] ne "SIGNAL" } {
+          continue
+        }
+        if { [$pin isInputSignal] } {
+          $pin connect $source
+        } elseif { [$pin isOutputSignal] } {
+          $pin connect $net
+        }
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set source $net
+    }
+    $iterm connect $source
+  }
+
+  # A clock buffer beside the port, which otherwise drives the wire to the
+  # tree's root across half the die with a 1.5 ns edge
+  proc drive_port {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set buffer [odb::dbInst_create $block $master "${port_name}_root"]
+    set net [odb::dbNet_create $block "${port_name}_root"]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set core [$block getCoreArea]
+    set x [expr {max([$box xMax], [$core xMin]) + 10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
+  proc pad {net shift target threshold} {
+    set padded 0
+    foreach load [loads $net] {
+      set below [latest_below $load]
+      if { $below eq "" } {
+        continue
+      }
+      set need [expr {$target - $below - $shift}]
+      set added 0.0
+      if { $need > $threshold } {
+        set chain [chain_for $need]
+        if { [llength $chain] > 0 } {
+          insert_chain $load $chain
+          set added [chain_delay $chain]
+          incr padded
+        }
+      }
+      set inst [$load getInst]
+      if { [is_tree_cell $inst] } {
+        set output [output_of $inst]
+        if { $output ne "" && [$output getNet] ne "NULL" } {
+          incr padded [pad [$output getNet] [expr {$shift + $added}] $target $threshold]
+        }
+      }
+    }
+    return $padded
+  }
+
+  # One pass. Later passes keep the first pass's target and add what the
+  # stages' estimates left short.
+  proc run {port_name clock scene threshold {target ""}} {
+    variable arrival
+    variable latest
+    array unset arrival
+    array unset latest
+    set pins [dict get [::clock_arrival::latencies {}] $clock]
+    set latest_sink ""
+    dict for {pin corners} $pins {
+      set value [dict get $corners $scene]
+      set arrival([key [sta::sta_to_db_pin $pin]]) $value
+      if { $latest_sink eq "" || $value > $latest_sink } {
+        set latest_sink $value
+      }
+    }
+    if { $target eq "" } {
+      set target $latest_sink
+    }
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set padded [pad $net 0.0 $target $threshold]
+    utl::info FLW 920 "Clock $clock: [dict size $pins] sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns, target [format %.3f [expr {$target * 1e9}]] ns, $padded branches delayed"
+    return $target
+  }
+}
