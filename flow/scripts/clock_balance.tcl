@@ -148,7 +148,7 @@ namespace eval vdec_balance {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set buffer [odb::dbInst_create $block $master "${port_name}_root"]
-    set net [odb::dbNet_create $block "${port_name}_root"]
+    set net [odb::dbNet_create $block "${port_name}_root_net"]
     $net setSigType CLOCK
     foreach iterm [$port_net getITerms] {
       $iterm disconnect
