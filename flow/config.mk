@@ -93,9 +93,8 @@ export VDEC_SDC_FILE = $(VDEC_FLOW)/constraints/vdec_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# The flow's repair at this stage has no bound, and it cycles on the enable
-# paths into the unit clock gates, which the tree leaves short, so it stays off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics, with the setup margin of the tree's repair
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the

@@ -59,3 +59,6 @@ foreach prefix [::vdec_names::engines] {
   }
   utl::info FLW 905 "Engine $engine: $members cells kept between y [expr {$bottom / 1000.0}] and [expr {$top / 1000.0}] um."
 }
+
+# Channels between the macros
+source [file join [file dirname [info script]] channel_blockages.tcl]
