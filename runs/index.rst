@@ -78,3 +78,5 @@ Records
 * ``r02_regions_detail_place.rst``
 * ``r03_placement.rst``
 * ``r04_clock_tree.rst``
+* ``r05_clock_balance.rst``
+* ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes

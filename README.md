@@ -40,6 +40,15 @@ figure here is signed off.
 | Cells (planned 36,000, an estimate) | | 103,072 synthesized, 108,358 placed | r01, r03 |
 
 
+## RTL freeze
+
+The RTL is frozen at commit 8119cea, after it passed the bench, gate-level
+simulation, mutants and coverage. Its synthesized standard cells take
+728,735 um2 and the nine macros 2,467,020 um2. At 45% utilization and 1.5:1
+that fixes the die at 3370.42 x 2254.88 um (7,599,893 um2) around a core of
+3350.18 x 2233.12 um (`runs/rtl_freeze.rst`). A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
 ## Status
 
 Closed:
