@@ -189,6 +189,22 @@ Each engine, the dequantizer and each IDCT pass has its own unit clock gate
 the unit, including matrix writes. Finer gates come from synthesis and are
 connected to ``scan_en`` by the scan step.
 
+So a register sees the clock through up to two gates, and a gate sits higher
+in the tree than its registers. The tree builder builds a tree below each
+gate on its own and does not balance them against each other, so we do that
+after the tree (``flow/scripts/clock_balance.tcl``). A clock buffer beside
+each clock port drives the wire into the die. Then every branch whose latest
+sink arrives early against the clock's latest sink gets clock delay buffers
+at its input, at the highest point where the whole branch is early. The
+registers on the root net and the SRAM clock pins take the most, about 4 ns
+at ss, which the gated branches spend in their gates and subtrees.
+
+The price is insertion delay (about 8.4 ns at ss, 3.3 ns at ff) and the OCV
+derate on it. Port budgets count from the registers' mean arrival, so the
+insertion delay itself costs the ports nothing. The enable of a unit gate
+has a cycle less the gate's early arrival (about 3 to 5 ns), which its
+short enable logic meets after repair.
+
 Memories
 --------
 
