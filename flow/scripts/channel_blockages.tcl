@@ -13,12 +13,13 @@ set channel_limit [expr {round(160.0 * $dbu)}]
 # their mouths, while the side and centre channels (16 pins) did not.
 set pin_limit 40
 
-# A mouth is blocked from 100 um inside to 25 um beyond the channel's end,
-# which covers the overflow seen without blockages. The middle stays open
-# for the row-pass lane that spans the transpose macro, since that lane
-# split and lost 0.6 ns when the whole channel was blocked.
-set mouth_inside [expr {round(100.0 * $dbu)}]
-set mouth_outside [expr {round(25.0 * $dbu)}]
+# Such a channel is blocked over its whole length and 25 um beyond each end.
+# With only the mouths blocked, the placer put a row-pass lane of the IDCT in
+# the middle of the channel above the transpose macro, and once the tree was
+# built global route still overflowed there after 60 extra passes. With the
+# whole channel blocked the lane splits and loses about 0.6 ns at placement,
+# which repair after the tree wins back.
+set overhang [expr {round(25.0 * $dbu)}]
 
 # Macro outlines, and walls just outside the core for its edges
 set outlines {}
@@ -132,23 +133,18 @@ foreach channel $channels {
   }
 
   if { $axis eq "x" } {
-    set mouths [list \
-      [list [expr {$x0 - $mouth_outside}] $y0 [expr {$x0 + $mouth_inside}] $y1] \
-      [list [expr {$x1 - $mouth_inside}] $y0 [expr {$x1 + $mouth_outside}] $y1]]
+    set x0 [expr {$x0 - $overhang}]
+    set x1 [expr {$x1 + $overhang}]
   } else {
-    set mouths [list \
-      [list $x0 [expr {$y0 - $mouth_outside}] $x1 [expr {$y0 + $mouth_inside}]] \
-      [list $x0 [expr {$y1 - $mouth_inside}] $x1 [expr {$y1 + $mouth_outside}]]]
+    set y0 [expr {$y0 - $overhang}]
+    set y1 [expr {$y1 + $overhang}]
   }
-  foreach mouth $mouths {
-    lassign $mouth left bottom right top
-    set left [expr {max($left, $core_x0)}]
-    set bottom [expr {max($bottom, $core_y0)}]
-    set right [expr {min($right, $core_x1)}]
-    set top [expr {min($top, $core_y1)}]
-    set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
-    $blockage setSoft
-  }
+  set left [expr {max($x0, $core_x0)}]
+  set bottom [expr {max($y0, $core_y0)}]
+  set right [expr {min($x1, $core_x1)}]
+  set top [expr {min($y1, $core_y1)}]
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  $blockage setSoft
   incr blocked
 }
-utl::info FLW 931 "[llength $channels] channels, the mouths of $blocked of them blocked."
+utl::info FLW 931 "[llength $channels] channels, $blocked of them blocked."
