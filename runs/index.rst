@@ -79,4 +79,5 @@ Records
 * ``r03_placement.rst``
 * ``r04_clock_tree.rst``
 * ``r05_clock_balance.rst``
+* ``r06_eco_trial.rst``
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
