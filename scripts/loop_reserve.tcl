@@ -1,10 +1,12 @@
 # Slack of each engine's adaptation loop on the routed database, at ss with OCV
 #
-#   VDEC_ODB=build/flow/results/sky130hd/vdec/base/6_final.odb VDEC_SPEF=<ss spef> \
+#   VDEC_ODB=build/flow/results/sky130hd/vdec/base/6_final.odb \
+#   VDEC_SPEF=build/flow/results/sky130hd/vdec/base/6_final.spef \
 #   VDEC_VIEWS=build/flow/views openroad -no_splash -exit scripts/loop_reserve.tcl
 #
 # The loop must keep VDEC_RESERVE_NS (0.9 ns by default) for the revision-B
-# select that the ECO adds to it.
+# select that the ECO adds to it. The SPEF is the flow's own extraction at
+# nominal RC, so sign-off's slack check at maximum RC stays the binding one.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set reserve [expr {[info exists ::env(VDEC_RESERVE_NS)] ? $::env(VDEC_RESERVE_NS) : 0.9}]
