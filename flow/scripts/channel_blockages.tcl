@@ -21,6 +21,15 @@ set pin_limit 40
 # which repair after the tree wins back.
 set overhang [expr {round(25.0 * $dbu)}]
 
+# The centre channels (gaps of 120 um or more between two macros) carry the
+# far engines' FIFO writes between the dispatcher and the spine. At the
+# outer mouth of the lower one the output stage filled the rows, and global
+# route after the tree overflowed there on vertical edges (44 of its last 63)
+# without converging. Their outer mouths are blocked from 60 um inside to
+# 25 um beyond the channel's end.
+set wide_limit [expr {round(120.0 * $dbu)}]
+set outer_inside [expr {round(60.0 * $dbu)}]
+
 # Macro outlines, and walls just outside the core for its edges
 set outlines {}
 foreach inst [$block getInsts] {
@@ -124,11 +133,24 @@ for {set i 0} {$i < $count} {incr i} {
 
 # Blockages
 set blocked 0
+set outer 0
 foreach channel $channels {
   lassign $channel axis x0 y0 x1 y1 width pins sides
   set bounds [lmap value [list $width $x0 $y0 $x1 $y1] {expr {$value / double($dbu)}}]
   utl::info FLW 930 [format "Channel of %.1f um from (%.1f, %.1f) to (%.1f, %.1f) with %d pins, between %s." {*}$bounds $pins $sides]
   if { $pins < $pin_limit } {
+    if { $axis eq "y" && $width >= $wide_limit && ![string match "*core edge*" $sides] } {
+      if { ($y0 + $y1) / 2 < ($core_y0 + $core_y1) / 2 } {
+        set bottom [expr {max($y0 - $overhang, $core_y0)}]
+        set top [expr {$y0 + $outer_inside}]
+      } else {
+        set bottom [expr {$y1 - $outer_inside}]
+        set top [expr {min($y1 + $overhang, $core_y1)}]
+      }
+      set blockage [odb::dbBlockage_create $block $x0 $bottom $x1 $top]
+      $blockage setSoft
+      incr outer
+    }
     continue
   }
 
@@ -147,4 +169,4 @@ foreach channel $channels {
   $blockage setSoft
   incr blocked
 }
-utl::info FLW 931 "[llength $channels] channels, $blocked of them blocked."
+utl::info FLW 931 "[llength $channels] channels, $blocked of them blocked, and the outer mouths of $outer."
