@@ -80,4 +80,5 @@ Records
 * ``r04_clock_tree.rst``
 * ``r05_clock_balance.rst``
 * ``r06_eco_trial.rst``
+* ``r07_global_route.rst``
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
