@@ -261,15 +261,20 @@ then every matrix word, ``ID`` and ``CONTROL`` are read back.
 Not covered
 -----------
 
-* The level rule of revision B. Every run decodes with ``LEVEL_RULE`` at 0,
-  and the model is called with ``level_rule=False``. The parameters of its
-  codebook E8 are a working assumption. Once the customer's encoder is
-  qualified, its sample codewords become a directed case of their own, so
-  that model, RTL and test no longer share one reading of the rule.
-* The adaptation loop's reserve for the ECO. It is measured by running the
-  ECO script itself on a routed trial base under the 300-cell limit, with
-  the loop's extracted delay before and after. Until that run exists the
-  reserve stays at 0.9 ns or more in placed and routed timing.
+* The level rule of revision B, in the base bench. Every run decodes with
+  ``LEVEL_RULE`` at 0, and the model is called with ``level_rule=False``.
+  ``eco/level_rule.patch`` adds a ninth run, ``test=level_rule``, to the
+  revision B copy. It switches the rule on and off and back, with over-long
+  E8 codewords in every engine, and checks that a core reset clears the
+  bit. The parameters of codebook E8 are a working assumption. Once the
+  customer's encoder is qualified, its sample codewords become a directed
+  case of their own, so that model, RTL and test no longer share one
+  reading of the rule.
+* The adaptation loop's reserve for the ECO, as the ECO script itself would
+  use it. The patched RTL, synthesized and placed on the base floorplan,
+  moved the loop slack by -0.48 to +0.37 ns an engine
+  (``runs/r06_eco_trial.rst``), so the reserve stays at 0.9 ns, and
+  ``scripts/loop_reserve.tcl`` checks it on the routed base.
 * Scan shift and test mode. ``scripts/scan_shift_sim.sh`` shifts a pattern
   longer than every chain through the placed netlist instead, and
   ``scripts/reset_x_check.sh`` checks in a four-state simulator that no
