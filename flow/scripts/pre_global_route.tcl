@@ -6,8 +6,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Layer adjustments
 # The channel above the transpose macro carries the spine's east-west
 # traffic on met1 and met3, so met1 keeps the stock 0.2 and met3 gets more.
+# met2 keeps the stock 0.2 as well. With 0.3, global route after the tree
+# left 49 overflowing edges after 25 passes, 41 of them vertical, in the
+# lower centre channel and at the mouths of the side channels.
 set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3-met5 0.1
 
 # The IDCT multipliers crowd the 80 um channel between the transpose macro
