@@ -93,8 +93,10 @@ export VDEC_SDC_FILE = $(VDEC_FLOW)/constraints/vdec_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VDEC_FLOW)/scripts/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# Repair on global-route parasitics, with the setup margin of the tree's repair
-export SKIP_INCREMENTAL_REPAIR = 0
+# The flow's repair on global-route parasitics reroutes after every change
+# and got through about 600 of 118,000 nets a minute in repair_design, so it
+# stays off. The tree's repair leaves a setup margin for routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the
