@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] design_names.tcl]
 
+# From global route on, the stage reads the SDC that the flow wrote, which
+# no longer sources the clock arrival procedures
+if { [info commands ::clock_arrival::latencies] eq "" } {
+  source /opt/signoff/sdc.tcl
+}
+
 namespace eval vdec_report {
   proc ns {seconds} {
     return [format %.3f [sta::time_sta_ui $seconds]]
