@@ -11,34 +11,38 @@ the pixel port. Software loads the quantization matrices through a
 request/acknowledge register port on its own 25 MHz clock. The block is
 closed flat in sky130hd with nine SRAM macros.
 
-![placed layout](runs/place.png)
+![placed layout with clock tree](runs/r08_tree.png)
 
-The picture is the placed design of the run named in the table below.
+The picture is the design of run r08 after the clock tree, with the
+channels beside the transpose macro and the outer mouths of the centre
+channels kept free of cells. A routed picture follows the first detailed
+route that completes.
 
 ## Targets and results
 
-Figures come from run r03 (`runs/r03_placement.rst`, commit 5d7ed7b) for
-the layout and from `signoff run --only lock,design,bench,mutants` on commit b47be3a
-(repeated by CI on 3d77431) and `--only coverage` on 87b885a for the
-function checks. Nothing is routed yet, so no
-figure here is signed off.
+Layout figures come from run r08 (`runs/r08_first_route.rst`), built from a
+clean clone of commit 3609909 with the global-route stage of eaed214, at
+the stage named in each row. Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants` and `--only gatesim` on the frozen RTL
+(commit 8119cea). No whole `signoff run` exists yet, so nothing here is
+signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | at least 125.4 Msample/s | 144.18 | bench `test=workload`, b47be3a |
-| Setup slack, func, ss_100C_1v60 | at least 0 ns | +0.289 ns, placed, ideal clocks | r03 |
-| Hold slack, func, ff_n40C_1v95 | at least 0 ns | +0.050 ns, placed, ideal clocks | r03 |
+| Throughput, sustained workload | at least 125.4 Msample/s | 144.18 | bench `test=workload`, 8119cea |
+| Setup slack, func, ss_100C_1v60 | at least 0 ns | +0.009 ns after the tree (placement parasitics); -4.279 ns at global route | r08 |
+| Hold slack, func, ff_n40C_1v95 | at least 0 ns | +0.032 ns after the tree; -1.005 ns at global route (-1.186 at ss) | r08 |
 | Setup and hold, shift mode | at least 0 ns | not timed yet | |
-| Adaptation loop reserve for the ECO | at least 0.9 ns | 2.68 ns slack, placed | r03 |
-| Static IR drop per rail | at most 2% | 0.69% at default activity | r03 |
-| Core-domain skew | at most 0.7 ns | 1.91 ns arrival spread at ss, first tree, unrouted | r04 |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Utilization at the floorplan | 45% | 44.76% | r03 |
-| Bench on RTL | every run passes | 8 of 8 | b47be3a |
-| Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 87b885a |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | b47be3a |
-| Cells (planned 36,000, an estimate) | | 103,072 synthesized, 108,358 placed | r01, r03 |
-
+| Adaptation loop reserve for the ECO | at least 0.9 ns | 0.918 ns slack at global route (worst engine); 1.94 ns after the tree | r08, r06 |
+| Static IR drop per rail | at most 2% | 0.73% VDD, 0.74% VSS at placement, default activity | r08 |
+| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | 0.341 ns at ss after the tree; 1.871 ns at ss on global-route parasitics | r08 |
+| Idle standard-cell power | at most 15% of full load | 12.0%, on the clock-tree database of run r04 (earlier RTL, first tree, placement parasitics) | `scripts/idle_power.sh` |
+| Utilization | 45% at the floorplan | 44.8% at the floorplan, 48% at global route | r08 |
+| Bench on RTL | every run passes | 8 of 8 | 8119cea |
+| Gate-level simulation | every run on both netlists | 16 of 16 (synthesized and clock-tree netlists) | 8119cea |
+| Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 8119cea |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 8119cea |
+| Cells (planned 36,000, an estimate) | | 103,057 synthesized | 8119cea |
 
 ## RTL freeze
 
@@ -56,38 +60,38 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
   (`doc/design_review.rst`) and test plan (`doc/verification.rst`).
 - Reference model, stream writer and throughput model, with their tests.
-- The full RTL at four engines, the first-written engine and the proof that
-  the restructured engine equals it (`scripts/engine_equiv.sh`, shown to fail
-  on a planted difference).
-- The self-checking testbench: eight runs, all passing, 22 s together.
-- Constraints for func and shift, and the flow through placement with scan:
-  placed timing at ss within the period, the loop's reserve, IR drop,
-  floorplan and clock-gate checks, and sign-off's early checks on the placed
-  database.
-- `ENGINES` is 4: three engines reach only 104.3 Msample/s
-  (`runs/r01_trial_synthesis.rst`).
-- The scan shift simulation through all nine chains of the placed netlist
-  (`make scan-shift`, 2,003 bits a chain, no mismatch) and the four-state
-  reset check on the RTL (`make reset-x`, run in CI).
+- The full RTL at four engines, frozen, with the first-written engine and
+  the proof that the restructured engine equals it
+  (`scripts/engine_equiv.sh`, shown to fail on a planted difference).
+- The self-checking testbench (eight runs), coverage and mutants, and
+  gate-level simulation of the synthesized and clock-tree netlists.
+- Constraints for func and shift, and the flow through placement with scan,
+  the clock tree with balanced gated branches (`runs/r05_clock_balance.rst`)
+  and global routing with no overflow (`runs/r07_global_route.rst`).
+- Sign-off's crossing entries for the register bridge and the resets, and
+  crossings, size and structure passing on a trial database.
+- `make signoff` and the project's own checks it runs: scan shift through
+  every chain, the four-state reset check, clock skew, utilization, idle
+  power, the engine proof and the adaptation loop's reserve.
+- The revision B patch (`eco/level_rule.patch`) and its trial on the base
+  floorplan (`runs/r06_eco_trial.rst`), which keeps the 0.9 ns reserve.
 
 Open:
 
-- Clock tree, routing, GDS and a whole `signoff run` (`make signoff` does
-  not exist yet); the skew and idle power checks; the scan shift and reset
-  checks on a final netlist; RTL freeze.
-- The synthesized size is about three times the planned 36,000 cells, mostly
-  the engine FIFOs (32,744 cells, of which a plainer mapping would save about
-  half) and the IDCT multipliers (29,312). The locked planned size is 72,000.
-  `signoff/pending` lists it.
-- A first clock tree (run r04) spreads `clk` arrivals by 1.91 ns at ss
-  against the 0.7 ns target, and misses setup by up to 6.5 ns on the enable
-  paths into the unit clock gates; global routing overflows at the channel
-  mouths (69 to 94 edges) and has not converged (`runs/r04_clock_tree.rst`).
-- The ECO revision and the parameters of its new codebook, which are the
-  project's working assumption until the customer confirms them.
+- The clock tree holds 0.34 ns of skew on placement parasitics but spreads
+  1.87 ns on global-route ones, because leaf nets of the root tree run
+  round the buffer macros (`runs/r08_first_route.rst`). Setup (-4.28 ns)
+  and hold (-1.0 ns) fail at global route. The next step is to buffer the
+  slow clock nets on their own side of each macro and balance again on
+  global-route parasitics.
+- Detailed routing, GDS and a whole `signoff run` (`signoff/pending`).
+- The synthesized size is about three times the planned 36,000 cells,
+  mostly the engine FIFOs and the IDCT multipliers. The locked planned size
+  is 72,000. `signoff/pending` lists it.
+- The ECO revision itself, and the parameters of its new codebook, which are
+  the project's working assumption until the customer confirms them.
 - Two mutation survivors change only clock gating, so no functional test can
   catch them (`doc/verification.rst`).
-
 
 ## Layout of the repository
 
@@ -112,7 +116,9 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, the engine equivalence proof, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
+| `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
+| `make signoff` | The flow to GDS (`make finish`), `signoff run signoff/vdec.toml`, then the project's own checks on the final database, with a summary in `build/signoff_summary.txt`; it takes hours |
+| `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
 | `make cases` | Regenerates `tests/cases` from the model |
