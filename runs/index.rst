@@ -70,6 +70,46 @@ table.
      - not routed
      - 
      - 
+   * - r05 clock tree trials on the r03 placement
+     - 06615f4
+     - clock tree
+     - -0.090
+     - -0.090
+     - -0.029
+     - 
+     - not routed
+     - 
+     - 47% utilization
+   * - r07 global route, mouths of the transpose channels blocked
+     - 11c989d
+     - global route stopped
+     - +0.146 (after tree)
+     - 0
+     - +0.030
+     - 97 after 25 passes, not converged
+     - not routed
+     - 
+     - 
+   * - r07 global route, transpose channels blocked whole
+     - 3dadb24
+     - global route stopped
+     - +0.065 (after tree)
+     - 0
+     - +0.030
+     - 63 after 25 passes, not converged
+     - not routed
+     - 
+     - 
+   * - r08 first route
+     - 3609909, global route of eaed214
+     - detailed route stopped after 4 passes
+     - -4.279 (global route)
+     - -274
+     - -1.005
+     - 0
+     - 17,303 router violations after pass 3
+     - 103,057 synthesized
+     - 3,557,487 incl. macros, 48% utilization
 
 Records
 -------
@@ -81,4 +121,5 @@ Records
 * ``r05_clock_balance.rst``
 * ``r06_eco_trial.rst``
 * ``r07_global_route.rst``
+* ``r08_first_route.rst``
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
