@@ -84,7 +84,10 @@ Open:
   and hold (-1.0 ns) fail at global route. The next step is to buffer the
   slow clock nets on their own side of each macro and balance again on
   global-route parasitics.
-- Detailed routing, GDS and a whole `signoff run` (`signoff/pending`).
+- Detailed routing, GDS and a whole `signoff run`. The first detailed route
+  was stopped after four passes with 17,303 violations, mostly met1 shorts,
+  since global route had planned met1 for long wires (adjustment 0.2); a
+  higher met1 adjustment comes with the clock fix (`signoff/pending`).
 - The synthesized size is about three times the planned 36,000 cells,
   mostly the engine FIFOs and the IDCT multipliers. The locked planned size
   is 72,000. `signoff/pending` lists it.
