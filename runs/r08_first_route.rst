@@ -130,4 +130,7 @@ found met1 taken by pin access as well. A higher met1 adjustment (0.45 to
 0.6) keeps met1 for pin access and moves the long wires up to met3 and
 met4, which are nearly empty. That is the first change for the next
 route, together with the clock fix above, and global route must then
-still converge in the channels.
+still converge in the channels. A trial global route of this run's tree
+with met1 at 0.5 (met2 0.2, met3 to met5 0.1) did not converge within its
+30 extra passes and was stopped, so the channels need more room, or fewer
+delay stages and hold buffers in them, before met1 can be held back.
