@@ -82,8 +82,11 @@ Where the covering test is not written or not run yet, the row says so.
      - serious
      - The loop keeps at least 0.9 ns of reserve at ss with OCV. The
        reserve is measured on the routed, extracted base.
-     - Loop slack reported separately at placement (run r03: 2.68 ns or
-       more), and on the routed base and the ECO database (not run yet).
+     - Loop slack of the base and of the patched RTL placed on the same
+       floorplan (run r06: changes of -0.48 to +0.37 ns an engine), and at
+       global route of the base (run r08: 0.918 ns at the worst engine).
+       ``scripts/loop_reserve.tcl`` checks it on the routed base, and the
+       ECO database is not built yet.
    * - 9
      - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
        both in frozen regions, and the four engine copies already use about
@@ -102,7 +105,8 @@ Where the covering test is not written or not run yet, the row says so.
      - met5 sized from a power map, denser over the spine, checked at
        floorplan with sources at the strap ends only.
      - ``analyze_power_grid`` at floorplan and placement (run r03: 0.69%
-       at worst) and the sign-off ir check (not run yet).
+       at worst; run r08: 0.73% on VDD, 0.74% on VSS) and the sign-off ir
+       check (not run yet, since nothing is routed).
    * - 11
      - Seven of nine read-address pins of each macro face away from the
        spine, and a transpose macro at the centre blocks both centre
@@ -110,9 +114,11 @@ Where the covering test is not written or not run yet, the row says so.
      - minor
      - A read-address register copy at each macro's side channel, and the
        transpose placed off the centre line.
-     - A trial global route after run r03 left 3 overflowing edges, all in
-       the gap between the transpose and the macro above it, not at the
-       buffer macros' read-address edges. Open for the routing stage.
+     - Global route with the tree (runs r07 and r08). The overflow sat in
+       the channels beside the transpose macro and at the centre channels'
+       outer mouths, never at the buffer macros' read-address edges. With
+       those channels blocked to placement and met2 at 0.2, global route
+       converges with no overflow (run r08).
    * - 12
      - Matrix writes can be lost behind the dequantizer's clock gate, or
        mix within a slice.

@@ -80,6 +80,16 @@ table.
      - not routed
      - 
      - 47% utilization
+   * - r06 revision B patch placed on the base floorplan
+     - a548bf5 with ``eco/level_rule.patch``
+     - placement
+     - +0.147
+     - 
+     - 
+     - 
+     - not routed
+     - 103,124 synthesized
+     - 
    * - r07 global route, mouths of the transpose channels blocked
      - 11c989d
      - global route stopped

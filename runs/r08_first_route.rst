@@ -42,6 +42,15 @@ was the last change; see ``r07_global_route.rst``). Antenna repair with a
 30% margin needed five rounds (2,129 violations, then 197, 46, 10 and 1).
 IR drop at placement was 0.73% on VDD and 0.74% on VSS.
 
+The project's own skew check (``scripts/clock_skew.tcl``) on the tree's
+database, also on placement parasitics, gives a wider spread than the
+stage report: 7.888 to 9.108 ns at ss (1.220 ns) and 0.534 ns at ff. The
+flops agree with the stage report; the 18 SRAM clock pins come out 0.8 to
+0.9 ns later (9.108 against 8.230 ns at ``gen_engine[3]`` buffer B's
+``clk0``). The two measures of the SRAM pins' arrival were not reconciled,
+and the balancing uses the stage report's, so the SRAM pins may be as late
+as the own check says.
+
 Clock tree on routed wires
 --------------------------
 

@@ -29,15 +29,15 @@ signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | at least 125.4 Msample/s | 144.18 | bench `test=workload`, 8119cea |
-| Setup slack, func, ss_100C_1v60 | at least 0 ns | +0.009 ns after the tree (placement parasitics); -4.279 ns at global route | r08 |
-| Hold slack, func, ff_n40C_1v95 | at least 0 ns | +0.032 ns after the tree; -1.005 ns at global route (-1.186 at ss) | r08 |
+| Throughput, sustained workload | at least 125.4 Msample/s | 144.18 | `signoff run --only bench`, run `test=workload`, 8119cea |
+| Setup slack, func, ss_100C_1v60 | at least 0 ns | +0.009 ns after the tree (placement parasitics); -4.279 ns at global route | r08, 3609909 |
+| Hold slack, func, ff_n40C_1v95 | at least 0 ns | +0.032 ns after the tree; -1.005 ns at global route (-1.186 at ss) | r08, 3609909 |
 | Setup and hold, shift mode | at least 0 ns | not timed yet | |
-| Adaptation loop reserve for the ECO | at least 0.9 ns | 0.918 ns slack at global route (worst engine); 1.94 ns after the tree | r08, r06 |
-| Static IR drop per rail | at most 2% | 0.73% VDD, 0.74% VSS at placement, default activity | r08 |
-| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | 0.341 ns at ss after the tree; 1.871 ns at ss on global-route parasitics | r08 |
+| Adaptation loop reserve for the ECO | at least 0.9 ns | 0.918 ns slack at global route (worst engine); 1.94 ns after the tree | r08, 3609909; r06, a548bf5 |
+| Static IR drop per rail | at most 2% | 0.73% VDD, 0.74% VSS at placement, default activity | r08, 3609909 |
+| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | after the tree 0.341 ns at ss by the stage report, 1.220 ns by `scripts/clock_skew.tcl` (SRAM pins later, not reconciled); 1.871 ns at ss on global-route parasitics | r08, 3609909 |
 | Idle standard-cell power | at most 15% of full load | 12.0%, on the clock-tree database of run r04 (earlier RTL, first tree, placement parasitics) | `scripts/idle_power.sh` |
-| Utilization | 45% at the floorplan | 44.8% at the floorplan, 48% at global route | r08 |
+| Utilization | 45% at the floorplan | 44.8% at the floorplan, 48% at global route | r08, 3609909 |
 | Bench on RTL | every run passes | 8 of 8 | 8119cea |
 | Gate-level simulation | every run on both netlists | 16 of 16 (synthesized and clock-tree netlists) | 8119cea |
 | Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 8119cea |
