@@ -47,57 +47,11 @@ source flow/constraints/vdec_func.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# A routed layout is extracted with the platform's rules. A database
-# without wires (a clock tree before routing) gets placement estimates,
-# which leave out the detours that routing adds.
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    set routed 1
-    break
-  }
-}
-if { $routed } {
-  set spef $reports/vdec.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  set parasitics "extracted from the routed layout (platform RCX rules)"
-} else {
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "NOT ROUTED: placement estimates (estimate_parasitics -placement)"
-}
+source scripts/layout_parasitics.tcl
+set parasitics [vdec_parasitics::load $reports/vdec.spef $corners]
 puts "clock skew: parasitics $parasitics"
-
-# Every driver with a load must carry parasitics. The clock tree's dummy
-# loads (clkload*) drive nothing and have none.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
-  fail "no parasitic annotation report"
-}
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  set name [string trim $line]
-  if { $name eq "" || [string match "Found *" $name] } {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    lappend unannotated $name
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    lappend unannotated $name
-  }
-}
+set unannotated [vdec_parasitics::unannotated]
 if { [llength $unannotated] > 0 } {
   puts "clock skew: no parasitics at [lrange $unannotated 0 9]"
   fail "[llength $unannotated] drivers with loads have no parasitics"

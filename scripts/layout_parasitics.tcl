@@ -1,0 +1,61 @@
+# Parasitics for the project's own checks, after read_db and the SDC
+
+namespace eval vdec_parasitics {
+  # A routed layout is extracted with the platform's rules and the SPEF read
+  # at each corner. A database without wires (a clock tree before routing)
+  # gets placement estimates, which leave out the detours that routing adds.
+  # Returns a line that says which.
+  proc load {spef corners} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getWire] ne "NULL" } {
+        set routed 1
+        break
+      }
+    }
+    if { !$routed } {
+      source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+      estimate_parasitics -placement
+      return "NOT ROUTED: placement estimates (estimate_parasitics -placement)"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+      if { $corner eq "" } {
+        read_spef $spef
+      } else {
+        read_spef -corner $corner $spef
+      }
+    }
+    return "extracted from the routed layout (platform RCX rules)"
+  }
+
+  # Drivers that have a load and no parasitics. The clock tree's dummy loads
+  # (clkload*) drive nothing and have none, so they are left out.
+  proc unannotated {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if { ![regexp {Found \d+ unannotated drivers} $annotation] } {
+      error "no parasitic annotation report"
+    }
+    set found {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+      set name [string trim $line]
+      if { $name eq "" || [string match "Found *" $name] } {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        lappend found $name
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+        lappend found $name
+      }
+    }
+    return $found
+  }
+}

@@ -36,8 +36,9 @@ signed off.
 | Adaptation loop reserve for the ECO | at least 0.9 ns | 0.918 ns slack at global route (worst engine); 1.94 ns after the tree | r08, 3609909; r06, a548bf5 |
 | Static IR drop per rail | at most 2% | 0.73% VDD, 0.74% VSS at placement, default activity | r08, 3609909 |
 | Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | after the tree 0.341 ns at ss by the stage report, 1.220 ns by `scripts/clock_skew.tcl` (SRAM pins later, not reconciled); 1.871 ns at ss on global-route parasitics | r08, 3609909 |
-| Idle standard-cell power | at most 15% of full load | 12.0%, on the clock-tree database of run r04 (earlier RTL, first tree, placement parasitics) | `scripts/idle_power.sh` |
+| Idle standard-cell power | at most 15% of full load | 8.4% (4.598 of 54.789 mW), tree database, placement parasitics | r08, 3609909 (`scripts/idle_power.sh` of the final commit) |
 | Utilization | 45% at the floorplan | 44.8% at the floorplan, 48% at global route | r08, 3609909 |
+| Scan shift through every chain | no mismatch | none, 2,003 bits through each of the 9 chains of the tree's netlist | r08, 3609909 (`scripts/scan_shift_sim.sh` of the final commit) |
 | Bench on RTL | every run passes | 8 of 8 | 8119cea |
 | Gate-level simulation | every run on both netlists | 16 of 16 (synthesized and clock-tree netlists) | 8119cea |
 | Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 8119cea |
