@@ -98,6 +98,16 @@ export SKIP_ANTENNA_REPAIR = 1
 # stays off. The tree's repair leaves a setup margin for routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed route
+# The first detailed route (run r08) took 16 to 21 minutes a pass on 12
+# threads and stood at 17,303 violations after four passes. The router stops
+# after eight passes, so that a whole make signoff ends within a working
+# day; what is left stands in the router's report and in signoff's drc.
+# Antenna repair after the router would rerun it over the whole die for each
+# round, so it is left to the repair at global route (30% ratio margin).
+export DETAILED_ROUTE_END_ITERATION = 8
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the
 # placement report (report_place.tcl) gives the figures that we use.
