@@ -120,6 +120,36 @@ table.
      - 17,303 router violations after pass 3
      - 103,057 synthesized
      - 3,557,487 incl. macros, 48% utilization
+   * - r09 first whole ``make signoff``
+     - 63836dc, clean clone
+     - GDS and a whole signoff run: SIGNOFF FAIL, every miss listed
+     - -5.297 (signoff, func ss)
+     - -421 (signoff)
+     - -2.229 (ss), -0.829 (ff)
+     - 0
+     - 1,438 router violations after nine passes; 336 in the GDS
+     - 103,048 synthesized, 119,880 placed
+     - 1,008,472 cells, 47.6% utilization
+   * - r10 trial, side channels 120 um, met1 0.45
+     - branch ``trial/wide-channels`` (before bbb7fca)
+     - global route stopped
+     - -0.024 (after tree)
+     - 
+     - +0.031
+     - not converged
+     - not routed
+     - 
+     - 
+   * - r11 trial, side-channel mouths blocked, met1 0.3
+     - bbb7fca on branch ``trial/wide-channels``
+     - global route
+     - -6.356 (global route)
+     - -89
+     - -0.720 (ff)
+     - 0
+     - not routed
+     - 
+     - 
 
 Records
 -------
@@ -132,4 +162,6 @@ Records
 * ``r06_eco_trial.rst``
 * ``r07_global_route.rst``
 * ``r08_first_route.rst``
+* ``r09_first_signoff.rst``, the first whole make signoff, and ``r09_route.png``
+* ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes

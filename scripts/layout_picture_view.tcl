@@ -11,6 +11,15 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+# Wires show when VDEC_PICTURE_WIRES is set (a routed database): the upper
+# layers only, since met1 and met2 cover the cell rows
+if { [info exists ::env(VDEC_PICTURE_WIRES)] } {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Layers/li1" visible false
+  gui::set_display_controls "Layers/met1" visible false
+  gui::set_display_controls "Layers/met2" visible false
+} else {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -resolution 4.5 $::env(VDEC_PICTURE)

@@ -49,7 +49,14 @@ foreach engine [lsort -dictionary [::vdec_names::engines]] {
     puts "FAIL loop reserve: no timed path through the loop of $engine"
     exit 1
   }
-  set slack [sta::time_sta_ui [get_property $path slack]]
+  # The path's slack property is already in the SDC's unit (ns). Run r09
+  # converted it a second time and printed 1,176,716,033 ns for 1.177 ns,
+  # so a figure that cannot be a loop's slack now fails the check.
+  set slack [get_property $path slack]
+  if { ![string is double -strict $slack] || abs($slack) > 100.0 } {
+    puts "FAIL loop reserve: $engine has a loop slack of '$slack', which is not a slack in ns"
+    exit 1
+  }
   puts [format "%s: loop slack %.3f ns, from %s to %s" $engine $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   if { $worst eq "" || $slack < $worst } {

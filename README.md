@@ -11,39 +11,50 @@ the pixel port. Software loads the quantization matrices through a
 request/acknowledge register port on its own 25 MHz clock. The block is
 closed flat in sky130hd with nine SRAM macros.
 
-![placed layout with clock tree](runs/r08_tree.png)
+![routed layout, run r09](runs/r09_route.png)
 
-The picture is the design of run r08 after the clock tree, with the
-channels beside the transpose macro and the outer mouths of the centre
-channels kept free of cells. A routed picture follows the first detailed
-route that completes.
+The picture is the routed design of run r09: cells, and the wires on met3
+to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
+in two rows with the transpose macro between them; the vertical bands of
+wire are the centre channel and the side channels between each engine's
+two macros.
 
 ## Targets and results
 
-Layout figures come from run r08 (`runs/r08_first_route.rst`), built from a
-clean clone of commit 3609909 with the global-route stage of eaed214, at
-the stage named in each row. Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` and `--only gatesim` on the frozen RTL
-(commit 8119cea). No whole `signoff run` exists yet, so nothing here is
-signed off.
+Figures come from run r09 (`runs/r09_first_signoff.rst`): `make signoff`
+on a clean clone of commit 63836dc, with `signoff run --record` (signoff
+1.6d) and the project's own checks on its final database. Its verdict is
+SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure, so
+nothing here is signed off. Setup and hold are sign-off's worst slack per
+mode and corner, with parasitics extracted from the routed layout.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (r09) | Source |
 |---|---|---|---|
-| Throughput, sustained workload | at least 125.4 Msample/s | 144.18 | `signoff run --only bench`, run `test=workload`, 8119cea |
-| Setup slack, func, ss_100C_1v60 | at least 0 ns | +0.009 ns after the tree (placement parasitics); -4.279 ns at global route | r08, 3609909 |
-| Hold slack, func, ff_n40C_1v95 | at least 0 ns | +0.032 ns after the tree; -1.005 ns at global route (-1.186 at ss) | r08, 3609909 |
-| Setup and hold, shift mode | at least 0 ns | not timed yet | |
-| Adaptation loop reserve for the ECO | at least 0.9 ns | 0.918 ns slack at global route (worst engine); 1.94 ns after the tree | r08, 3609909; r06, a548bf5 |
-| Static IR drop per rail | at most 2% | 0.73% VDD, 0.74% VSS at placement, default activity | r08, 3609909 |
-| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | after the tree 0.341 ns at ss by the stage report, 1.220 ns by `scripts/clock_skew.tcl` (SRAM pins later, not reconciled); 1.871 ns at ss on global-route parasitics | r08, 3609909 |
-| Idle standard-cell power | at most 15% of full load | 8.4% (4.598 of 54.789 mW), tree database, placement parasitics | r08, 3609909 (`scripts/idle_power.sh` of the final commit) |
-| Utilization | 45% at the floorplan | 44.8% at the floorplan, 48% at global route | r08, 3609909 |
-| Scan shift through every chain | no mismatch | none, 2,003 bits through each of the 9 chains of the tree's netlist | r08, 3609909 (`scripts/scan_shift_sim.sh` of the final commit) |
-| Bench on RTL | every run passes | 8 of 8 | 8119cea |
-| Gate-level simulation | every run on both netlists | 16 of 16 (synthesized and clock-tree netlists) | 8119cea |
-| Coverage (lines, branches) | 90% each | 100%, 99.8% (the test-mode arm of the reset bypass is not reached) | 8119cea |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 8119cea |
-| Cells (planned 36,000, an estimate) | | 103,057 synthesized | 8119cea |
+| Setup slack, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95 | at least 0 ns | -5.297 / +2.608 / +3.865 ns | `signoff run`, slack |
+| Hold slack, func, ss / tt / ff | at least 0 ns | -2.229 / -1.417 / -0.829 ns | `signoff run`, slack |
+| Setup slack, shift, ss / tt / ff | at least 0 ns | +16.167 / +20.692 / +21.508 ns | `signoff run`, slack |
+| Hold slack, shift, ss / tt / ff | at least 0 ns | -2.229 / -1.417 / -0.829 ns | `signoff run`, slack |
+| Removal, func / shift at ss | at least 0 ns | -0.543 / -0.843 ns | `signoff run`, slack |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | `signoff run`, bench (RTL) |
+| Adaptation loop reserve for the ECO | at least 0.9 ns | 1.177 ns (engine 3), routed and extracted, ss with 5% OCV | `scripts/loop_reserve.tcl` after its fix, on r09's database |
+| Static IR drop per rail | at most 2% | 0.24% VDD (4.26 mV), 0.25% VSS (4.44 mV) at the workload's power | `signoff run`, ir |
+| Power, sustained workload at tt | | 133.5 mW, of which 74.4 mW in the macros | `signoff run`, power |
+| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | 2.850 ns at ss, 1.692 ns at ff | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 3,320 ps (373 pins over) | `signoff run`, clocks |
+| Idle standard-cell power | at most 15% of full load | 7.9% (4.618 of 58.347 mW) | `scripts/idle_power.sh` |
+| Detailed routing | no violation | 1,438 after nine passes; sign-off's drc finds 336 in the GDS | flow, `signoff run` |
+| Antenna | no violation | 317 nets | `signoff run`, antenna |
+| Utilization | 45% at the floorplan (information) | 46.2% placed, 47.6% final | `scripts/utilization.tcl` |
+| Scan shift through every chain | no mismatch | none, 2,003 bits through each of the 9 chains of the final netlist | `scripts/scan_shift_sim.sh` |
+| Bench on RTL, gate-level simulation | every run passes | 12 of 12; 16 of 16 on the synthesized and final netlists | `signoff run`, bench and gatesim |
+| Coverage (lines, branches) | 90% each | 100%, 99.8% | `signoff run`, coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% | `signoff run`, mutants |
+| Cells (planned 36,000, an estimate) | | 103,048 synthesized; 119,880 placed with 65,893 taps | `signoff run`, size and placement |
+| Area | | die 3370.42 x 2254.88 um; 1.008 mm2 of cells, 2.467 mm2 of macros | `signoff run`, placement |
+
+The loop reserve check printed a wrong figure in r09 (it converted a slack
+that is already in ns), and still passed; the fixed script run on r09's
+database gives the 1.177 ns above and fails at a 1.5 ns reserve.
 
 ## RTL freeze
 
@@ -71,31 +82,39 @@ Closed:
   and global routing with no overflow (`runs/r07_global_route.rst`).
 - Sign-off's crossing entries for the register bridge and the resets, and
   crossings, size and structure passing on a trial database.
-- `make signoff` and the project's own checks it runs: scan shift through
-  every chain, the four-state reset check, clock skew, utilization, idle
-  power, the engine proof and the adaptation loop's reserve.
-- The revision B patch (`eco/level_rule.patch`) and its trial on the base
-  floorplan (`runs/r06_eco_trial.rst`), which keeps the 0.9 ns reserve.
+- `make signoff` from a clean clone reaches a verdict (run r09, SIGNOFF
+  FAIL with every miss listed in `signoff/pending`): the flow to GDS, the
+  whole `signoff run` in both modes at every corner, and the project's own
+  checks beside it (scan shift through every chain, the four-state reset
+  check, clock skew, utilization, idle power, the engine proof and the
+  adaptation loop's reserve). 23 of sign-off's checks pass.
+- The ECO reserve on the routed, extracted base: 1.177 ns at ss with 5%
+  OCV against the 0.9 ns that the revision B trial (`eco/level_rule.patch`,
+  `runs/r06_eco_trial.rst`) needs.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- The clock tree holds 0.34 ns of skew on placement parasitics but spreads
-  1.87 ns on global-route ones, because leaf nets of the root tree run
-  round the buffer macros (`runs/r08_first_route.rst`). Setup (-4.28 ns)
-  and hold (-1.0 ns) fail at global route. The next step is to buffer the
-  slow clock nets on their own side of each macro and balance again on
-  global-route parasitics.
-- Detailed routing, GDS and a whole `signoff run`. The first detailed route
-  was stopped after four passes with 17,303 violations, mostly met1 shorts,
-  since global route had planned met1 for long wires (adjustment 0.2); a
-  higher met1 adjustment comes with the clock fix (`signoff/pending`).
+- Clock tree on routed wires. The tree is balanced to 0.34 ns on placement
+  parasitics, but global route takes some clock nets round the macros (an
+  IDCT row-pass net 6.0 mm for a 0.8 mm box, `runs/r10_wide_channels.rst`),
+  so the routed spread is 2.85 ns, clock-pin slew reaches 3.3 ns, hold
+  misses by 2.2 ns in the IDCT row pass and 13 clock pins miss pulse width.
+  The balancing also aligned the SRAMs' falling (launch) edge rather than
+  their sampling edge with the registers. Trials r10 to r12 on branch
+  `trial/wide-channels` test wider side channels, the SRAMs' rising edge
+  and tree buffers moved beside their loads; none is in main yet.
+- Setup in the IDCT column pass (-5.3 ns at ss), removal on the reset tree
+  (-0.84 ns), and slew on the scan-enable leaves (7.8 ns at ss).
+- Detailed routing stops at nine passes (1,438 violations, 336 in the GDS,
+  77 LVS shorts) and antennas are repaired only at global route (317 nets
+  left). The router was still gaining about 300 violations a pass.
 - The synthesized size is about three times the planned 36,000 cells,
   mostly the engine FIFOs and the IDCT multipliers. The locked planned size
   is 72,000. `signoff/pending` lists it.
 - The ECO revision itself, and the parameters of its new codebook, which are
   the project's working assumption until the customer confirms them.
-- Two mutation survivors change only clock gating, so no functional test can
-  catch them (`doc/verification.rst`).
+- Mutation survivors that no functional test can catch are listed in
+  `doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -121,7 +140,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | The flow to GDS (`make finish`), `signoff run signoff/vdec.toml`, then the project's own checks on the final database, with a summary in `build/signoff_summary.txt`; it takes hours |
+| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 3 h 20 min on 12 threads (run r09). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
