@@ -85,7 +85,8 @@ Where the covering test is not written or not run yet, the row says so.
      - Loop slack of the base and of the patched RTL placed on the same
        floorplan (run r06: changes of -0.48 to +0.37 ns an engine), and at
        global route of the base (run r08: 0.918 ns at the worst engine).
-       ``scripts/loop_reserve.tcl`` checks it on the routed base, and the
+       ``scripts/loop_reserve.tcl`` on the routed, extracted base of run
+       r09 at ss with 5% OCV: 1.177 ns at the worst engine (engine 3). The
        ECO database is not built yet.
    * - 9
      - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
@@ -106,7 +107,8 @@ Where the covering test is not written or not run yet, the row says so.
        floorplan with sources at the strap ends only.
      - ``analyze_power_grid`` at floorplan and placement (run r03: 0.69%
        at worst; run r08: 0.73% on VDD, 0.74% on VSS) and the sign-off ir
-       check (not run yet, since nothing is routed).
+       check on the routed layout at the workload's power (run r09: 0.24%
+       on VDD, 0.25% on VSS, with 133.5 mW of which 74.4 mW in the macros).
    * - 11
      - Seven of nine read-address pins of each macro face away from the
        spine, and a transpose macro at the centre blocks both centre
