@@ -88,6 +88,9 @@ Closed:
   checks beside it (scan shift through every chain, the four-state reset
   check, clock skew, utilization, idle power, the engine proof and the
   adaptation loop's reserve). 23 of sign-off's checks pass.
+- No RTL change was called for by the routed runs: crossings, structure,
+  equiv, rtl and gate-level simulation pass on the final netlist, and the
+  timing misses come from the layout (see Open).
 - The ECO reserve on the routed, extracted base: 1.177 ns at ss with 5%
   OCV against the 0.9 ns that the revision B trial (`eco/level_rule.patch`,
   `runs/r06_eco_trial.rst`) needs.
