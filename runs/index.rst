@@ -150,6 +150,16 @@ table.
      - not routed
      - 
      - 
+   * - r12 trial, tree buffers beside their loads
+     - 90eff83 on branch ``trial/wide-channels``
+     - global route
+     - -1.209 (global route)
+     - -60
+     - -0.117 (ff)
+     - 0
+     - not routed
+     - 
+     - 
 
 Records
 -------

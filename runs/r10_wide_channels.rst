@@ -1,10 +1,10 @@
 Wider side channels and the SRAMs' rising edge (trials)
 =======================================================
 
-Two trials to global route, on 3 threads, beside run r09, starting from
+Three trials to global route, on 3 threads, beside run r09, starting from
 the synthesis and floorplan of run r08 (same RTL and die). Their flow
 changes are on branch ``trial/wide-channels`` (commit bbb7fca holds the
-r11 configuration) and are not in main: main's flow is the one that run
+r11 configuration, 90eff83 the r12 one) and are not in main: main's flow is the one that run
 r09 routed and signed off.
 
 Why the SRAM clock pins looked late
@@ -104,6 +104,20 @@ Trials
        -0.890 (ss) and -0.720 (ff); clk spread 2.512 ns at ss with the
        SRAM falling edges counted; loops 0.878 to 1.102 ns
 
+   * - r12
+     - as r11 (same placement), and before the balancing each tree buffer
+       moves to the median of its loads, leaves first, and off any macro;
+       the tree's non-default rules come off before global route (commit
+       90eff83)
+     - -0.361 (r11's placement)
+     - setup -0.103, hold +0.030 (ff); 1,944 of 2,595 tree buffers moved
+       (280 mm in all), 2,412 delay stages, insertion 10.7 ns at ss (8.1
+       in r11); loops 1.83 to 2.13
+     - converged (the first try, with the rules kept, stopped with GRT-0183
+       on an IDCT row-pass clock net); setup -1.209 ns (ss), hold -0.102
+       (ss) and -0.117 (ff); loops 0.799 to 1.148 ns; worst clock detour
+       1.4 mm against 6.2 mm in r08
+
 In r10 the placer put the repair buffers of engine 1's adaptation loop 100
 to 190 um down into the side channel, whose mouth opened on the loop, and
 the loop lost 2.5 ns; blocking the side channels' outer mouths (r11) gave
@@ -114,8 +128,23 @@ against bounding boxes of 0.7 to 1.0 mm, and the spread at global route
 grew. The cause there is the branch buffers placed across the transpose
 macro from their registers, which wider side channels do not touch.
 
-What follows for the next route: place each clock branch buffer on the
-side of the macro where its loads are, before the balancing; keep the
-SRAMs' rising edge in the balancing; keep the side channels' mouths
-blocked. The met1 adjustment of 0.3 converged in r11 and 0.45 did not in
-r10, which also had the open side-channel mouths.
+Moving the tree buffers beside their loads (r12) is what cured the clock
+on routed wires: summed over the clock nets, guides exceed bounding boxes
+by 0.87 m instead of 0.89 m in r11 and 0.89 m in r08, but no net detours by
+more than 1.4 mm, and the worst setup at global route rose from -6.356 ns
+(r11) and -4.386 ns (r09) to -1.209 ns, with hold within 0.12 ns. The
+worst setup paths are now the enables of the dequantizer's and the IDCT
+row pass's unit clock gates (-1.21 and -0.91 ns; a gate's clock arrives
+ahead of its registers') and the IDCT products (-0.85 ns). The price is
+2.6 ns more insertion delay at ss, and the adaptation loops stand at 0.80
+to 1.15 ns at global route, close to the 0.9 ns reserve (routed figures
+came out above the global-route ones in r09). The "clk spread" lines of
+the stage report count the SRAMs' falling edges and overstate the spread
+in r11 and r12.
+
+What follows for the next route: the r12 configuration, routed and
+signed off whole before it replaces main's flow; more detailed-route
+passes than nine; antenna repair after routing; a fix for the unit clock
+gates' enables and for the scan-enable leaves' slew. The met1 adjustment
+of 0.3 converged in r11 and r12, and 0.45 did not in r10, which also had
+the open side-channel mouths.

@@ -105,7 +105,10 @@ Open (each with its figure in `signoff/pending`):
   The balancing also aligned the SRAMs' falling (launch) edge rather than
   their sampling edge with the registers. Trials r10 to r12 on branch
   `trial/wide-channels` test wider side channels, the SRAMs' rising edge
-  and tree buffers moved beside their loads; none is in main yet.
+  and tree buffers moved beside their loads. With all three (r12), global
+  route gives setup -1.21 ns and hold -0.12 ns against -4.39 and -1.52 ns
+  in r09, and no clock net detours by more than 1.4 mm; it has not been
+  routed or signed off, so it is not in main yet.
 - Setup in the IDCT column pass (-5.3 ns at ss), removal on the reset tree
   (-0.84 ns), and slew on the scan-enable leaves (7.8 ns at ss).
 - Detailed routing stops at nine passes (1,438 violations, 336 in the GDS,
