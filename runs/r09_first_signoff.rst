@@ -59,7 +59,14 @@ Sign-off
 --------
 
 ``signoff run signoff/vdec.toml --record`` on that database (signoff
-1.6d). Verdict: see the table and the last line below.
+1.6d), in both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. It
+took 53 minutes on 8 threads and ended::
+
+   SIGNOFF FAIL vdec (not signed off): 23 passed; failed: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   levels, record
+
+(record is N/A on the run that writes ``runs/signoff.csv``.)
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +78,9 @@ Sign-off
        coverage, gatesim, placement, grid, macros, power, ir, parasitics,
        corners, constrained, exceptions, sdc
      - PASS
-     - power and IR drop: see ``signoff/pending`` for none; figures in the
-       README
+     - IR drop 0.24% on VDD and 0.25% on VSS at the workload's 133.5 mW
+       (74.4 mW in the macros); mutants 90% and 95%; coverage 100% and
+       99.8%
    * - antenna
      - FAIL
      - 317 nets over the ratio (worst ``clr_addr[33]`` on met3, 6,649
@@ -94,10 +102,15 @@ Sign-off
        0.525 ns at one port register (limit 0.5)
    * - routing
      - FAIL
-     - 4 of 12 items
+     - 8 of 12 items fail: 771 met1 and 141 met2 shorts, 316 met1, 105
+       met2 and 2 met3 spacing, 2 mcon cut spacing, 372 shorted nets
+       (sign-off counts 1,344 router violations, the router 1,438)
    * - lvs
      - FAIL
      - 77 shorts (the router's)
+   * - drc
+     - FAIL
+     - 336 in the GDS: 246 m1.2, 76 m2.2, 9 m1.7, 2 ct.2, 2 m3.2, 1 m2.7
    * - rebuilt, frozen, levels
      - N/A
      - nothing listed, nothing frozen, no hardened block
