@@ -68,6 +68,16 @@ took 53 minutes on 8 threads and ended::
 
 (record is N/A on the run that writes ``runs/signoff.csv``.)
 
+Each miss then got a row in ``signoff/pending`` with its figure, and
+``signoff run signoff/vdec.toml`` ran whole again on the same database
+with that list (51 minutes). It ended::
+
+   SIGNOFF OPEN vdec (not signed off): 24 passed; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+   levels
+
+so every miss is listed, and record passed against ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 

@@ -24,8 +24,10 @@ two macros.
 Figures come from run r09 (`runs/r09_first_signoff.rst`): `make signoff`
 on a clean clone of commit 63836dc, with `signoff run --record` (signoff
 1.6d) and the project's own checks on its final database. Its verdict is
-SIGNOFF FAIL; every miss stands in `signoff/pending` with its figure, so
-nothing here is signed off. Setup and hold are sign-off's worst slack per
+SIGNOFF FAIL. Every miss then got a row in `signoff/pending` with its
+figure, and a second whole `signoff run` on the same database ended
+SIGNOFF OPEN (24 checks pass; routing, antenna, drc, lvs, slack, clocks
+and electrical open). Nothing here is signed off. Setup and hold are sign-off's worst slack per
 mode and corner, with parasitics extracted from the routed layout.
 
 | Target | Limit | Measured (r09) | Source |
@@ -83,11 +85,11 @@ Closed:
 - Sign-off's crossing entries for the register bridge and the resets, and
   crossings, size and structure passing on a trial database.
 - `make signoff` from a clean clone reaches a verdict (run r09, SIGNOFF
-  FAIL with every miss listed in `signoff/pending`): the flow to GDS, the
+  FAIL; SIGNOFF OPEN once every miss was listed in `signoff/pending`): the flow to GDS, the
   whole `signoff run` in both modes at every corner, and the project's own
   checks beside it (scan shift through every chain, the four-state reset
   check, clock skew, utilization, idle power, the engine proof and the
-  adaptation loop's reserve). 23 of sign-off's checks pass.
+  adaptation loop's reserve). 24 of sign-off's checks pass.
 - No RTL change was called for by the routed runs: crossings, structure,
   equiv, rtl and gate-level simulation pass on the final netlist, and the
   timing misses come from the layout (see Open).
