@@ -85,8 +85,9 @@ so every miss is listed, and record passed against ``runs/signoff.csv``.
      - Result
      - Figure
    * - lock, design, size, structure, equiv, rtl, crossings, bench,
-       coverage, gatesim, placement, grid, macros, power, ir, parasitics,
-       corners, constrained, exceptions, sdc
+       coverage, mutants, gatesim, placement, grid, macros, power, ir,
+       parasitics, corners, constrained, exceptions, sdc, goals, faults
+       (23)
      - PASS
      - IR drop 0.24% on VDD and 0.25% on VSS at the workload's 133.5 mW
        (74.4 mW in the macros); mutants 90% and 95%; coverage 100% and
