@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Gaps up to 160 um are channels. The 172 um strips along the core's side
-# edges stay under 8% cell density and never overflowed.
-set channel_limit [expr {round(160.0 * $dbu)}]
+# Gaps up to 200 um are channels, the 190 um centre channels among them.
+# The 94 um strips along the core's side edges count too.
+set channel_limit [expr {round(200.0 * $dbu)}]
 
 # Only channels with 40 connected macro pins or more on their two faces get
 # blockages. The transpose macro's channels (66 and 106 pins) overflowed at
@@ -21,12 +21,15 @@ set pin_limit 40
 # which repair after the tree wins back.
 set overhang [expr {round(25.0 * $dbu)}]
 
-# The centre channels (gaps of 120 um or more between two macros) carry the
-# far engines' FIFO writes between the dispatcher and the spine. At the
-# outer mouth of the lower one the output stage filled the rows, and global
-# route after the tree overflowed there on vertical edges (44 of its last 63)
-# without converging. Their outer mouths are blocked from 60 um inside to
-# 25 um beyond the channel's end.
+# The centre channels carry the far engines' FIFO writes between the
+# dispatcher and the spine. At the outer mouth of the lower one the output
+# stage filled the rows, and global route after the tree overflowed there on
+# vertical edges (44 of its last 63) without converging. The side channels
+# (120 um) open on their engine's logic, and with their mouths free the
+# placer put repair buffers of the adaptation loop 100 um into them and
+# global route overflowed at the east engines' mouths (run r10). The outer
+# mouths of all channels between two macros that are 120 um wide or more
+# are blocked from 60 um inside to 25 um beyond the channel's end.
 set wide_limit [expr {round(120.0 * $dbu)}]
 set outer_inside [expr {round(60.0 * $dbu)}]
 

@@ -139,6 +139,115 @@ namespace eval vdec_balance {
     $iterm connect $source
   }
 
+  # The tree builder places a branch buffer by its sinks' positions alone,
+  # and at times across a macro from them (an IDCT row-pass buffer east of
+  # the transpose macro drove registers west of it, and its route went
+  # round the top macro row, run r10). Each buffer of the tree moves to the
+  # median of its loads, leaves first, and off any macro to the nearest
+  # point beside it. Legalization follows later.
+  proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [[$inst getMaster] isBlock] } {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return $boxes
+  }
+
+  proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+
+  proc off_macros {x y boxes margin} {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {$x0 - $margin}]
+      set y0 [expr {$y0 - $margin}]
+      set x1 [expr {$x1 + $margin}]
+      set y1 [expr {$y1 + $margin}]
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+      }
+    }
+    return [list $x $y]
+  }
+
+  proc tree_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [regexp {^clkbuf_} [$inst getName]] && [regexp {clkbuf|clkinv|buf_} [[$inst getMaster] getName]] } {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+
+  # Height of a buffer above the tree's sinks: 0 drives no tree buffer
+  proc height {inst memo_name} {
+    upvar $memo_name memo
+    set name [$inst getName]
+    if { [info exists memo($name)] } {
+      return $memo($name)
+    }
+    set value 0
+    set output [output_of $inst]
+    if { $output ne "" && [$output getNet] ne "NULL" } {
+      foreach load [loads [$output getNet]] {
+        set child [$load getInst]
+        if { [regexp {^clkbuf_} [$child getName]] } {
+          set value [expr {max($value, [height $child memo] + 1)}]
+        }
+      }
+    }
+    set memo($name) $value
+    return $value
+  }
+
+  proc relocate {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes [macro_boxes]
+    set margin [expr {round(8.0 * $dbu)}]
+    array set memo {}
+    set order {}
+    foreach inst [tree_buffers] {
+      lappend order [list [height $inst memo] $inst]
+    }
+    set moved 0
+    set distance 0.0
+    foreach entry [lsort -integer -index 0 $order] {
+      set inst [lindex $entry 1]
+      set output [output_of $inst]
+      if { $output eq "" || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach load [loads [$output getNet]] {
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      lassign [off_macros [median $xs] [median $ys] $boxes $margin] x y
+      lassign [$inst getLocation] old_x old_y
+      set step [expr {abs($x - $old_x) + abs($y - $old_y)}]
+      if { $step > 20 * $dbu } {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        set distance [expr {$distance + $step / double($dbu)}]
+      }
+    }
+    utl::info FLW 922 [format "Clock tree: %d of %d buffers moved to their loads' median, %.0f um in all" $moved [llength $order] $distance]
+  }
+
   # A clock buffer beside the port, which otherwise drives the wire to the
   # tree's root across half the die with a 1.5 ns edge
   proc drive_port {port_name} {
@@ -201,6 +310,19 @@ namespace eval vdec_balance {
     set latest_sink ""
     dict for {pin corners} $pins {
       set value [dict get $corners $scene]
+      # An SRAM launches its read data on the falling edge and samples its
+      # address, data and selects on the rising one. The arrival procedure
+      # gives the launch edge, whose latency through the delay stages is
+      # 0.8 to 0.9 ns shorter at ss than the rising edge's (run r08). The
+      # rising edge is balanced with the registers' edge, so the inputs'
+      # hold is not spent and the read data gains that time.
+      if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if { ![dict exists $rising $clock $scene] } {
+          error "clock balance: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        set value [dict get $rising $clock $scene]
+      }
       set arrival([key [sta::sta_to_db_pin $pin]]) $value
       if { $latest_sink eq "" || $value > $latest_sink } {
         set latest_sink $value

@@ -43,8 +43,16 @@ set buffer_width 683.1
 set buffer_height 416.54
 set transpose_width 479.78
 set transpose_height 397.5
-set side_channel 60.0
-set centre_channel 150.0
+# The side channels between an engine's two macros carry its traffic to the
+# spine, and at 60 um global route filled their vertical tracks (met2 and
+# met4 at capacity across the channel, run r08), so clock nets, which may
+# use met3 to met5 only, went round a whole macro (5 mm for one leaf net).
+# They are 120 um wide now, and the centre channel 190 um; the strips
+# along the core's side edges give up the difference (94 um remain).
+set side_channel 120.0
+set centre_channel 190.0
+set transpose_offset 60.0
+set min_channel 60.0
 set spine 560.0
 set row_width [expr {4 * $buffer_width + 2 * $side_channel + $centre_channel}]
 set west_edge [expr {($core_width - $row_width) / 2}]
@@ -104,7 +112,7 @@ foreach {engine row column} {0 top 0 1 top 2 2 bottom 0 3 bottom 2} {
 }
 
 set centre_x [expr {([lindex $columns 1] + $buffer_width + [lindex $columns 2]) / 2}]
-set transpose_x [snap_x [expr {$centre_x + $centre_channel / 2 + $side_channel}]]
+set transpose_x [snap_x [expr {$centre_x + $centre_channel / 2 + $transpose_offset}]]
 set transpose_y [snap_y [expr {($bottom_y + $buffer_height + $top_y - $transpose_height) / 2}] $transpose_height]
 place_at [lindex $transpose 0] $transpose_x $transpose_y R0
 
@@ -125,8 +133,8 @@ foreach inst $macros {
     set near [$other getBBox]
     set gap_x [expr {max([$near xMin] - [$box xMax], [$box xMin] - [$near xMax])}]
     set gap_y [expr {max([$near yMin] - [$box yMax], [$box yMin] - [$near yMax])}]
-    if { max($gap_x, $gap_y) < round($side_channel * $dbu) } {
-      error "macros: [$inst getName] and [$other getName] are less than $side_channel um apart"
+    if { max($gap_x, $gap_y) < round($min_channel * $dbu) } {
+      error "macros: [$inst getName] and [$other getName] are less than $min_channel um apart"
     }
   }
 }

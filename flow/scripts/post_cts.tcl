@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 source $::env(VDEC_SDC_FILE)
 
-# Clock ports
+# Tree buffers beside their loads, then the clock ports
+vdec_balance::relocate
 vdec_balance::drive_port clk
 vdec_balance::drive_port reg_clk
 estimate_parasitics -placement

@@ -51,6 +51,30 @@ namespace eval vdec_report {
       }
     }
 
+    # The arrivals above take an SRAM's launch edge (falling). Its inputs
+    # are sampled on the rising edge, which the balancing aligns with the
+    # registers; both edges are shown for the SRAM clock pins.
+    foreach scene {slow fast} {
+      set rising {}
+      set falling {}
+      foreach pin [get_pins -hierarchical */clk*] {
+        if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+          continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+          set found [::clock_arrival::at_vertex $vertex $edge 1]
+          if { [dict exists $found clk $scene] } {
+            lappend [expr {$edge eq "rise" ? "rising" : "falling"}] [dict get $found clk $scene]
+          }
+        }
+      }
+      if { [llength $rising] == 0 } {
+        error "report: no SRAM clock pin has a rising arrival of clk"
+      }
+      lappend lines "SRAM clock pins at $scene: [llength $rising] rising [ns [tcl::mathfunc::min {*}$rising]] to [ns [tcl::mathfunc::max {*}$rising]] ns, falling (less half a period) [ns [tcl::mathfunc::min {*}$falling]] to [ns [tcl::mathfunc::max {*}$falling]] ns"
+    }
+
     # Tree buffers are named after their nets, which can look like an engine path
     foreach engine [lsort -dictionary [::vdec_names::engines]] {
       if { [regexp {^(clkbuf|delaybuf|clkload)_} $engine] } {
