@@ -306,26 +306,50 @@ namespace eval vdec_place {
   }
 
   # Scan enable tree
-  # Flops in chain order are cut into groups of 32, each driven by a buffer
-  # at its centre, and those buffers again in groups of 16, so that no net
-  # of the tree has more than about 40 pins before repair.
+  # The pins are split by location, alternately across x and y at the
+  # median, until a group has at most 32 pins; each group gets a buffer at
+  # its centre. The buffers' inputs are split again in groups of at most 8,
+  # and so on up to the port. In run r09 the tree was cut in chain order,
+  # 32 flops a leaf and 16 leaves a trunk, and a trunk's 16 leaves then lay
+  # along 2.5 rows of the serpentine, 8 mm of wire: sign-off read edges of
+  # up to 7.8 ns at ss on the routed tree. Split by location, no net of the
+  # tree spans more than its group's box.
+  proc bisect {points size} {
+    if { [llength $points] <= $size } {
+      return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+      [bisect [lrange $sorted $half end] $size]]
+  }
+
   proc tree_level {loads size master level} {
     variable library
     set block [ord::get_db_block]
     set db [ord::get_db]
+    set points {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+    }
     set drivers {}
     set count 0
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
+    foreach group [bisect $points $size] {
       set name scan_enable_${level}_[incr count]
       set buffer [odb::dbInst_create $block [$db findMaster ${library}$master] $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
       set x 0
       set y 0
-      foreach iterm $group {
+      foreach point $group {
+        lassign $point iterm px py
         $iterm connect $net
-        lassign [[$iterm getInst] getLocation] px py
         set x [expr {$x + $px}]
         set y [expr {$y + $py}]
       }
@@ -339,12 +363,15 @@ namespace eval vdec_place {
   proc scan_enable_tree {flops} {
     set pins [lmap inst $flops {$inst findITerm SCE}]
     set inputs [tree_level $pins 32 buf_4 leaf]
-    set inputs [tree_level $inputs 16 buf_8 trunk]
+    set level 0
+    while { [llength $inputs] > 8 } {
+      set inputs [tree_level $inputs 8 buf_8 trunk[incr level]]
+    }
     set source [inner_net [[ord::get_db_block] findBTerm scan_en]]
     foreach iterm $inputs {
       $iterm connect $source
     }
-    utl::info FLW 904 "Scan enable tree: [llength $pins] flops under [llength $inputs] trunk buffers."
+    utl::info FLW 904 "Scan enable tree: [llength $pins] flops, $level trunk levels, [llength $inputs] buffers on the port."
   }
 
   proc stitch {} {
