@@ -74,6 +74,11 @@ export POST_DETAIL_PLACE_TCL = $(VDEC_FLOW)/scripts/post_detail_place.tcl
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.03
+# Routed wires ran longer than placement's estimates, and sign-off counted
+# 11,112 pins over the slew limit and 259 over the capacitance limit at ss
+# (run r09). Repair of slew and capacitance keeps a fifth in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # The tree builder's own latency balancing delayed whole units behind their
@@ -99,14 +104,15 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed route
-# The first detailed route (run r08) took 16 to 21 minutes a pass on 12
-# threads and stood at 17,303 violations after four passes. The router stops
-# after eight passes, so that a whole make signoff ends within a working
-# day; what is left stands in the router's report and in signoff's drc.
-# Antenna repair after the router would rerun it over the whole die for each
-# round, so it is left to the repair at global route (30% ratio margin).
-export DETAILED_ROUTE_END_ITERATION = 8
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Run r09 stopped the router after nine passes (1 h 45 min on 12 threads)
+# with 1,438 violations left, and sign-off counted 317 nets over the antenna
+# ratio, since antenna repair ran only at global route. The router now runs
+# until it is clean or 32 passes are done; the late passes touch only the
+# boxes around the remaining violations. Antennas are then repaired on the
+# routed wires, and each repair is routed again, at most twice.
+export DETAILED_ROUTE_END_ITERATION = 32
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the

@@ -14,6 +14,7 @@ namespace eval vdec_balance {
   variable arrival
   variable latest
   variable inserted 0
+  variable added 0
 
   proc key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -108,6 +109,7 @@ namespace eval vdec_balance {
   # there drove that wire 1.5 ns slower than its estimate.
   proc insert_chain {iterm chain} {
     variable inserted
+    variable added
     set block [ord::get_db_block]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -116,8 +118,14 @@ namespace eval vdec_balance {
     $iterm disconnect
     foreach master_name $chain {
       set master [[ord::get_db] findMaster $master_name]
+      # A later stage's balancing finds the earlier stages' names taken
       set name "clock_delay_$inserted"
+      while { [$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL" } {
+        incr inserted
+        set name "clock_delay_$inserted"
+      }
       incr inserted
+      incr added
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block "${name}_net"]
       $net setSigType CLOCK

@@ -24,10 +24,15 @@ foreach {port clock} {clk clk reg_clk reg_clk} {
     estimate_parasitics -placement
   }
 }
-utl::info FLW 921 "$vdec_balance::inserted clock delay stages"
+utl::info FLW 921 "$vdec_balance::added clock delay stages"
 
 # Port budgets again, from the balanced arrival
 source $::env(VDEC_SDC_FILE)
+
+# Slew and capacitance: the tree's buffers and delay stages moved since the
+# placement's repair, and the flow's own repair after the tree is off
+repair_design_helper
+estimate_parasitics -placement
 
 # Setup with a margin for routing, then hold with HOLD_SLACK_MARGIN, at both corners
 repair_timing_helper -setup -max_iterations 300
