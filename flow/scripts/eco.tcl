@@ -1,0 +1,163 @@
+# Routed-database ECO, before the fill cells (PRE_FILLCELL_TCL)
+#
+# The tree, hold and setup repairs ran on placement parasitics, and routed
+# wires differ from them most round the macros. This stage extracts the
+# routed database, balances the clock once more, repairs slew, capacitance,
+# setup and hold on the extracted parasitics, moves only new and resized
+# cells, and routes again only the nets whose pins changed or moved. It
+# writes 5_2_eco.odb and the reports vdec_eco_before_summary.txt and
+# vdec_eco_summary.txt. VDEC_ECO_BALANCE = 0 leaves the clock alone.
+
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+namespace eval vdec_eco {
+  variable spef_index 0
+  variable scripts [file dirname [file normalize [info script]]]
+
+  # Parasitics of the routed wires, for both corners, extracted from a
+  # saved copy of the database in a session of its own (flow/scripts/extract.tcl)
+  proc extract {} {
+    variable spef_index
+    variable scripts
+    incr spef_index
+    set odb $::env(RESULTS_DIR)/5_2_eco_extract_$spef_index.odb
+    set spef $::env(RESULTS_DIR)/5_2_eco_$spef_index.spef
+    write_db $odb
+    exec env VDEC_EXTRACT_ODB=$odb VDEC_EXTRACT_SPEF=$spef \
+      $::env(OPENROAD_EXE) -no_splash -exit -threads [thread_count] [file join $scripts extract.tcl] >@ stdout 2>@ stderr
+    file delete $odb
+    read_spef $spef
+  }
+
+  # What a net's routing depends on: its pins' cells, masters and places
+  proc signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+  }
+
+  proc signal_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+      if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend found $net
+      }
+    }
+    return $found
+  }
+
+  proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+  }
+}
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(VDEC_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The repairs estimate the nets that they change from the global router's
+# routes, which the router keeps up to date as they change. The global route
+# is made anew for that, and the extracted parasitics then replace the
+# estimates of every net. Inside the router's incremental mode, repair_timing
+# stopped with RSZ-0074 after a pin swap on a routed trial (a route that
+# reached one of the net's two pins), and without a global route in the
+# session it crashed in the router's net callback.
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+vdec_eco::extract
+vdec_report::write eco_before extracted
+
+# Nets and cells as routed
+array set before {}
+foreach net [vdec_eco::signal_nets] {
+  set before([$net getName]) [vdec_eco::signature $net]
+}
+set cells_before [vdec_eco::cell_state]
+
+# Clock: one balancing pass on the extracted wires, to the latest sink
+if { ![info exists ::env(VDEC_ECO_BALANCE)] || $::env(VDEC_ECO_BALANCE) } {
+  foreach {port clock} {clk clk reg_clk reg_clk} {
+    vdec_balance::run $port $clock slow 0.12e-9
+  }
+  utl::info FLW 941 "ECO: $vdec_balance::added clock delay stages"
+}
+
+# Setup with the flow's margin, then hold. Slew and capacitance were
+# repaired after the tree with a margin; repair_design on global-route
+# estimates visits every net and took about 600 nets a minute here.
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
+
+# Only new and resized cells move in legalization
+global_route -start_incremental
+set cells_after [vdec_eco::cell_state]
+set locked {}
+set moving 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  incr moving
+  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set moving [expr {$moving - [llength $locked]}]
+set locked_fit [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# Where new cells found no room among the locked ones (DPL-0036 on a dense
+# trial), the legalizer may move their neighbours too
+if { !$locked_fit } {
+  utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
+  detailed_placement
+}
+check_placement -verbose
+
+# Wires of nets whose pins changed or moved go, so the router makes them anew
+set rerouted 0
+foreach net [vdec_eco::signal_nets] {
+  set name [$net getName]
+  if { [info exists before($name)] && $before($name) eq [vdec_eco::signature $net] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 942 "ECO: $moving cells new or changed, $rerouted nets to route again"
+
+global_route -end_incremental -verbose
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+vdec_eco::extract
+vdec_report::write eco extracted
