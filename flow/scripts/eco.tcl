@@ -2,11 +2,10 @@
 #
 # The tree, hold and setup repairs ran on placement parasitics, and routed
 # wires differ from them most round the macros. This stage extracts the
-# routed database, balances the clock once more, repairs slew, capacitance,
-# setup and hold on the extracted parasitics, moves only new and resized
-# cells, and routes again only the nets whose pins changed or moved. It
-# writes 5_2_eco.odb and the reports vdec_eco_before_summary.txt and
-# vdec_eco_summary.txt. VDEC_ECO_BALANCE = 0 leaves the clock alone.
+# routed database, repairs setup and hold on the extracted parasitics, moves
+# only new and resized cells, and routes again only the nets whose pins
+# changed or moved. It writes 5_2_eco.odb and the reports
+# vdec_eco_before_summary.txt and vdec_eco_summary.txt.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
@@ -87,8 +86,11 @@ foreach net [vdec_eco::signal_nets] {
 }
 set cells_before [vdec_eco::cell_state]
 
-# Clock: one balancing pass on the extracted wires, to the latest sink
-if { ![info exists ::env(VDEC_ECO_BALANCE)] || $::env(VDEC_ECO_BALANCE) } {
+# Clock: one balancing pass on the extracted wires, to the latest sink. It is
+# off unless VDEC_ECO_BALANCE is 1: on run r13 the 700 delay stages that it
+# placed by odb left the estimator's state behind, and repair_timing then
+# stopped with EST-0104 (inconsistent parasitics state).
+if { [info exists ::env(VDEC_ECO_BALANCE)] && $::env(VDEC_ECO_BALANCE) } {
   foreach {port clock} {clk clk reg_clk reg_clk} {
     vdec_balance::run $port $clock slow 0.12e-9
   }
