@@ -89,6 +89,14 @@ while read -r name from to; do
   [ -s "$work/vcd/$name.vcd" ] || fail "no VCD for window $name"
 done < "$work/windows.txt"
 
+# The bench's real-valued parameters go from the dumps: OpenSTA's VCD reader
+# stopped with "stoll" on the value change "r40" of REG_PERIOD_NS (run r13).
+while read -r name from to; do
+  grep -v '^r' "$work/vcd/$name.vcd" > "$work/vcd/$name.integer.vcd" \
+    && mv "$work/vcd/$name.integer.vcd" "$work/vcd/$name.vcd" \
+    || fail "could not strip the real values from window $name"
+done < "$work/windows.txt"
+
 # Power
 # Typical corner, parasitics of the routed layout where there is one, and
 # each window's activity in turn. Macros are left out of the comparison.
