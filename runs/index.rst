@@ -160,6 +160,26 @@ table.
      - not routed
      - 
      - 
+   * - r13 trial configuration in main, scan-enable tree by location, router to 32 passes
+     - 7c71058
+     - GDS, whole signoff run
+     - -0.611 (sign-off)
+     - -6.92
+     - -0.476 (ss), -0.112 (ff)
+     - 0
+     - 0 router violations; sign-off drc in ``runs/r13_clean_route.rst``
+     - 122,669 with 65,735 taps
+     - 1,025,200 of cells
+   * - r13 ECO trial (``flow/scripts/eco.tcl``) on r13's routed database
+     - 9dad394 with VDEC_ECO_BALANCE=0, which is bb99d0d's default (stage run by hand)
+     - routed ECO
+     - +0.002 (flow's extraction)
+     - 0
+     - 0.000
+     - 0
+     - see the record
+     - 
+     - 
 
 Records
 -------
@@ -174,4 +194,5 @@ Records
 * ``r08_first_route.rst``
 * ``r09_first_signoff.rst``, the first whole make signoff, and ``r09_route.png``
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
+* ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes

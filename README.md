@@ -11,9 +11,9 @@ the pixel port. Software loads the quantization matrices through a
 request/acknowledge register port on its own 25 MHz clock. The block is
 closed flat in sky130hd with nine SRAM macros.
 
-![routed layout, run r09](runs/r09_route.png)
+![routed layout, run r13](runs/r13_route.png)
 
-The picture is the routed design of run r09: cells, and the wires on met3
+The picture is the routed design of run r13: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -21,42 +21,49 @@ two macros.
 
 ## Targets and results
 
-Figures come from run r09 (`runs/r09_first_signoff.rst`): `make signoff`
-on a clean clone of commit 63836dc, with `signoff run --record` (signoff
-1.6d) and the project's own checks on its final database. Its verdict is
-SIGNOFF FAIL. Every miss then got a row in `signoff/pending` with its
-figure, and a second whole `signoff run` on the same database ended
-SIGNOFF OPEN (24 checks pass; routing, antenna, drc, lvs, slack, clocks
-and electrical open). Nothing here is signed off. Setup and hold are sign-off's worst slack per
-mode and corner, with parasitics extracted from the routed layout.
+Figures come from run r13 (`runs/r13_clean_route.rst`): `make finish` on
+commit 7c71058 from an empty build folder in the working checkout (not a
+fresh clone), then `signoff run --record`
+(signoff 1.6d) and the project's own checks on its final database. Its
+verdict is SIGNOFF FAIL: 23 checks pass, and routing, drc and lvs fail only
+on their run r09 rows in `signoff/pending`, which nothing failed under (the
+router finished with no violation, and the GDS is DRC and LVS clean). Those
+rows are now removed; no whole run has been made with the new list yet.
+Nothing here is signed off: setup, hold, removal, slew, the clocks and
+eight antenna nets are open, each with its figure in `signoff/pending`. Setup and
+hold are sign-off's worst slack per mode and corner, with parasitics
+extracted from the routed layout. The last column gives run r09, the
+first whole sign-off, for comparison.
 
-| Target | Limit | Measured (r09) | Source |
-|---|---|---|---|
-| Setup slack, func, ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95 | at least 0 ns | -5.297 / +2.608 / +3.865 ns | `signoff run`, slack |
-| Hold slack, func, ss / tt / ff | at least 0 ns | -2.229 / -1.417 / -0.829 ns | `signoff run`, slack |
-| Setup slack, shift, ss / tt / ff | at least 0 ns | +16.167 / +20.692 / +21.508 ns | `signoff run`, slack |
-| Hold slack, shift, ss / tt / ff | at least 0 ns | -2.229 / -1.417 / -0.829 ns | `signoff run`, slack |
-| Removal, func / shift at ss | at least 0 ns | -0.543 / -0.843 ns | `signoff run`, slack |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | `signoff run`, bench (RTL) |
-| Adaptation loop reserve for the ECO | at least 0.9 ns | 1.177 ns (engine 3), routed and extracted, ss with 5% OCV | `scripts/loop_reserve.tcl` after its fix, on r09's database |
-| Static IR drop per rail | at most 2% | 0.24% VDD (4.26 mV), 0.25% VSS (4.44 mV) at the workload's power | `signoff run`, ir |
-| Power, sustained workload at tt | | 133.5 mW, of which 74.4 mW in the macros | `signoff run`, power |
-| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | 2.850 ns at ss, 1.692 ns at ff | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 3,320 ps (373 pins over) | `signoff run`, clocks |
-| Idle standard-cell power | at most 15% of full load | 7.9% (4.618 of 58.347 mW) | `scripts/idle_power.sh` |
-| Detailed routing | no violation | 1,438 after nine passes; sign-off's drc finds 336 in the GDS | flow, `signoff run` |
-| Antenna | no violation | 317 nets | `signoff run`, antenna |
-| Utilization | 45% at the floorplan (information) | 46.2% placed, 47.6% final | `scripts/utilization.tcl` |
-| Scan shift through every chain | no mismatch | none, 2,003 bits through each of the 9 chains of the final netlist | `scripts/scan_shift_sim.sh` |
-| Bench on RTL, gate-level simulation | every run passes | 12 of 12; 16 of 16 on the synthesized and final netlists | `signoff run`, bench and gatesim |
-| Coverage (lines, branches) | 90% each | 100%, 99.8% | `signoff run`, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% | `signoff run`, mutants |
-| Cells (planned 36,000, an estimate) | | 103,048 synthesized; 119,880 placed with 65,893 taps | `signoff run`, size and placement |
-| Area | | die 3370.42 x 2254.88 um; 1.008 mm2 of cells, 2.467 mm2 of macros | `signoff run`, placement |
+| Target | Limit | Measured (r13) | r09 | Source |
+|---|---|---|---|---|
+| Setup slack, func, ss_100C_1v60 | at least 0 ns | -0.611 ns (48 endpoints) | -5.297 ns | `signoff run`, slack |
+| Hold slack, func and shift, ss / tt / ff | at least 0 ns | -0.476 / -0.116 / -0.112 ns | -2.229 / -1.417 / -0.829 ns | `signoff run`, slack |
+| Setup slack, shift, and func at tt and ff | at least 0 ns | met | met | `signoff run`, slack |
+| Removal, func / shift at ss | at least 0 ns | -0.138 / -1.554 ns | -0.543 / -0.843 ns | `signoff run`, slack |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 | `signoff run`, bench (RTL) |
+| Adaptation loop reserve for the ECO | at least 0.9 ns | 1.263 ns (engine 3), routed and extracted, ss with 5% OCV | 1.177 ns | `scripts/loop_reserve.tcl` |
+| Static IR drop per rail | at most 2% | 0.21% VDD (3.83 mV), 0.23% VSS (4.06 mV) at the workload's power | 0.24% / 0.25% | `signoff run`, ir |
+| Power, sustained workload at tt | | 130.7 mW | 133.5 mW | `signoff run`, power |
+| Core-domain skew (flops and SRAM clock pins) | at most 0.7 ns | 1.244 ns at ss, 0.577 ns at ff | 2.850 / 1.692 ns | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 372.9 ps (256 pins over) | 3,320 ps | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.681 ns (3 of 226 port registers) | 0.525 ns | `signoff run`, clocks |
+| Slew at ss | at most 0.75 ns | 1,020 pins over, worst 2.581 ns | 11,112 pins, 7.80 ns | `signoff run`, electrical |
+| Idle standard-cell power | at most 15% of full load | see `runs/r13_clean_route.rst` | 7.9% | `scripts/idle_power.sh` |
+| Detailed routing | no violation | none after 28 passes and two antenna rounds | 1,438 left | flow, `signoff run` routing |
+| DRC, LVS | clean | clean (sign-off did not check density) | 336 rule violations, 77 shorts | `signoff run`, drc and lvs |
+| Antenna | no violation | 8 nets | 317 nets | `signoff run`, antenna |
+| Utilization | 45% at the floorplan (information) | 46.2% placed, 47.8% final | 46.2%, 47.6% | `scripts/utilization.tcl` |
+| Scan shift through every chain | no mismatch | none, 2,003 bits through each of the 9 chains of the final netlist | none | `scripts/scan_shift_sim.sh` |
+| Bench on RTL, gate-level simulation | every run passes | 12 of 12; 16 of 16 on the synthesized and final netlists | same | `signoff run`, bench and gatesim |
+| Coverage (lines, branches) | 90% each | 100%, 99.8% | same | `signoff run`, coverage |
+| Cells (planned 36,000, an estimate) | | 110,856 placed without taps, 122,669 final | 119,880 placed | `scripts/utilization.tcl` |
+| Area | | die 3370.42 x 2254.88 um; 1.025 mm2 of cells, 2.467 mm2 of macros | 1.008 mm2 of cells | `scripts/utilization.tcl` |
 
-The loop reserve check printed a wrong figure in r09 (it converted a slack
-that is already in ns), and still passed; the fixed script run on r09's
-database gives the 1.177 ns above and fails at a 1.5 ns reserve.
+A trial of the routed-database ECO stage (`flow/scripts/eco.tcl`) on r13's
+routed database, with the flow's own extraction, took setup at ss from
+-0.420 to +0.002 ns and hold from -0.244 to 0 ns by changing 137 cells.
+It is not in the flow yet and has not been signed off.
 
 ## RTL freeze
 
@@ -78,44 +85,49 @@ Closed:
   the proof that the restructured engine equals it
   (`scripts/engine_equiv.sh`, shown to fail on a planted difference).
 - The self-checking testbench (eight runs), coverage and mutants, and
-  gate-level simulation of the synthesized and clock-tree netlists.
+  gate-level simulation of the synthesized and final netlists.
 - Constraints for func and shift, and the flow through placement with scan,
-  the clock tree with balanced gated branches (`runs/r05_clock_balance.rst`)
-  and global routing with no overflow (`runs/r07_global_route.rst`).
-- Sign-off's crossing entries for the register bridge and the resets, and
-  crossings, size and structure passing on a trial database.
-- `make signoff` from a clean clone reaches a verdict (run r09, SIGNOFF
-  FAIL; SIGNOFF OPEN once every miss was listed in `signoff/pending`): the flow to GDS, the
-  whole `signoff run` in both modes at every corner, and the project's own
-  checks beside it (scan shift through every chain, the four-state reset
-  check, clock skew, utilization, idle power, the engine proof and the
-  adaptation loop's reserve). 24 of sign-off's checks pass.
-- No RTL change was called for by the routed runs: crossings, structure,
-  equiv, rtl and gate-level simulation pass on the final netlist, and the
-  timing misses come from the layout (see Open).
-- The ECO reserve on the routed, extracted base: 1.177 ns at ss with 5%
+  the clock tree with balanced gated branches, global routing with no
+  overflow, and detailed routing with no violation (run r13).
+- `make signoff` from a clean clone reaches a verdict (run r09): the flow to
+  GDS, the whole `signoff run` in both modes at every corner, and the
+  project's own checks beside it (scan shift through every chain, the
+  four-state reset check, clock skew, utilization, idle power, the engine
+  proof and the adaptation loop's reserve).
+- The clock on routed wires: tree buffers beside their loads, 120 um side
+  channels and the SRAMs balanced on their sampling edge took the routed
+  spread from 2.85 to 1.24 ns and clock-pin slew from 3.3 ns to 373 ps
+  (r09 to r13).
+- The scan-enable tree is split by location, and slew is repaired again
+  after the tree; the worst slew at sign-off fell from 7.8 to 2.6 ns.
+- LVS and routing pass, and 8 antenna nets are left of 317.
+- The ECO reserve on the routed, extracted base: 1.263 ns at ss with 5%
   OCV against the 0.9 ns that the revision B trial (`eco/level_rule.patch`,
   `runs/r06_eco_trial.rst`) needs.
 
 Open (each with its figure in `signoff/pending`):
 
-- Clock tree on routed wires. The tree is balanced to 0.34 ns on placement
-  parasitics, but global route takes some clock nets round the macros (an
-  IDCT row-pass net 6.0 mm for a 0.8 mm box, `runs/r10_wide_channels.rst`),
-  so the routed spread is 2.85 ns, clock-pin slew reaches 3.3 ns, hold
-  misses by 2.2 ns in the IDCT row pass and 13 clock pins miss pulse width.
-  The balancing also aligned the SRAMs' falling (launch) edge rather than
-  their sampling edge with the registers. Trials r10 to r12 on branch
-  `trial/wide-channels` test wider side channels, the SRAMs' rising edge
-  and tree buffers moved beside their loads. With all three (r12), global
-  route gives setup -1.21 ns and hold -0.12 ns against -4.39 and -1.52 ns
-  in r09, and no clock net detours by more than 1.4 mm; it has not been
-  routed or signed off, so it is not in main yet.
-- Setup in the IDCT column pass (-5.3 ns at ss), removal on the reset tree
-  (-0.84 ns), and slew on the scan-enable leaves (7.8 ns at ss).
-- Detailed routing stops at nine passes (1,438 violations, 336 in the GDS,
-  77 LVS shorts) and antennas are repaired only at global route (317 nets
-  left). The router was still gaining about 300 violations a pass.
+- Setup: the unit clock gates' enables (a gate's clock arrives about 5.7 ns
+  ahead of its registers', since every branch is padded to the 11 ns of the
+  IDCT row pass) and the IDCT products (about 3 ns of the path is the
+  selection by phase ahead of the multipliers). Branch
+  `rtl/idct-input-registers` registers the multipliers' inputs a cycle ahead
+  with a proof that the pass is unchanged at its ports; it has not been
+  through the flow and is not in main.
+- Hold (-0.48 ns at ss) and removal at the reset synchronizer from the
+  rst_n port (-1.55 ns in shift mode). The ECO stage mends setup and hold
+  on the routed database in its trial; removal from the port is not yet
+  repaired.
+- Slew: 1,020 pins at ss, the worst on a multiplier net of the IDCT row
+  pass (a nor2_1 driving 20 pins), which repair after the tree did not
+  buffer. The cause is not yet found.
+- The clock's spread at ss (1.24 ns against 0.7), clock-pin slew in the
+  IDCT row pass (373 ps at tt), port skew (0.68 ns at 3 port registers).
+  Balancing again in the ECO stage stopped with EST-0104 and is off.
+- 8 antenna nets on the FIFOs' clock nets.
+- Idle power: the script could not report the power on r13 ("stoll" in
+  OpenSTA's VCD reader on a real-valued bench parameter); it now strips
+  real values from the dumps.
 - The synthesized size is about three times the planned 36,000 cells,
   mostly the engine FIFOs and the IDCT multipliers. The locked planned size
   is 72,000. `signoff/pending` lists it.
@@ -148,7 +160,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 3 h 20 min on 12 threads (run r09). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
+| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 5 h (run r13: 3 h 45 min to GDS on 12 threads, of which 2 h 43 min in detailed routing, then 81 minutes for the checks on 6). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
