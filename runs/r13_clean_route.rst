@@ -169,7 +169,31 @@ repair_timing took setup to +0.002 ns in 20 s (8 cells resized, 3 buffers
 removed, 1 inserted) and hold to 0 ns in 13 s (12 hold buffers). Legalization
 with the unchanged cells locked moved only those cells; 280 nets were routed
 again and the router reached zero violations in four passes. Antenna repair
-found 11 nets and added 17 diodes. ECO_RESULT
+found 11 nets and added 17 diodes, then 3 nets and 3 diodes, and 2 nets
+were left. Extracted again after routing (flow's rules for both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Before the ECO
+     - After
+   * - Setup at ss
+     - -0.420 ns (14 endpoints)
+     - -0.009 ns (2 endpoints)
+   * - Hold at ss
+     - -0.244 ns (6 endpoints)
+     - +0.027 ns
+   * - Hold at ff
+     - -0.195 ns (166 endpoints)
+     - -0.014 ns (8 endpoints)
+   * - Adaptation loops at ss
+     - 1.263 to 1.571 ns
+     - 1.263 to 1.571 ns
+
+Sign-off read the base 0.19 ns worse in setup than the flow's extraction
+(-0.611 against -0.420 ns), so the ECO's result is not yet a sign-off
+figure.
 
 The first try with the clock balancing on placed 700 delay stages and then
 stopped in repair_timing with ``EST-0104 inconsistent parasitics state``,

@@ -60,10 +60,12 @@ first whole sign-off, for comparison.
 | Cells (planned 36,000, an estimate) | | 110,856 placed without taps, 122,669 final | 119,880 placed | `scripts/utilization.tcl` |
 | Area | | die 3370.42 x 2254.88 um; 1.025 mm2 of cells, 2.467 mm2 of macros | 1.008 mm2 of cells | `scripts/utilization.tcl` |
 
-A trial of the routed-database ECO stage (`flow/scripts/eco.tcl`) on r13's
-routed database, with the flow's own extraction, took setup at ss from
--0.420 to +0.002 ns and hold from -0.244 to 0 ns by changing 137 cells.
-It is not in the flow yet and has not been signed off.
+A trial of the routed-database ECO stage (`flow/scripts/eco.tcl`) on a
+copy of r13's routed database changed 137 cells and routed them clean. On
+the flow's own extraction before and after, setup at ss went from -0.420
+to -0.009 ns and hold from -0.244 to +0.027 ns at ss and from -0.195 to
+-0.014 ns at ff, with 2 antenna nets left. It is not in the flow yet and
+has not been signed off.
 
 ## RTL freeze
 
@@ -115,9 +117,9 @@ Open (each with its figure in `signoff/pending`):
   with a proof that the pass is unchanged at its ports; it has not been
   through the flow and is not in main.
 - Hold (-0.48 ns at ss) and removal at the reset synchronizer from the
-  rst_n port (-1.55 ns in shift mode). The ECO stage mends setup and hold
-  on the routed database in its trial; removal from the port is not yet
-  repaired.
+  rst_n port (-1.55 ns in shift mode). The ECO stage nearly closed setup
+  and hold on the routed database in its trial; removal from the port is
+  not yet repaired.
 - Slew: 1,020 pins at ss, the worst on a multiplier net of the IDCT row
   pass (a nor2_1 driving 20 pins), which repair after the tree did not
   buffer. The cause is not yet found.
