@@ -114,6 +114,12 @@ export DETAILED_ROUTE_END_ITERATION = 32
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# Routed-database ECO ahead of the fill cells: setup and hold repaired on
+# the extracted wires, and only the changed nets routed again. On a copy of
+# run r13's routed database it took setup at ss from -0.420 to -0.009 ns and
+# hold at ff from -0.195 to -0.014 ns (flow's extraction).
+export PRE_FILLCELL_TCL = $(VDEC_FLOW)/scripts/eco.tcl
+
 # Reports
 # The flow's own metrics take minutes a stage at this size, and the
 # placement report (report_place.tcl) gives the figures that we use.

@@ -203,5 +203,6 @@ the global router's incremental mode (RSZ-0074), repair with no global route
 in the session (a crash in the router's net callback), and extraction in the
 routing session (DRT-1010, a non-orthogonal wire).
 
-Not done here: the ECO stage is not yet in ``flow/config.mk``, and no
-sign-off ran on its result.
+Not done here: no sign-off ran on the ECO's result. The stage is in
+``flow/config.mk`` from the commit after this record, so the next
+``make signoff`` runs it.

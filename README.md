@@ -64,8 +64,9 @@ A trial of the routed-database ECO stage (`flow/scripts/eco.tcl`) on a
 copy of r13's routed database changed 137 cells and routed them clean. On
 the flow's own extraction before and after, setup at ss went from -0.420
 to -0.009 ns and hold from -0.244 to +0.027 ns at ss and from -0.195 to
--0.014 ns at ff, with 2 antenna nets left. It is not in the flow yet and
-has not been signed off.
+-0.014 ns at ff, with 2 antenna nets left. The flow now runs it ahead of
+the fill cells (`PRE_FILLCELL_TCL`), but no whole `make signoff` has been
+run with it, so none of the figures above include it.
 
 ## RTL freeze
 
