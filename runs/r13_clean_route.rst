@@ -145,7 +145,9 @@ OpenSTA's VCD reader stopped with ``stoll`` on the bench's value change
 ``r40`` of its real parameter ``REG_PERIOD_NS`` (``Error: power.tcl, 35
 stoll``). A header-only dump read cleanly and the same dump cut one line
 after that value change failed, which placed the fault. The script now drops
-real values from the dumps. IDLE_RESULT
+real values from the dumps. Run again whole on r13's final database with
+that change (``make own-idle_power``, commit 9f55924), it passes: idle
+4.679 mW is 8.5% of the load's 55.371 mW, against 15% (r09: 7.9%).
 
 What remains and why
 --------------------

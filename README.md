@@ -49,7 +49,7 @@ first whole sign-off, for comparison.
 | Clock-pin slew at tt | at most 150 ps | 372.9 ps (256 pins over) | 3,320 ps | `signoff run`, clocks |
 | Port skew at ss | at most 0.5 ns | 0.681 ns (3 of 226 port registers) | 0.525 ns | `signoff run`, clocks |
 | Slew at ss | at most 0.75 ns | 1,020 pins over, worst 2.581 ns | 11,112 pins, 7.80 ns | `signoff run`, electrical |
-| Idle standard-cell power | at most 15% of full load | see `runs/r13_clean_route.rst` | 7.9% | `scripts/idle_power.sh` |
+| Idle standard-cell power | at most 15% of full load | 8.5% (4.679 of 55.371 mW), run again after the fix below | 7.9% | `scripts/idle_power.sh` |
 | Detailed routing | no violation | none after 28 passes and two antenna rounds | 1,438 left | flow, `signoff run` routing |
 | DRC, LVS | clean | clean (sign-off did not check density) | 336 rule violations, 77 shorts | `signoff run`, drc and lvs |
 | Antenna | no violation | 8 nets | 317 nets | `signoff run`, antenna |
@@ -104,6 +104,9 @@ Closed:
 - The scan-enable tree is split by location, and slew is repaired again
   after the tree; the worst slew at sign-off fell from 7.8 to 2.6 ns.
 - LVS and routing pass, and 8 antenna nets are left of 317.
+- Idle power: the script stopped on r13 ("stoll" in OpenSTA's VCD reader
+  on a real-valued bench parameter); it now strips real values from the
+  dumps and passes on r13's database at 8.5%.
 - The ECO reserve on the routed, extracted base: 1.263 ns at ss with 5%
   OCV against the 0.9 ns that the revision B trial (`eco/level_rule.patch`,
   `runs/r06_eco_trial.rst`) needs.
@@ -128,9 +131,6 @@ Open (each with its figure in `signoff/pending`):
   IDCT row pass (373 ps at tt), port skew (0.68 ns at 3 port registers).
   Balancing again in the ECO stage stopped with EST-0104 and is off.
 - 8 antenna nets on the FIFOs' clock nets.
-- Idle power: the script could not report the power on r13 ("stoll" in
-  OpenSTA's VCD reader on a real-valued bench parameter); it now strips
-  real values from the dumps.
 - The synthesized size is about three times the planned 36,000 cells,
   mostly the engine FIFOs and the IDCT multipliers. The locked planned size
   is 72,000. `signoff/pending` lists it.
