@@ -86,8 +86,8 @@ Where the covering test is not written or not run yet, the row says so.
        floorplan (run r06: changes of -0.48 to +0.37 ns an engine), and at
        global route of the base (run r08: 0.918 ns at the worst engine).
        ``scripts/loop_reserve.tcl`` on the routed, extracted base of run
-       r09 at ss with 5% OCV: 1.177 ns at the worst engine (engine 3). The
-       ECO database is not built yet.
+       r09 at ss with 5% OCV: 1.177 ns at the worst engine (engine 3), and
+       1.263 ns on run r13's base. The ECO database is not built yet.
    * - 9
      - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
        both in frozen regions, and the four engine copies already use about
@@ -108,7 +108,8 @@ Where the covering test is not written or not run yet, the row says so.
      - ``analyze_power_grid`` at floorplan and placement (run r03: 0.69%
        at worst; run r08: 0.73% on VDD, 0.74% on VSS) and the sign-off ir
        check on the routed layout at the workload's power (run r09: 0.24%
-       on VDD, 0.25% on VSS, with 133.5 mW of which 74.4 mW in the macros).
+       on VDD, 0.25% on VSS, with 133.5 mW of which 74.4 mW in the macros;
+       run r13: 0.21% on VDD, 0.23% on VSS, with 130.7 mW).
    * - 11
      - Seven of nine read-address pins of each macro face away from the
        spine, and a transpose macro at the centre blocks both centre
@@ -120,7 +121,9 @@ Where the covering test is not written or not run yet, the row says so.
        the channels beside the transpose macro and at the centre channels'
        outer mouths, never at the buffer macros' read-address edges. With
        those channels blocked to placement and met2 at 0.2, global route
-       converges with no overflow (run r08).
+       converges with no overflow (run r08). With 120 um side channels and
+       their outer mouths blocked it converges too, and the detailed router
+       finishes with no violation (run r13).
    * - 12
      - Matrix writes can be lost behind the dequantizer's clock gate, or
        mix within a slice.

@@ -14,7 +14,7 @@ The own skew check (``scripts/clock_skew.tcl``) put the 18 SRAM clock
 pins 0.8 to 0.9 ns later than the flow's stage report did on the same
 database (r08). Both take the midpoint of the early and late arrival at
 ss. A probe on the r08 tree database shows why: the stage report uses the
-arrival procedure of the sign-off SDC helpers, which measures each sink
+arrival procedure of the sign-off SDC library, which measures each sink
 on its launching edge, and an SRAM launches its read data on the falling
 edge of ``clk`` (its Liberty has ``falling_edge`` arcs to ``dout`` and
 ``setup_rising``/``hold_rising`` checks on its inputs). At ``gen_engine[3]``

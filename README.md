@@ -33,7 +33,8 @@ Nothing here is signed off: setup, hold, removal, slew, the clocks and
 eight antenna nets are open, each with its figure in `signoff/pending`. Setup and
 hold are sign-off's worst slack per mode and corner, with parasitics
 extracted from the routed layout. The last column gives run r09, the
-first whole sign-off, for comparison.
+first whole sign-off (`make signoff` on a clean clone of commit 63836dc,
+`runs/r09_first_signoff.rst`), for comparison.
 
 | Target | Limit | Measured (r13) | r09 | Source |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ first whole sign-off, for comparison.
 | Clock-pin slew at tt | at most 150 ps | 372.9 ps (256 pins over) | 3,320 ps | `signoff run`, clocks |
 | Port skew at ss | at most 0.5 ns | 0.681 ns (3 of 226 port registers) | 0.525 ns | `signoff run`, clocks |
 | Slew at ss | at most 0.75 ns | 1,020 pins over, worst 2.581 ns | 11,112 pins, 7.80 ns | `signoff run`, electrical |
-| Idle standard-cell power | at most 15% of full load | 8.5% (4.679 of 55.371 mW), run again after the fix below | 7.9% | `scripts/idle_power.sh` |
+| Idle standard-cell power | at most 15% of full load | 8.5% (4.679 of 55.371 mW), on r13's database with the script of commit 9f55924 (see Status) | 7.9% | `scripts/idle_power.sh` |
 | Detailed routing | no violation | none after 28 passes and two antenna rounds | 1,438 left | flow, `signoff run` routing |
 | DRC, LVS | clean | clean (sign-off did not check density) | 336 rule violations, 77 shorts | `signoff run`, drc and lvs |
 | Antenna | no violation | 8 nets | 317 nets | `signoff run`, antenna |
