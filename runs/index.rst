@@ -167,7 +167,7 @@ table.
      - -6.92
      - -0.476 (ss), -0.112 (ff)
      - 0
-     - 0 router violations; sign-off drc in ``runs/r13_clean_route.rst``
+     - 0 router violations; DRC and LVS clean at sign-off
      - 122,669 with 65,735 taps
      - 1,025,200 of cells
    * - r13 ECO trial (``flow/scripts/eco.tcl``) on r13's routed database
