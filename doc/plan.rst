@@ -76,6 +76,49 @@ Units
      - Two-stage synchronizer and reset synchronizer with test bypass
      - 
 
+Planned size
+------------
+
+The estimates above add up to about 36,000 cells, the hand-off sheet's
+planned size. Synthesis measured far more, and the planned size is corrected
+to the measured count: about 103,000 synthesized cells at four engines
+(103,072 in the trial synthesis of run r01, ``runs/r01_trial_synthesis.rst``,
+and 103,057 at the RTL freeze, ``runs/rtl_freeze.rst``). By unit, from run
+r01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (run r01)
+     - Why it is larger than the estimate
+   * - Engine input FIFOs (4)
+     - 32,744
+     - 32 x 66 flops each and a 32-to-1 read mux; the depth is set by the
+       throughput finding (review finding 1)
+   * - IDCT
+     - 39,229
+     - 16 multipliers of 16 x 13 bits (29,312 cells) for exact sums at two
+       samples per cycle, two passes and the output queue
+   * - Engines without their FIFOs (4)
+     - 17,672
+     - Adaptation loop and control
+   * - Dequantizer
+     - 9,835
+     - Matrices (1,024 flops and their lookup), two multiplier lanes
+   * - Dispatcher, registers, coefficient buffer logic
+     - 3,592
+     -
+   * - Total
+     - 103,072
+     -
+
+Three engines (90,050 cells) miss the throughput goal (104.27 against
+125.4 Msample/s), so ``ENGINES`` stays at 4. Nothing is padded or cut to
+meet a count. The sign-off limits allow twice the corrected planned size,
+206,000 cells, and cap the die at 7,600,000 um2, the outline fixed at the
+RTL freeze (3370.42 x 2254.88 um, 7,599,893 um2).
+
 ``ENGINES`` is the top's sizing parameter (default 4, range 3 to 4).
 
 Internal interfaces

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+cells = 206000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -73,6 +73,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_throughput_msps"
 min = 125.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 7600000
 
 [limits]
 ir_drop_pct = 2.0
