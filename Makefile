@@ -2,11 +2,11 @@
 
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
-OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv loop_reserve
+OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv idct_equiv loop_reserve
 
 include flow/flow.mk
 
-.PHONY: test model-test cases function early engine-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
+.PHONY: test model-test cases function early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
 
 # CI: model tests, sign-off's function checks, the flow through global
 # placement, and the checks of the placed design
@@ -27,6 +27,9 @@ early:
 
 engine-equiv:
 	bash scripts/engine_equiv.sh
+
+idct-equiv:
+	bash scripts/idct_pass_equiv.sh
 
 # Shift through all nine chains of the placed netlist (about 8 minutes)
 scan-shift:
@@ -69,6 +72,8 @@ own-idle_power:
 	$(call own_check,idle_power,env BUILD_DIR=$(BUILD_DIR) VDEC_VIEWS=$(FLOW_VIEWS) bash scripts/idle_power.sh $(FINAL_ODB))
 own-engine_equiv:
 	$(call own_check,engine_equiv,bash scripts/engine_equiv.sh)
+own-idct_equiv:
+	$(call own_check,idct_equiv,bash scripts/idct_pass_equiv.sh)
 own-loop_reserve:
 	$(call own_check,loop_reserve,env VDEC_ODB=$(FINAL_ODB) VDEC_SPEF=$(FLOW_RESULTS)/6_final.spef VDEC_VIEWS=$(FLOW_VIEWS) openroad -no_splash -exit scripts/loop_reserve.tcl)
 

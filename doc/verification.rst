@@ -258,6 +258,26 @@ core, one and two core cycles after, and later ones. After the
 release a read of the same word is raised in the first register cycle, and
 then every matrix word, ``ID`` and ``CONTROL`` are read back.
 
+IDCT pass equivalence
+---------------------
+
+``scripts/idct_pass_equiv.sh`` (``make idct-equiv``) proves that
+``vdec_idct_pass`` shows the same ports in every cycle as
+``vdec_idct_pass_ref``, the pass as frozen, which selected the basis
+entries and operands by ``phase`` in front of the multipliers. SymbiYosys
+runs k-induction of depth 2 with Yices on a miter of the two, once for the
+column pass (``ROW`` 0, 16-bit outputs) and once for the row pass (``ROW``
+1, 10-bit outputs). Both passes start in reset with the registers they
+share equal, while the new weight and operand registers and the products
+start free. The induction also asserts every shared register, the products
+whenever ``product_valid`` takes them, and the new input registers outside
+reset.
+
+The multiplier instances are cut out. Their products are free, except that
+equal inputs give equal products in both passes, so the proof holds for
+``vdec_idct_multiply`` and for any other function in its place. Loading the
+weights from ``phase`` instead of the next phase makes the proof fail.
+
 Not covered
 -----------
 
@@ -317,7 +337,7 @@ what the ports show in functional operation.
        select, for a prefix length that every codebook allows. It is
        always 1, so the mutant is equivalent, although its proof did not
        finish
-   * - ``vdec_idct_pass.sv`` line 79
+   * - ``vdec_idct_pass.sv`` line 94
      - ``low_pending`` of the column pass without its reset
      - The flag is loaded from ``sum_valid``, which the reset clears. The
        synchronized core reset spans at least one column pass clock edge,

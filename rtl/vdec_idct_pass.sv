@@ -2,7 +2,9 @@
 // row) are collected and then turned into eight outputs over eight phases.
 // Outputs n and 7-n share their products, so the four multipliers per lane
 // form the even sum and the odd sum in alternate phases, and each odd phase
-// gives the pair E + O and E - O.
+// gives the pair E + O and E - O. We register the weights and operands a
+// cycle ahead, from the next phase, so that the multipliers start at flops
+// rather than behind the selection by phase.
 module vdec_idct_pass #(
   parameter int ROW = 0,
   parameter int OUT_WIDTH = 16
@@ -27,7 +29,9 @@ module vdec_idct_pass #(
   logic               start;
   logic               phase_active;
   logic [2:0]         phase;
+  logic [2:0]         phase_next;
   logic signed [12:0] constant [4];
+  logic signed [12:0] weight [4];
   logic               product_valid;
   logic [2:0]         product_phase;
   logic               sum_valid;
@@ -46,6 +50,8 @@ module vdec_idct_pass #(
   end
 
   // phase sequence
+  assign phase_next = start ? 3'd0 : (phase_active ? phase + 1'b1 : phase);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_active <= 1'b0;
@@ -63,7 +69,7 @@ module vdec_idct_pass #(
 
   // basis entries A[2j][n] in even phases and A[2j+1][n] in odd phases, n = phase / 2
   always_comb begin
-    case (phase)
+    case (phase_next)
       3'd0: constant = '{13'sd2896, 13'sd3784, 13'sd2896, 13'sd1567};
       3'd1: constant = '{13'sd4017, 13'sd3406, 13'sd2276, 13'sd799};
       3'd2: constant = '{13'sd2896, 13'sd1567, -13'sd2896, -13'sd3784};
@@ -73,6 +79,15 @@ module vdec_idct_pass #(
       3'd6: constant = '{13'sd2896, -13'sd3784, 13'sd2896, -13'sd1567};
       default: constant = '{13'sd799, -13'sd2276, 13'sd3406, -13'sd4017};
     endcase
+  end
+
+  // Both lanes share the weights. Weights and operands follow phase only
+  // from the first edge after a reset, and the products made before that
+  // are never taken, because product_valid is still low.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      weight[j] <= constant[j];
+    end
   end
 
   // pipeline control
@@ -107,6 +122,7 @@ module vdec_idct_pass #(
     logic signed [15:0]    in_word;
     logic signed [15:0]    collect [7];
     logic [7:0][15:0]      working;
+    logic [7:0][15:0]      working_next;
     logic signed [27:0]    product [4];
     logic signed [31:0]    product_sum;
     logic signed [31:0]    even_sum;
@@ -120,6 +136,17 @@ module vdec_idct_pass #(
 
     assign in_word = lane == 0 ? in_lane0 : in_lane1;
 
+    // working words after the edge
+    always_comb begin
+      working_next = working;
+      if (start) begin
+        for (int v = 0; v < 7; v++) begin
+          working_next[v] = collect[v];
+        end
+        working_next[7] = in_word;
+      end
+    end
+
     always_ff @(posedge clk) begin
       for (int v = 0; v < 7; v++) begin
         if (in_valid && in_count == 3'(v)) begin
@@ -127,10 +154,7 @@ module vdec_idct_pass #(
         end
       end
       if (start) begin
-        for (int v = 0; v < 7; v++) begin
-          working[v] <= collect[v];
-        end
-        working[7] <= in_word;
+        working <= working_next;
       end
     end
 
@@ -139,15 +163,14 @@ module vdec_idct_pass #(
       logic signed [15:0] operand;
       logic signed [27:0] result;
 
-      assign operand = phase[0] ? working[2 * j + 1] : working[2 * j];
-
       vdec_idct_multiply u_multiply (
         .sample  (operand),
-        .weight  (constant[j]),
+        .weight  (weight[j]),
         .product (result)
       );
 
       always_ff @(posedge clk) begin
+        operand <= phase_next[0] ? working_next[2 * j + 1] : working_next[2 * j];
         product[j] <= result;
       end
     end

@@ -34,6 +34,7 @@ flow_job=$!
 
 run model-test make model-test
 run engine-equiv make engine-equiv
+run idct-equiv make idct-equiv
 run reset-x make reset-x
 run function make function SIGNOFF_CORES=8
 
