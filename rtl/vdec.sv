@@ -34,6 +34,19 @@ module vdec #(
   logic core_rst_n;
   logic reg_domain_rst_n;
 
+  // branch clocks and unit enables
+  logic               clk_north;
+  logic               clk_south;
+  logic               clk_spine;
+  logic               clk_always;
+  logic               north_enable;
+  logic               south_enable;
+  logic               spine_enable;
+  logic [ENGINES-1:0] engine_enable;
+  logic               dequant_enable;
+  logic               idct_enable;
+  logic               qm_we_next;
+
   // dispatcher to engines
   logic [ENGINES-1:0]    fifo_valid;
   logic [ENGINES*64-1:0] fifo_data;
@@ -78,9 +91,88 @@ module vdec #(
   logic [31:0] qm_rdata;
   logic        slice_done;
 
+  // Branch clock gates
+  // Every core sink passes exactly two gates: one of these four at the root
+  // of a trunk branch, then a leaf gate. The leaf gates are the units' own
+  // gates and the fine gates from synthesis; the layout moves each unit's
+  // enable into its leaf gates and gives ungated sinks always-enabled leaf
+  // gates. The engines of the north and the south row each have a branch,
+  // the dequantizer and the IDCT share the spine branch, and the dispatcher,
+  // the registers, the reset synchronizer and the coefficient buffers sit on
+  // the always-enabled branch.
+  //
+  // A branch enable is registered, so that it has most of a cycle to reach
+  // its gate. It is set whenever a unit of the branch was enabled in the
+  // last cycle, and whenever a unit outside the branch may wake one inside
+  // it in this cycle:
+  // - an engine's gate opens on fifo_valid, which the dispatcher sets only
+  //   while it is busy, and on buf_free, which the dequantizer sets only
+  //   while its own gate is open;
+  // - the dequantizer's gate opens on comp_valid, which an engine sets only
+  //   while its own gate is open, and on qm_we, which the registers set one
+  //   cycle after qm_we_next;
+  // - every other change of an enable comes from a register behind the same
+  //   branch, which changed only with that unit's gate open.
+  // The bench asserts in every run that no unit enable is high while its
+  // branch gate is closed. The enables are set during reset, like the units'
+  // gates, so that every flop sees a reset held from power-up.
+  always_ff @(posedge clk_always or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      north_enable <= 1'b1;
+      south_enable <= 1'b1;
+      spine_enable <= 1'b1;
+    end else begin
+      north_enable <= (|engine_enable[1:0]) || dispatch_busy || dequant_enable;
+      south_enable <= (|engine_enable[ENGINES-1:2]) || dispatch_busy || dequant_enable;
+      spine_enable <= dequant_enable || idct_enable || (|engine_enable) || qm_we_next;
+    end
+  end
+
+  // A unit gate open behind a closed branch gate would lose that unit's clock
+  // edge. Scan shift opens every gate through its test enable, and in reset
+  // the units are held by their asynchronous resets.
+  always @(posedge clk) begin
+    if (!scan_en && core_rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        assert (!engine_enable[e] || (e < 2 ? north_enable : south_enable))
+          else $error("engine %0d enabled behind its closed branch gate", e);
+      end
+      assert (!(dequant_enable || idct_enable) || spine_enable)
+        else $error("dequantizer or IDCT enabled behind the closed spine gate");
+    end
+  end
+
+  vdec_clock_gate u_branch_north (
+    .clk       (clk),
+    .enable    (north_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_north)
+  );
+
+  vdec_clock_gate u_branch_south (
+    .clk       (clk),
+    .enable    (south_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_south)
+  );
+
+  vdec_clock_gate u_branch_spine (
+    .clk       (clk),
+    .enable    (spine_enable),
+    .scan_en   (scan_en),
+    .gated_clk (clk_spine)
+  );
+
+  vdec_clock_gate u_branch_always (
+    .clk       (clk),
+    .enable    (1'b1),
+    .scan_en   (scan_en),
+    .gated_clk (clk_always)
+  );
+
   // resets
   vdec_reset_sync u_core_reset_sync (
-    .clk       (clk),
+    .clk       (clk_always),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
@@ -97,7 +189,7 @@ module vdec #(
   vdec_dispatch #(
     .ENGINES (ENGINES)
   ) u_dispatch (
-    .clk           (clk),
+    .clk           (clk_always),
     .rst_n         (core_rst_n),
     .init_done     (init_done),
     .s_axis_tdata  (s_axis_tdata),
@@ -122,7 +214,7 @@ module vdec #(
     logic [15:0] buf_data;
 
     vdec_engine u_engine (
-      .clk        (clk),
+      .clk        (e < 2 ? clk_north : clk_south),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .fifo_valid (fifo_valid[e]),
@@ -137,11 +229,12 @@ module vdec #(
       .comp_desc  (comp_desc[16*e +: 16]),
       .comp_take  (comp_take[e]),
       .buf_free   (buf_free[e]),
-      .busy       ()
+      .busy       (),
+      .unit_enable (engine_enable[e])
     );
 
     vdec_coef_buffer u_coef_buffer (
-      .clk       (clk),
+      .clk       (clk_always),
       .rst_n     (core_rst_n),
       .clr_en    (clr_en[e]),
       .clr_addr  (clr_addr[10*e +: 10]),
@@ -166,7 +259,7 @@ module vdec #(
     .ENGINES           (ENGINES),
     .TRANSPOSE_BUFFERS (TRANSPOSE_BUFFERS)
   ) u_dequant (
-    .clk             (clk),
+    .clk             (clk_spine),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .comp_valid      (comp_valid),
@@ -190,12 +283,13 @@ module vdec #(
     .coef1           (coef1),
     .coef_slice_last (coef_slice_last),
     .pair_credit     (pair_credit),
-    .busy            ()
+    .busy            (),
+    .unit_enable     (dequant_enable)
   );
 
   // inverse transform and pixel port
   vdec_idct u_idct (
-    .clk             (clk),
+    .clk             (clk_spine),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .coef_valid      (coef_valid),
@@ -207,14 +301,15 @@ module vdec #(
     .pix_valid       (pix_valid),
     .pix_last        (pix_last),
     .pix_ready       (pix_ready),
-    .busy            ()
+    .busy            (),
+    .unit_enable     (idct_enable)
   );
 
   assign slice_done = pix_valid && pix_ready && pix_last;
 
   // register port
   vdec_regs u_regs (
-    .clk           (clk),
+    .clk           (clk_always),
     .rst_n         (core_rst_n),
     .req_level     (req_level),
     .held_we       (held_we),
@@ -223,6 +318,7 @@ module vdec #(
     .ack_level     (ack_level),
     .rdata_hold    (rdata_hold),
     .qm_we         (qm_we),
+    .qm_we_next    (qm_we_next),
     .qm_addr       (qm_addr),
     .qm_wdata      (qm_wdata),
     .qm_rdata      (qm_rdata),

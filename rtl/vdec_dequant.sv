@@ -32,7 +32,8 @@ module vdec_dequant #(
   output logic [15:0]           coef1,
   output logic                  coef_slice_last,
   input  logic                  pair_credit,
-  output logic                  busy
+  output logic                  busy,
+  output logic                  unit_enable
 );
 
   localparam int MACROS = 2 * ENGINES;
@@ -332,5 +333,6 @@ module vdec_dequant #(
   // The gate stays open during reset, so that the flops behind it also see
   // the reset when it is held from power-up.
   assign clock_enable = busy || qm_we || pair_credit || !rst_n;
+  assign unit_enable = clock_enable;
 
 endmodule

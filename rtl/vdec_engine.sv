@@ -20,7 +20,8 @@ module vdec_engine (
   output logic [15:0] comp_desc,
   input  logic        comp_take,
   input  logic        buf_free,
-  output logic        busy
+  output logic        busy,
+  output logic        unit_enable
 );
 
   localparam logic [2:0] IDLE     = 3'd0;
@@ -90,6 +91,7 @@ module vdec_engine (
   // The gate stays open during reset, so that the flops behind it also see
   // the reset when it is held from power-up.
   assign clock_enable = busy || fifo_valid || buf_free || !rst_n;
+  assign unit_enable = clock_enable;
 
   always_comb begin
     write_data = fifo_data;

@@ -16,7 +16,8 @@ module vdec_idct (
   output logic        pix_valid,
   output logic        pix_last,
   input  logic        pix_ready,
-  output logic        busy
+  output logic        busy,
+  output logic        unit_enable
 );
 
   logic        column_clk;
@@ -218,5 +219,6 @@ module vdec_idct (
   );
 
   assign busy = column_busy || in_count != '0 || row_enable;
+  assign unit_enable = column_enable || row_enable;
 
 endmodule

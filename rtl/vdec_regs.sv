@@ -11,6 +11,7 @@ module vdec_regs (
   output logic        ack_level,
   output logic [31:0] rdata_hold,
   output logic        qm_we,
+  output logic        qm_we_next,
   output logic [4:0]  qm_addr,
   output logic [31:0] qm_wdata,
   input  logic [31:0] qm_rdata,
@@ -53,10 +54,11 @@ module vdec_regs (
       qm_we <= 1'b0;
     end else begin
       ack_level <= req_seen;
-      qm_we <= access && held_we && matrix_select;
+      qm_we <= qm_we_next;
     end
   end
 
+  assign qm_we_next = access && held_we && matrix_select;
   assign qm_addr = held_addr[4:0];
   assign qm_wdata = held_wdata;
 
