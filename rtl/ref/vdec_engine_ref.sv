@@ -21,7 +21,8 @@ module vdec_engine_ref (
   output logic [15:0] comp_desc,
   input  logic        comp_take,
   input  logic        buf_free,
-  output logic        busy
+  output logic        busy,
+  output logic        unit_enable
 );
 
   localparam logic [2:0] IDLE     = 3'd0;
@@ -101,6 +102,7 @@ module vdec_engine_ref (
   assign busy = phase != IDLE || head_valid || pop_pulse;
   // open during reset
   assign clock_enable = busy || fifo_valid || buf_free || !rst_n;
+  assign unit_enable = clock_enable;
 
   always_comb begin
     write_data = fifo_data;
