@@ -174,3 +174,86 @@ The reviewers did not reach clock-tree skew with the unit gates, the
 ``pix_ready`` stall path through the transpose macro, scan stitching detail
 or the adaptation loop's own timing. Those are covered by the runs listed in
 ``runs/``.
+
+Revised clocking
+----------------
+
+Run r13 showed that a unit gate at each unit's clock entry caused most of
+the open timing items. The IDCT row pass, behind its unit gate and a fine
+gate, reached 17 stages and 11 ns at ss, every other branch was padded to it
+with 2,740 delay stages, the routed spread came to 1.24 ns, and the unit
+gates' clocks ran 5.7 ns ahead of their registers. The plan now gates at two
+fixed depths (``doc/plan.rst``, Clocks). That revision was read by a
+reviewer who had no part in it, with the kit's Liberty tables for delay and
+power, and gave cases 17 to 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Leaf gates of unequal load spread the arrivals. An sdlclkp_4 takes
+       0.59 ns at ss for 16 registers and 1.12 ns for 64, so load alone
+       spends 0.53 ns of the 0.7 ns skew target. Ungated sinks (SRAM clock
+       pins, synchronizers) arrive a whole gate early, and copies of the
+       unit gate would put two gates on some paths and one on others.
+     - serious
+     - Every core sink passes exactly one branch gate and one leaf gate.
+       Leaves hold at most 32 sinks, split by location, and their gates are
+       sized by load. Ungated registers and the coefficient buffers' clock
+       pins get always-enabled leaf gates. The unit enable goes into each
+       fine gate's enable.
+     - ``flow/scripts/clock_structure.tcl`` stops the flow unless every
+       sink on ``clk`` is exactly two gates below it. The skew script at ss
+       and ff on the tree and on the routed, extracted database. Not run on
+       the new tree yet.
+   * - 18
+     - A tree gated only at its leaves runs its whole trunk while idle:
+       about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
+       6 mW on top of the always-running leaves, so idle would come to 8 to
+       10 mW against the 8.3 mW allowed.
+     - serious
+     - A branch gate at the root of each trunk branch, all at the same
+       depth, enabled by the registered OR of the branch's unit enables and
+       of the signals that wake a unit from outside the branch. The branch
+       of the dispatcher, the registers and the synchronizers has an
+       always-enabled gate.
+     - The RTL asserts in every bench run that no unit enable is high
+       behind a closed branch gate (it fails in every run when the north
+       branch loses the dispatcher's busy term). The idle power script on
+       the tree and on the final database. Not run on the new tree yet.
+   * - 19
+     - Removal from ``rst_n`` in shift fails however the tree is built: in
+       test mode the port drives the synchronizer's reset pin directly, with
+       0 ns of minimum input delay against a clock about 2 ns late at ff.
+     - minor
+     - The tester holds both resets inactive for the whole shift, so the
+       shift mode's constraints set ``rst_n`` and ``reg_rst_n`` constant.
+     - Sign-off slack in shift mode, and the scan shift simulation, which
+       holds both resets high. Not run with the new constraints yet.
+   * - 20
+     - Scan steps between branches can miss hold. With 0.7 ns of skew,
+       about 0.35 ns of variation on the unshared tree and 50 ps of
+       uncertainty, against about 0.95 ns of flop delay less hold at ss, a
+       chain step between branches is about 0.15 ns short.
+     - minor
+     - Hold buffers at the crossings, from the flow's hold repair in both
+       corners with the scan enable left free. Chains are still cut from
+       one serpentine over the whole core, so they cross branches more often
+       than they need to.
+     - Sign-off hold in shift at every corner, and the scan shift
+       simulation. Not run on the new tree yet.
+   * - 21
+     - The pixel outputs would need an early output stage if the pixel
+       budget counted from the start of the cycle: the output registers'
+       clock would have to arrive by 4.5 ns at ss.
+     - wrong
+     - None. Port budgets count from the registers' mean clock arrival, so
+       only the spread of the port registers matters, which sign-off's port
+       skew item holds to 0.5 ns.
+     - Sign-off's port skew item.

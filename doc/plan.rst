@@ -227,26 +227,48 @@ Matrix accesses go to ``vdec_dequant`` over ``qm_we``, ``qm_addr[4:0]`` (0 to
 Clocks and gating
 -----------------
 
-Each engine, the dequantizer and each IDCT pass has its own unit clock gate
-(``vdec_clock_gate``) at its clock entry. The enable covers every write into
-the unit, including matrix writes. Finer gates come from synthesis and are
-connected to ``scan_en`` by the scan step.
+Each engine, the dequantizer and each IDCT pass has a unit enable that
+covers every write into the unit, including matrix writes. In the RTL it
+drives a unit gate (``vdec_clock_gate``) at the unit's clock entry, and
+finer gates come from synthesis behind it.
 
-So a register sees the clock through up to two gates, and a gate sits higher
-in the tree than its registers. The tree builder builds a tree below each
-gate on its own and does not balance them against each other, so we do that
-after the tree (``flow/scripts/clock_balance.tcl``). A clock buffer beside
-each clock port drives the wire into the die. Then every branch whose latest
-sink arrives early against the clock's latest sink gets clock delay buffers
-at its input, at the highest point where the whole branch is early. The
-registers on the root net and the SRAM clock pins take the most, about 4 ns
-at ss, which the gated branches spend in their gates and subtrees.
+Run r13 showed where that leads in layout. The tree builder builds each
+gated net on its own, the IDCT row pass (unit gate, fine gate) came to 17
+stages and 11 ns at ss, every other branch was padded to it with 2,740
+delay stages, the routed spread was 1.24 ns, and the unit gates' clocks ran
+5.7 ns ahead of their registers. So the core clock is now gated at two
+fixed depths, and every core sink passes exactly one branch gate and one
+leaf gate:
 
-The price is insertion delay (about 8.4 ns at ss, 3.3 ns at ff) and the OCV
-derate on it. Port budgets count from the registers' mean arrival, so the
-insertion delay itself costs the ports nothing. The enable of a unit gate
-has a cycle less the gate's early arrival (about 3 to 5 ns), which its
-short enable logic meets after repair.
+* Four branch gates sit at the top (``u_branch_north``, ``u_branch_south``,
+  ``u_branch_spine``, ``u_branch_always``). The north and south gates feed
+  the engines of each row, the spine gate the dequantizer and the IDCT, and
+  an always-enabled gate the dispatcher, the registers, the reset
+  synchronizer and the coefficient buffers.
+* A branch enable is a register set by the enables of its units in the
+  last cycle and by the signals that wake a unit from outside its branch:
+  the dispatcher's busy flag and the dequantizer's enable for the engines
+  (``fifo_valid`` and ``buf_free``), the engines' enables and the matrix
+  write for the spine (``comp_valid`` and ``qm_we``). The register gives the
+  enable most of a cycle to reach its gate at the middle of the spine. The
+  RTL asserts in every bench run that no unit enable is high behind a
+  closed branch gate.
+* After global placement, ``flow/scripts/clock_structure.tcl`` pushes each
+  unit gate down into its leaves. Every fine gate behind it takes the unit
+  enable ANDed into its own enable and moves onto the branch clock, and the
+  unit's ungated registers are split by location into leaves of at most 32
+  sinks, each behind a copy of the unit gate. Fine gates over 32 sinks are
+  split the same way, registers and macro pins directly on a branch get
+  always-enabled leaf gates, and leaf gates are sized by load (sdlclkp_1 up
+  to 10 sinks, sdlclkp_2 up to 20, sdlclkp_4 above). The north, south and
+  spine branches are each split into a west and an east half, and the seven
+  branch gates stand together at the middle of the spine.
+
+A clock buffer beside each clock port drives the trunk into the die, and
+the tree builder builds a tree below each branch gate over its leaf gates.
+Delay stages (``flow/scripts/clock_balance.tcl``) then go only where a
+measured branch arrives early. While the decoder is idle, only the trunk,
+the always-enabled branch and its leaves run.
 
 Memories
 --------

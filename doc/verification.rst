@@ -258,6 +258,18 @@ core, one and two core cycles after, and later ones. After the
 release a read of the same word is raised in the first register cycle, and
 then every matrix word, ``ID`` and ``CONTROL`` are read back.
 
+Branch clock gates
+------------------
+
+The branch enables are registered, so a unit's own gate can open in a cycle
+in which its branch gate is closed, and that unit would lose a clock edge.
+``rtl/vdec.sv`` asserts at every rising edge of ``clk``, outside reset and
+shift, that no engine enable is high while its branch enable is low, and
+that the dequantizer's and the IDCT's enables are not high while the spine
+enable is low. Every bench run passes with the assertion on. With the
+dispatcher's busy flag taken out of the north branch's enable, every one of
+the eight runs fails on it (engine 0, in the first packet).
+
 IDCT pass equivalence
 ---------------------
 
@@ -313,7 +325,8 @@ Not covered
 Mutation survivors
 ------------------
 
-Four mutants of the sign-off draw survive every run. None of them changes
+Four mutants of the sign-off draw survive every run (``signoff run
+--only mutants`` on the RTL with the branch gates). None of them changes
 what the ports show in functional operation.
 
 .. list-table::
@@ -327,10 +340,11 @@ what the ports show in functional operation.
      - One bit of the constant in the ``busy`` compare inverted
      - ``busy`` only holds the IDCT clock gates open longer, so it changes
        power, not function
-   * - ``vdec_idct.sv`` line 60
-     - ``!rst_n`` held at 1 in ``column_enable``
-     - The column pass clock gate stays open, which again changes only
-       power
+   * - ``vdec_clock_gate.sv`` line 9, ``u_branch_south``
+     - The south branch gate's enable held at 1
+     - The branch gate stays open, which changes only power. The bench's
+       assertion that no unit enable is high behind a closed branch gate
+       cannot fail when the gate never closes
    * - ``vdec_engine_codeword.sv`` line 174, engine 2
      - The length check of one prefix held at 1
      - The mutated net is the OR of all ten bits of the one-hot codebook

@@ -16,6 +16,13 @@ set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive for the whole shift, since in test
+# mode each port drives its domain's reset pins directly and a pulse would
+# clear the chains. Their removal checks from the ports therefore do not
+# apply in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
+
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -43,7 +50,7 @@ set core_clock [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]
 
 # Core domain ports, at 40% of the period
-set core_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid pix_ready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid pix_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_out [get_ports {s_axis_tready pix_data[*] pix_valid pix_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 20.0 $core_in
 set_input_delay {*}$core_clock -min 0.0 $core_in
@@ -51,7 +58,7 @@ set_output_delay {*}$core_clock -max 20.0 $core_out
 set_output_delay {*}$core_clock -min 0.0 $core_out
 
 # Register domain ports, at 40% of the period
-set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n scan_in[8]}]
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[8]}]
 set register_out [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
 set_input_delay {*}$register_clock -max 20.0 $register_in
 set_input_delay {*}$register_clock -min 0.0 $register_in

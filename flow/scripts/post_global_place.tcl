@@ -129,13 +129,17 @@ namespace eval vdec_place {
       incr total [spares engine${index} $x $y $clock [concat sdfxtp_1 sdfxtp_1 $logic]]
     }
 
-    # Beside the register file, on the ungated core clock
+    # Beside the register file, on the always-enabled branch
     set registers [matching [::vdec_names::registers_pattern]]
     if { [llength $registers] == 0 } {
       error "spares: no cells of the register file found"
     }
+    set branch [matching {^u_branch_always/u_gate$}]
+    if { [llength $branch] != 1 } {
+      error "spares: no single always-enabled branch gate"
+    }
     lassign [centre $registers] x y
-    incr total [spares regs $x $y $core_clock [concat sdfxtp_1 sdfxtp_1 sdfxtp_1 sdfxtp_1 $logic]]
+    incr total [spares regs $x $y [[$branch findITerm GCLK] getNet] [concat sdfxtp_1 sdfxtp_1 sdfxtp_1 sdfxtp_1 $logic]]
 
     # Every 500 um along the spine and in the centre channels
     set spine_bottom {}
@@ -419,4 +423,6 @@ namespace eval vdec_place {
 }
 
 vdec_place::place_spares
+source [file join [file dirname [info script]] clock_structure.tcl]
+vdec_clock::build
 vdec_place::stitch
