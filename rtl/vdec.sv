@@ -133,9 +133,9 @@ module vdec #(
   // the units are held by their asynchronous resets.
   always @(posedge clk) begin
     if (!scan_en && core_rst_n) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        assert (!engine_enable[e] || (e < 2 ? north_enable : south_enable))
-          else $error("engine %0d enabled behind its closed branch gate", e);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        assert (!engine_enable[engine] || (engine < 2 ? north_enable : south_enable))
+          else $error("engine %0d enabled behind its closed branch gate", engine);
       end
       assert (!(dequant_enable || idct_enable) || spine_enable)
         else $error("dequantizer or IDCT enabled behind the closed spine gate");
@@ -212,9 +212,16 @@ module vdec #(
     logic [9:0]  buf_addr;
     logic        buf_half;
     logic [15:0] buf_data;
+    logic        engine_clk;
+
+    if (e < 2) begin : gen_north
+      assign engine_clk = clk_north;
+    end else begin : gen_south
+      assign engine_clk = clk_south;
+    end
 
     vdec_engine u_engine (
-      .clk        (e < 2 ? clk_north : clk_south),
+      .clk        (engine_clk),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
       .fifo_valid (fifo_valid[e]),
