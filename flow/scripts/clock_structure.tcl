@@ -8,12 +8,12 @@
 # of the unit gate. Registers and macro clock pins that sit directly on a
 # branch get always-enabled leaf gates, and large fine gates are split by
 # location. Every core sink then passes exactly one branch gate and one leaf
-# gate. The north, south and spine branches are split into a west and an east
-# half, and all branch gates are placed together at the middle of the spine.
+# gate. Each branch is split into a west and an east half.
 
 namespace eval vdec_clock {
   variable library sky130_fd_sc_hd__
   variable leaf_size 32
+  variable leaf_extent 400000
   variable added 0
 
   proc master {name} {
@@ -31,12 +31,18 @@ namespace eval vdec_clock {
 
   proc location {iterm} {
     set box [[$iterm getInst] getBBox]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      set box [$iterm getBBox]
+    }
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
-  # Median bisection, alternately across the longer side, into groups of at most size pins
+  # Median bisection across the longer side, into groups of at most size
+  # pins whose box is at most leaf_extent wide and high together. Macro
+  # clock pins far from any register then get leaves of their own.
   proc bisect {pins size} {
-    if { [llength $pins] <= $size } {
+    variable leaf_extent
+    if { [llength $pins] <= 1 } {
       return [list $pins]
     }
     set points [lmap pin $pins {concat [list $pin] [location $pin]}]
@@ -44,6 +50,9 @@ namespace eval vdec_clock {
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { [llength $pins] <= $size && $width + $height <= $leaf_extent } {
+      return [list $pins]
+    }
     set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
     set half [expr {[llength $sorted] / 2}]
     return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
@@ -147,7 +156,7 @@ namespace eval vdec_clock {
     }
     odb::dbInst_destroy $unit
     odb::dbNet_destroy $gated
-    utl::info FLW 930 "Unit gate $name: $fine fine gates take its enable, [llength $direct] sinks in $count leaves."
+    utl::info FLW 950 "Unit gate $name: $fine fine gates take its enable, [llength $direct] sinks in $count leaves."
   }
 
   # Fine gate over leaf_size sinks split into copies on the same enable
@@ -278,12 +287,7 @@ namespace eval vdec_clock {
         continue
       }
       incr fine
-      set count [llength [loads [[$inst findITerm GCLK] getNet]]]
-      if { $count > $leaf_size } {
-        incr fine_splits [split_fine $inst]
-      } else {
-        $inst swapMaster [leaf_master $count]
-      }
+      incr fine_splits [split_fine $inst]
     }
 
     # Always-enabled leaves for sinks directly on a branch
@@ -302,17 +306,46 @@ namespace eval vdec_clock {
       incr always $count
     }
 
-    # Branch gates together at the middle of the spine, three split in half
+    # Branch gates split in half at the middle of the spine; the tree step
+    # places them
     lassign [spine_middle] x y
     set offset 0
-    foreach side {north south spine} {
+    set always_halves {}
+    foreach side {north south spine always} {
       set gate [dict get $branches $side]
       set copy [split_branch $gate $x]
       place $gate [expr {$x - 8000 - $offset}] $y
       place $copy [expr {$x + 8000 + $offset}] $y
       incr offset 12000
+      if { $side eq "always" } {
+        set always_halves [list $gate $copy]
+      }
     }
-    place [dict get $branches always] $x [expr {$y + 6000}]
+
+    # The always-enabled branch gates get tie cells of their own, since the
+    # one from synthesis may sit at the far edge of the core
+    set old [[[lindex $always_halves 0] findITerm GATE] getNet]
+    set count 0
+    foreach gate $always_halves {
+      set gate_pin [$gate findITerm GATE]
+      set tie [odb::dbInst_create $block [master conb_1] branch_always_tie[incr count]]
+      set high [odb::dbNet_create $block branch_always_enable$count]
+      [$tie findITerm HI] connect $high
+      $gate_pin disconnect
+      $gate_pin connect $high
+      lassign [$gate getLocation] gate_x gate_y
+      place $tie [expr {$gate_x + 12000}] $gate_y
+    }
+    if { [llength [loads $old]] == 0 } {
+      foreach pin [$old getITerms] {
+        set driver [$pin getInst]
+        set others [lmap other [$driver getITerms] {expr {[$other getNet] ne "NULL" && [$other getNet] ne $old && [[$other getMTerm] getSigType] eq "SIGNAL" ? $other : [continue]}}]
+        if { [llength $others] == 0 } {
+          odb::dbInst_destroy $driver
+        }
+      }
+      odb::dbNet_destroy $old
+    }
 
     # Every core sink must now sit exactly two gates below clk
     set wrong 0
@@ -331,7 +364,7 @@ namespace eval vdec_clock {
         }
         set found [depth $pin]
         if { $found eq "-1" } {
-          utl::warn FLW 933 "Clock sink [$inst getName]/$pin_name has no clock port above it."
+          utl::warn FLW 953 "Clock sink [$inst getName]/$pin_name has no clock port above it."
           incr wrong
           continue
         }
@@ -342,13 +375,13 @@ namespace eval vdec_clock {
         incr sinks
         if { $gates != 2 } {
           if { $wrong < 10 } {
-            utl::warn FLW 931 "Clock sink [$inst getName]/$pin_name passes $gates gates."
+            utl::warn FLW 951 "Clock sink [$inst getName]/$pin_name passes $gates gates."
           }
           incr wrong
         }
       }
     }
-    utl::info FLW 932 "Clock structure: [llength $units] unit gates pushed down, $fine fine gates ($fine_splits copies added by load), $always always-enabled leaves, $added gates added; $sinks sinks on clk, $wrong not two gates below it."
+    utl::info FLW 952 "Clock structure: [llength $units] unit gates pushed down, $fine fine gates ($fine_splits copies added by load), $always always-enabled leaves, $added gates added; $sinks sinks on clk, $wrong not two gates below it."
     if { $wrong > 0 } {
       error "clock structure: $wrong clock sinks are not exactly two gates below clk"
     }

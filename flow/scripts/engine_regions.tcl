@@ -11,8 +11,6 @@ source [file join [file dirname [info script]] design_names.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set keep_out 5000
-set loop_width 480000
-set loop_height 200000
 
 # Macro pair of each engine, as a box in database units
 set pairs {}
@@ -51,35 +49,15 @@ foreach prefix [::vdec_names::engines] {
   odb::dbBox_create $region $x0 $bottom $x1 $top
   set group [odb::dbGroup_create $region engine$engine]
 
-  # Adaptation loop in a box of its own at the middle of the engine's region
-  # (over the side channel between its macros). The timing-driven placer
-  # kept the loop together in run r13, but after the clock gating changed
-  # it spread the codeword logic of three engines over 0.1 to 0.19 pF nets,
-  # and the loop missed by up to 1.9 ns at placement.
-  set loop_x [expr {($x0 + $x1) / 2}]
-  set loop_y [expr {($bottom + $top) / 2}]
-  set loop_region [odb::dbRegion_create $block loop$engine]
-  $loop_region setRegionType INCLUSIVE
-  odb::dbBox_create $loop_region [expr {$loop_x - $loop_width / 2}] [expr {$loop_y - $loop_height / 2}] \
-    [expr {$loop_x + $loop_width / 2}] [expr {$loop_y + $loop_height / 2}]
-  set loop_group [odb::dbGroup_create $loop_region loop$engine]
-
   set pattern "^[::vdec_names::quote $prefix]/"
-  set loop_pattern "^[::vdec_names::quote $prefix]/u_codeword/"
-  set registers [::vdec_names::loop_pattern $prefix]
   set members 0
-  set loop_members 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [regexp $loop_pattern $name] || [regexp $registers $name] } {
-      $loop_group addInst $inst
-      incr loop_members
-    } elseif { [regexp $pattern $name] } {
+    if { [regexp $pattern [$inst getName]] } {
       $group addInst $inst
       incr members
     }
   }
-  utl::info FLW 905 "Engine $engine: $members cells kept between y [expr {$bottom / 1000.0}] and [expr {$top / 1000.0}] um, $loop_members loop cells in [expr {$loop_width / 1000}] x [expr {$loop_height / 1000}] um at ([expr {$loop_x / 1000.0}], [expr {$loop_y / 1000.0}])."
+  utl::info FLW 905 "Engine $engine: $members cells kept between y [expr {$bottom / 1000.0}] and [expr {$top / 1000.0}] um."
 }
 
 # Channels between the macros

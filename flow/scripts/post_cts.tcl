@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 source $::env(VDEC_SDC_FILE)
 
-# Tree buffers beside their loads, then the clock ports
+# Tree buffers beside their loads, then the register clock's port (the core
+# clock's trunk was built before the tree)
 vdec_balance::relocate
-vdec_balance::drive_port clk
 vdec_balance::drive_port reg_clk
 estimate_parasitics -placement
 

@@ -426,3 +426,8 @@ vdec_place::place_spares
 source [file join [file dirname [info script]] clock_structure.tcl]
 vdec_clock::build
 vdec_place::stitch
+source [file join [file dirname [info script]] constant_nets.tcl]
+
+# Macro outputs over 70% of their 27.56 fF limit get a buffer at the pin
+source [file join [file dirname [info script]] pin_buffers.tcl]
+vdec_pin_buffers::insert 0.7
