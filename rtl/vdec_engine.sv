@@ -156,16 +156,27 @@ module vdec_engine (
   logic [6:0]  offset;
   logic [3:0]  limited_next;
 
+  // ECO splice
+  // Revision B's level rule joins the loop at its codebook inputs as an ECO,
+  // so the inputs that are not registers keep their names through synthesis.
+  (* keep *) logic phase_dc;
+  (* keep *) logic phase_level;
+  (* keep *) logic dc_first;
+
+  assign phase_dc    = phase == DC;
+  assign phase_level = phase == LEVEL;
+  assign dc_first    = dc_count == 5'd0;
+
   vdec_engine_codeword u_codeword (
     .word0          (word0),
     .word1          (word1),
     .bit_pointer    (bit_pointer),
     .byte_select    (byte_select),
     .bit_select     (bit_select),
-    .dc             (phase == DC),
-    .first          (dc_count == 5'd0),
+    .dc             (phase_dc),
+    .first          (dc_first),
     .run            (phase == RUN),
-    .level          (phase == LEVEL),
+    .level          (phase_level),
     .dc_limited     (dc_limited),
     .run_limited    (run_limited),
     .level_limited  (level_limited),

@@ -30,7 +30,9 @@ module vdec_regs (
   logic        req_seen;
   logic        access;
   logic        matrix_select;
-  logic [31:0] read_data;
+  // ECO splice: revision B ORs LEVEL_RULE's read-back into bit 0 after this
+  // select, so the select's output keeps its name through synthesis.
+  (* keep *) logic [31:0] read_data;
   logic        slice_done_seen;
   logic [31:0] slices;
   logic [6:0]  in_flight;
