@@ -64,6 +64,57 @@ namespace eval vdec_place {
     return $roots($net)
   }
 
+  # Repair buffers of an engine join its region
+  # The timing-driven placer keeps the buffers of its own repair, which join
+  # no group, and then keeps them out of the engine regions. In a trial they
+  # piled up at the core's east edge, up to 0.9 mm from the adaptation loop
+  # whose nets they buffer, and the loop missed by 1.9 ns at placement. Each
+  # such buffer joins its engine's group at the median of the cells it
+  # connects.
+  proc adopt_buffers {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach group [$block getGroups] {
+      if { [regexp {^engine(\d+)$} [$group getName] -> index] } {
+        dict set groups $index $group
+      }
+    }
+    set adopted 0
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || ![regexp {^gen_engine\\\[(\d+)\\\]\.u_engine/} [$inst getName] -> index] || [$inst isFixed] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { ![dict exists $groups $index] } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL" } {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if { [$other getInst] ne $inst } {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if { [llength $xs] == 0 } {
+        continue
+      }
+      if { [catch {[dict get $groups $index] addInst $inst} message] } {
+        puts "ADOPT FAIL [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus]: $message"
+        continue
+      }
+      $inst setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      incr adopted
+    }
+    utl::info FLW 959 "Engine regions: $adopted repair buffers moved into their engines' groups."
+  }
+
   # Spare cells
   # A group of spare cells goes beside a point. Gate inputs and flop data
   # are tied low by one tie cell of their own. Gates are dont_touch, flops
@@ -422,6 +473,7 @@ namespace eval vdec_place {
   }
 }
 
+vdec_place::adopt_buffers
 vdec_place::place_spares
 source [file join [file dirname [info script]] clock_structure.tcl]
 vdec_clock::build
