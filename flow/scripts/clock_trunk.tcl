@@ -174,6 +174,26 @@ namespace eval vdec_trunk {
     utl::info FLW 957 "Clock trunk: [llength $gates] branch gates driven by $count repeaters and the port buffer."
   }
 
+  # The tree builder moved a branch driver to the middle of its tree, 870 um
+  # from its gate (always-enabled branch, gate delay 1.0 ns at ss), so the
+  # legalized trunk, gates and drivers stay FIRM through the tree and are
+  # freed after it
+  proc hold {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [regexp {^(u_branch_|clk_trunk_|clk_root$)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+
+  proc release {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [regexp {^(u_branch_|clk_trunk_|clk_root$)} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM" } {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+
   # Nets the tree builder may build: below each leaf gate and each branch
   # driver, and the register clock
   proc tree_nets {} {

@@ -2,6 +2,8 @@
 # then repair against port budgets counted from the built tree
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
+vdec_trunk::release
 
 # The SDC counts port delays from the registers' mean clock arrival, which
 # it only reads from the tree once this is set. SDC_FILE is unset by this

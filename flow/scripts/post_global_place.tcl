@@ -106,7 +106,7 @@ namespace eval vdec_place {
         continue
       }
       if { [catch {[dict get $groups $index] addInst $inst} message] } {
-        puts "ADOPT FAIL [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus]: $message"
+        utl::warn FLW 960 "Engine regions: [$inst getName] stays outside its group ($message)."
         continue
       }
       $inst setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
