@@ -135,7 +135,7 @@ namespace eval vdec_clock {
       }
       set gate_pin [$inst findITerm GATE]
       set own [$gate_pin getNet]
-      set and [odb::dbInst_create $block [master and2_1] [$inst getName]_unit_enable]
+      set and [odb::dbInst_create $block [master and2_1] [$inst getName]_unit_and]
       set combined [odb::dbNet_create $block [$inst getName]_unit_enable]
       [$and findITerm A] connect $enable
       [$and findITerm B] connect $own

@@ -129,7 +129,7 @@ namespace eval vdec_constant {
       lassign $entry iterm value
       set name [unused_name constant_tie]
       set tie [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $net
       $iterm disconnect
       $iterm connect $net

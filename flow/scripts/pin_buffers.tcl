@@ -75,7 +75,7 @@ namespace eval vdec_pin_buffers {
           # The macro pin moves to a short net of its own
           set buffer_name [unused_name pin_buffer]
           set cell [odb::dbInst_create $block $master $buffer_name]
-          set short [odb::dbNet_create $block $buffer_name]
+          set short [odb::dbNet_create $block ${buffer_name}_pin]
           $iterm disconnect
           $iterm connect $short
           [$cell findITerm A] connect $short

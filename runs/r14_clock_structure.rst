@@ -1,0 +1,127 @@
+Run r14: clock gating at two fixed depths
+=========================================
+
+Run r13 closed routing but left the clock as the cause of most open items.
+Its tree followed the RTL's gating: a unit gate at each unit's clock entry
+and fine gates behind it. The tree builder built every gated net on its
+own, the IDCT row pass came to 17 stages and 11 ns at ss, and balancing
+padded every other branch to it with 2,740 delay stages. Sign-off then read
+a spread of 1.244 ns at ss, unit gates clocked 5.7 ns ahead of their
+registers (the worst setup paths), clock-pin slew of 373 ps at tt and
+removal misses from the reset tree. Run r14 rebuilds the clock with every
+core sink exactly two gates below ``clk`` and judges it after the tree. It
+stops before global routing results are read in full; nothing here is
+routed or signed off.
+
+What changed
+------------
+
+* RTL (commits c6d390b, 8ef7029): four branch gates on ``clk`` with
+  registered enables (north and south engines, spine, always enabled), and
+  an assertion in every bench run that no unit enable is high behind a
+  closed branch gate. The assertion fails in all eight runs when the north
+  enable loses the dispatcher's busy term.
+* ``flow/scripts/clock_structure.tcl`` after global placement: each unit
+  gate is pushed into its leaves (its enable ANDed into every fine gate
+  behind it), leaves hold at most 32 sinks within 400 um, registers and
+  macro pins directly on a branch get always-enabled leaf gates, leaf gates
+  are sized by load, and each branch is split into a west and an east half.
+  The script stops the flow unless every sink on ``clk`` is exactly two gates
+  below it; with the always-enabled leaves left out it stops on 115 sinks.
+* ``flow/scripts/clock_trunk.tcl`` before the tree: a port buffer, clkbuf_16
+  repeaters 900 um apart along the spine to its middle and up or down the
+  centre channel, one leg to each of the eight branch gates, and a clkbuf_16
+  driver after each gate. The tree builder builds only below the drivers and
+  the leaf gates (``-clk_nets``).
+* Placement: the timing-driven placer's repair buffers join their engine's
+  region, and the loop nets get a stronger weight.
+
+Trials
+------
+
+The first placement of the new netlist (stock root tree, count-only
+leaves) showed two problems:
+
+* The tree builder moved the branch gates to their loads and drove them
+  through a root tree via the north-east corner: 3.4 ns at ss from the port
+  to the gates, and the latest sink at 11.9 ns. The own trunk with
+  repeaters 330 um apart still took 3.0 to 4.0 ns, 0.33 ns a stage, nearly
+  all of it the buffers' own delay. At 900 um it takes 2.4 to 3.3 ns.
+* Leaves split by count alone spanned the die on the always-enabled branch,
+  and its sinks arrived up to 11.4 ns. With a 400 um bound and the driver
+  held next to its gate (the tree builder had moved it 870 um away) the
+  latest sink before balancing came to 8.1 to 8.3 ns, with the bulk at 6.25
+  to 7.25 ns.
+* Three adaptation loops missed by up to 1.93 ns at placement. About 1% of
+  each loop's cells lay 0.5 to 1 mm from the loop: buffers of the placer's
+  own repair, which the placer kept out of the engine regions and piled up
+  at the core's east edge. Regions for the loops made the placer diverge
+  (GPL-0307, region overflow stuck at 1.457). Moving those buffers into
+  their engine's group at the median of their connections fixed it.
+
+Results
+-------
+
+Both r14 columns use placement estimates. The first is the trial placement
+(netlist of commit c6d390b, flow scripts of c7e2fe7), the second the same
+flow on the RTL of commit d8e1fe2. The own skew script
+(``scripts/clock_skew.tcl``) counts registers and SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - r13
+     - r14 trial
+     - r14 at d8e1fe2
+   * - Setup at ss
+     - -0.161 ns
+     - +0.179 ns
+     - +0.170 ns
+   * - Hold at ss / ff
+     - +0.071 / +0.030 ns
+     - +0.087 / +0.031 ns
+     - +0.151 / +0.031 ns
+   * - Core spread at ss / ff, own script
+     - 0.536 / 0.291 ns (1.244 / 0.577 ns routed)
+     - 0.357 / 0.210 ns
+     - 0.372 / 0.197 ns
+   * - Mean insertion delay at ss / ff
+     - 11.12 / 4.36 ns
+     - 8.14 / 3.14 ns
+     - 8.29 / 3.21 ns
+   * - Latest sink before balancing
+     - 11.08 ns
+     - 8.14 ns
+     - 8.28 ns
+   * - Delay stages added by balancing
+     - 2,740
+     - 3,377
+     - 3,404
+   * - Adaptation loop slack at ss
+     - 1.89 to 2.09 ns
+     - 0.33 to 1.53 ns
+     - 0.69 to 1.16 ns
+   * - Leaf gates
+     - 378 (7 unit gates, 371 fine)
+     - 1,677
+     - 1,657
+
+The spread meets 0.7 ns at both corners on placement estimates, and setup
+and hold are met after the tree, where r13 missed setup. Run r13's spread
+grew from 0.536 to 1.244 ns at ss between these estimates and the routed,
+extracted layout, so only a routed run can tell whether r14 holds. Two things are
+not yet where the plan puts them:
+
+* Insertion delay is about 8.1 ns at ss, not 4.5 to 5. The trunk takes 2.4
+  to 3.3 ns to the branch gates, and the always-enabled branch, which reaches
+  the registers, the dispatcher and every coefficient buffer, is the latest
+  by about 1 ns, so balancing pads the other branches and adds more delay
+  stages than r13.
+* The loops have less slack than in r13 at the same stage (0.69 to 1.16 ns
+  against 1.89 to 2.09). Run r13 lost about 1 ns of loop slack from the tree
+  to global routing, so the ECO reserve of 0.9 ns is at risk.
+
+Not run on this tree: global routing to the end (started on the trial's
+database), detailed routing, extraction, sign-off, the scan shift
+simulation, the idle power script and the loop reserve on routed wires.
