@@ -115,27 +115,49 @@ Closed:
   OCV against the 0.9 ns that the revision B trial (`eco/level_rule.patch`,
   `runs/r06_eco_trial.rst`) needs.
 
-Open (each with its figure in `signoff/pending`):
+Work since run r13 (on `main`, not yet through routing):
 
-- Setup: the unit clock gates' enables (a gate's clock arrives about 5.7 ns
-  ahead of its registers', since every branch is padded to the 11 ns of the
-  IDCT row pass) and the IDCT products (about 3 ns of the path is the
-  selection by phase ahead of the multipliers). Branch
-  `rtl/idct-input-registers` registers the multipliers' inputs a cycle ahead
-  with a proof that the pass is unchanged at its ports; it has not been
-  through the flow and is not in main.
-- Hold (-0.48 ns at ss) and removal at the reset synchronizer from the
-  rst_n port (-1.55 ns in shift mode). The ECO stage nearly closed setup
-  and hold on the routed database in its trial; removal from the port is
-  not yet repaired.
-- Slew: 1,020 pins at ss, the worst on a multiplier net of the IDCT row
-  pass (a nor2_1 driving 20 pins), which repair after the tree did not
-  buffer. The cause is not yet found.
-- The clock's spread at ss (1.24 ns against 0.7), clock-pin slew in the
-  IDCT row pass (373 ps at tt), port skew (0.68 ns at 3 port registers).
-  Balancing again in the ECO stage stopped with EST-0104 and is off.
-- 8 antenna nets on the FIFOs' clock nets.
-- The ECO revision itself.
+- The core clock is gated at two fixed depths (`runs/r14_clock_structure.rst`):
+  four branch gates with registered enables in the RTL, the unit gates
+  pushed into their leaves after placement, an own trunk, and a tree built
+  only below the gates. After the tree, on placement estimates, setup at
+  ss is +0.170 ns, hold +0.151 / +0.031 ns at ss / ff, the core spread
+  0.372 ns at ss and 0.197 ns at ff, and the mean insertion delay 8.29 ns
+  at ss (r13: -0.161 ns, 0.536 / 0.291 ns and 11.12 ns at the same stage).
+  The RTL asserts in every bench run that no unit enable is high behind a
+  closed branch gate.
+- The IDCT passes register their multipliers' weight and operand a cycle
+  ahead (`rtl/vdec_idct_pass.sv`), proved equal at the pass's ports to
+  the frozen form (`scripts/idct_pass_equiv.sh`).
+- Slew: repair passes over nets that the timer holds constant, and r13's
+  worst net (2.58 ns, a nor2_1 with 20 loads behind a tie cell) was one.
+  Constant logic behind tie cells is now replaced by tie cells after
+  placement. Macro outputs loaded over 70% of their limit get a buffer at
+  the pin.
+- Shift mode holds both resets constant, since the tester holds them
+  inactive for the whole shift (review case 19).
+- The engine's codebook inputs and the register file's read data keep
+  their names through synthesis for the revision B ECO, and
+  `eco/level_rule.patch` is rebased onto the new RTL.
+
+Open (each with its figure from run r13 in `signoff/pending`):
+
+- No routed or signed-off run has been made since r13, so every figure in
+  the table above is r13's and every sign-off item below stays open until
+  the closure run.
+- Setup and hold on routed wires, removal in func mode, clock-pin slew,
+  port skew, the remaining slew pins and the 8 antenna nets of r13 are to
+  be measured again on the new tree.
+- The clock's insertion delay is about 8.3 ns at ss, not the 4.5 to 5 ns
+  that the plan aims at: the always-enabled branch arrives about 1 ns after
+  the others and balancing pads them to it (3,404 delay stages).
+- The adaptation loops have 0.69 to 1.16 ns of slack after the new tree,
+  against 1.89 to 2.09 ns in r13 at that stage, so the ECO reserve of
+  0.9 ns on routed wires is at risk. `scripts/loop_reserve.tcl` starts its
+  paths only at the loop registers and misses paths from `phase` and
+  `dc_count`, which revision B lengthens most.
+- Revision B as an ECO on a routed base: the patch and its splice points
+  are ready, the ECO script is not.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
   customer's parameters and sample codewords arrive (`doc/interface.rst`).
