@@ -209,9 +209,11 @@ power, and gave cases 17 to 21.
        pins get always-enabled leaf gates. The unit enable goes into each
        fine gate's enable.
      - ``flow/scripts/clock_structure.tcl`` stops the flow unless every
-       sink on ``clk`` is exactly two gates below it. The skew script at ss
-       and ff on the tree and on the routed, extracted database. Not run on
-       the new tree yet.
+       sink on ``clk`` is exactly two gates below it (it fails on 115 sinks
+       when the always-enabled leaves are left out). The skew script on the
+       tree of run r14 with placement estimates: 0.372 ns at ss, 0.197 ns at
+       ff. On global-route estimates the spread grew to about 1.1 ns at ss.
+       Not run on a routed, extracted database yet.
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -226,7 +228,8 @@ power, and gave cases 17 to 21.
      - The RTL asserts in every bench run that no unit enable is high
        behind a closed branch gate (it fails in every run when the north
        branch loses the dispatcher's busy term). The idle power script on
-       the tree and on the final database. Not run on the new tree yet.
+       the tree of run r14 with placement estimates: 6.9% (5.250 of 75.821
+       mW). Not run on a final database yet.
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -247,7 +250,8 @@ power, and gave cases 17 to 21.
        one serpentine over the whole core, so they cross branches more often
        than they need to.
      - Sign-off hold in shift at every corner, and the scan shift
-       simulation. Not run on the new tree yet.
+       simulation (PASS on the netlist of run r14 after the tree, 2,047
+       bits through each chain). Sign-off hold not run on the new tree yet.
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'

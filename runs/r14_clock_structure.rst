@@ -122,6 +122,46 @@ not yet where the plan puts them:
   against 1.89 to 2.09). Run r13 lost about 1 ns of loop slack from the tree
   to global routing, so the ECO reserve of 0.9 ns is at risk.
 
-Not run on this tree: global routing to the end (started on the trial's
-database), detailed routing, extraction, sign-off, the scan shift
-simulation, the idle power script and the loop reserve on routed wires.
+Checks on the tree
+------------------
+
+* Gate-level simulation (``signoff run --only gatesim``): PASS, 16 of 16,
+  every bench run on the synthesized netlist of commit d8e1fe2 and on the
+  netlist of its database after the tree, so the pushed-down gates, the
+  trunk, the constant ties and the pin buffers decode as the RTL does.
+  That database's netlist had 503 names that were both an instance and a
+  net; they were renamed in a copy for the run, and commit 6bd702b gives
+  the nets their own names.
+* Scan shift (``scripts/scan_shift_sim.sh``) on the same netlist: PASS,
+  2,047 bits through each of the nine chains.
+* Idle power (``scripts/idle_power.sh``) on the trial's tree with placement
+  estimates: PASS, idle 5.250 mW is 6.9% of the load's 75.821 mW (r13:
+  4.679 of 55.371 mW on its routed database). The load's power rose with
+  the leaf gates, the tree builder's 5,300 buffers and the delay stages.
+* Constraints and taps (``signoff run --early``) on the trial placement:
+  PASS, and the flow's own checks (``make flow-checks``): PASS, 1,685 clock
+  gates with their test enable on ``scan_en``.
+
+Global route
+------------
+
+Global routing of the trial's tree has no overflow (met1 32.9%, met2 25.2%,
+met3 22.4% used). On the router's wires the tree no longer holds its
+balance:
+
+.. code-block:: text
+
+   Setup at slow (global_routing): worst -0.954 ns, total -25.885 ns over 90 endpoints
+   Hold at slow (global_routing): worst -0.337 ns, total -2.823 ns over 20 endpoints
+   Hold at fast (global_routing): worst -0.370 ns, total -8.964 ns over 120 endpoints
+   7.31  network latency gen_engine[0].u_coef_buffer/u_buffer_b/u_macro/clk1
+   9.36  network latency u_idct/u_row/g_lane[0].g_multiply[0].operand[3]$_DFF_P_/CLK
+   Adaptation loop slack at slow: 0.434, -0.517, 0.453, -0.545 ns
+
+Most sinks arrive between 7.75 and 8.75 ns at ss, the SRAM clock pins
+about 0.9 ns earlier and one IDCT register at 9.36 ns. Run r13 showed the
+same growth from the tree to sign-off. A second balancing pass on the
+global router's estimates is now in ``post_global_route.tcl``.
+
+Not run on this tree: detailed routing, extraction, sign-off and the loop
+reserve on routed wires.
