@@ -160,8 +160,37 @@ balance:
 
 Most sinks arrive between 7.75 and 8.75 ns at ss, the SRAM clock pins
 about 0.9 ns earlier and one IDCT register at 9.36 ns. Run r13 showed the
-same growth from the tree to sign-off. A second balancing pass on the
-global router's estimates is now in ``post_global_route.tcl``.
+same growth from the tree to sign-off.
+
+A second balancing pass on the global router's estimates, followed by an
+incremental global route, added 771 delay stages. It moved the problem
+rather than closing it, so it is not in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, ss
+     - Balanced on placement estimates
+     - Balanced again on global-route estimates
+   * - Earliest and latest clock arrival (rise)
+     - 7.31 / 9.36 ns (skew 2.05 ns)
+     - 8.23 / 9.74 ns (skew 1.51 ns)
+   * - Mean register arrival
+     - 8.28 ns
+     - 9.01 ns
+   * - Setup
+     - -0.954 ns, 90 endpoints, -25.9 ns in all
+     - -0.913 ns, 124 endpoints, -34.1 ns in all
+   * - Hold at ss / ff
+     - -0.337 / -0.370 ns
+     - -0.163 / -0.364 ns (265 endpoints at ff)
+
+The new latest sinks were FIFO registers of engine 1 whose leaves moved in
+the legalization after the new stages, so the arrivals on the global
+router's wires follow small changes of placement and route. The cause of
+the growth (which part of each path, trunk, branch tree or leaf, gains on
+the router's wires, and whether wider clock wires would hold it) is the
+next thing to measure.
 
 Not run on this tree: detailed routing, extraction, sign-off and the loop
 reserve on routed wires.
