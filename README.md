@@ -125,7 +125,19 @@ Work since run r13 (on `main`, not yet through routing):
   0.372 ns at ss and 0.197 ns at ff, and the mean insertion delay 8.29 ns
   at ss (r13: -0.161 ns, 0.536 / 0.291 ns and 11.12 ns at the same stage).
   The RTL asserts in every bench run that no unit enable is high behind a
-  closed branch gate.
+  closed branch gate. On that tree's netlist gate-level simulation passes
+  16 of 16, the scan shift passes through all nine chains, and idle power
+  is 6.9% of the load on placement estimates. Global routing has no
+  overflow, but on its wires the spread grows to about 1.1 ns for most
+  sinks (2.05 ns from the earliest SRAM clock pin to the latest register)
+  and setup is -0.954 ns at ss; a second balancing pass there did not
+  close it and is not in the flow.
+- The function checks on the RTL of commit d8e1fe2 (`signoff run --only
+  lock,design,bench,coverage,mutants`): bench 12 of 12, lines 100%,
+  branches 99.8%, mutants 27 of 30 and 19 of 20; the engine proof (2,529
+  points), the IDCT pass proof and the four-state reset check pass. A CI
+  run from a clean clone of commit 08754e6 with an empty HOME passed 8 of
+  8 in 36 minutes.
 - The IDCT passes register their multipliers' weight and operand a cycle
   ahead (`rtl/vdec_idct_pass.sv`), proved equal at the pass's ports to
   the frozen form (`scripts/idct_pass_equiv.sh`).
@@ -145,6 +157,8 @@ Open (each with its figure from run r13 in `signoff/pending`):
 - No routed or signed-off run has been made since r13, so every figure in
   the table above is r13's and every sign-off item below stays open until
   the closure run.
+- The clock's balance on routed wires: the spread on global-route
+  estimates is about three times that on placement estimates, as in r13.
 - Setup and hold on routed wires, removal in func mode, clock-pin slew,
   port skew, the remaining slew pins and the 8 antenna nets of r13 are to
   be measured again on the new tree.
