@@ -187,10 +187,32 @@ rather than closing it, so it is not in the flow:
 
 The new latest sinks were FIFO registers of engine 1 whose leaves moved in
 the legalization after the new stages, so the arrivals on the global
-router's wires follow small changes of placement and route. The cause of
-the growth (which part of each path, trunk, branch tree or leaf, gains on
-the router's wires, and whether wider clock wires would hold it) is the
-next thing to measure.
+router's wires follow small changes of placement and route.
+
+Where the growth comes from was measured on the same database, with each
+clock pin's arrival at ss on placement estimates and again on global-route
+estimates (global route minus placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Change on the router's wires
+   * - Trunk, port to the eight branch gates
+     - +0.09 to +0.49 ns (spine east +0.49, north +0.27 and +0.23)
+   * - Port to the leaf gates (trunk and branch trees)
+     - median +0.13 ns, 5% to 95% from +0.01 to +0.48 ns
+   * - Leaf gates' own delay
+     - within -0.13 and +0.08 ns
+   * - Port to the sinks
+     - median +0.13 ns, 5% to 95% from -0.05 to +0.49 ns
+
+So the growth lies in the long clock wires, the trunk legs and the
+branches' trees, which the estimates take as met3 and the router spreads
+over met3 to met5 with detours. The next steps are to hold those nets to
+the layers that their estimates assume, and to balance on the routed,
+extracted wires in the routed-database ECO stage, where the earlier
+attempt stopped on EST-0104.
 
 Not run on this tree: detailed routing, extraction, sign-off and the loop
 reserve on routed wires.
