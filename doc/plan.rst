@@ -264,11 +264,23 @@ leaf gate:
   spine branches are each split into a west and an east half, and the seven
   branch gates stand together at the middle of the spine.
 
-A clock buffer beside each clock port drives the trunk into the die, and
-the tree builder builds a tree below each branch gate over its leaf gates.
-Delay stages (``flow/scripts/clock_balance.tcl``) then go only where a
-measured branch arrives early. While the decoder is idle, only the trunk,
-the always-enabled branch and its leaves run.
+The trunk is our own (``flow/scripts/clock_trunk.tcl``): a clkbuf_16 beside
+the port, repeaters 900 um apart along the spine to its middle, a shared
+leg up and down the centre channel for each engine row, one leg to each
+branch gate that keeps clear of the macros, and a clkbuf_16 after each
+gate. A clkbuf_16 stage takes about 0.33 ns at ss whether it drives 330 or
+900 um of trunk, so few long stages are faster than many short ones. Each
+branch gate stands at the middle of its leaf gates, and the gates and
+drivers are held in place while the tree builder builds below them, since
+it otherwise moved a driver 870 um away. Delay stages
+(``flow/scripts/clock_balance.tcl``) then pad the early branches. While
+the decoder is idle, only the trunk, the always-enabled branch and its
+leaves run.
+
+In run r14 the insertion delay came to about 8.3 ns at ss rather than the
+4.5 to 5 ns we aimed at: the trunk takes 2.4 to 3.3 ns to the gates, and the
+always-enabled branch, which reaches the registers at the west edge, the
+dispatcher and every coefficient buffer, is about 1 ns later than the rest.
 
 Memories
 --------

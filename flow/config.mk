@@ -91,7 +91,7 @@ export CAP_MARGIN = 20
 # balances the branches after the tree. The flow's repair after the tree would
 # still see port delays counted from ideal clocks, so repair runs in
 # POST_CTS_TCL once the SDC is read again, with a setup margin for routing.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -obstruction_aware
 export SETUP_SLACK_MARGIN = 0.15
 export PRE_CTS_TCL = $(VDEC_FLOW)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -209,7 +209,37 @@ estimates (global route minus placement):
 
 So the growth lies in the long clock wires, the trunk legs and the
 branches' trees, which the estimates take as met3 and the router spreads
-over met3 to met5 with detours. The next steps are to hold those nets to
+over met3 to met5 with detours.
+
+Two fixes at that cause were tried on the trial placement: the spine's
+east trunk leg now runs clear of the transpose macro, which it crossed,
+and the tree builder keeps its buffers off the macros
+(``-obstruction_aware``). After the tree the latest sink before balancing
+fell from 8.14 to 7.95 ns and the delay stages from 3,377 to 2,729; setup
+was +0.157 ns and hold +0.183 / +0.030 ns. At global route:
+
+.. code-block:: text
+
+   Setup at slow (global_routing): worst -0.914 ns, total -23.122 ns over 62 endpoints
+   Hold at slow (global_routing): worst -0.443 ns, total -3.092 ns over 21 endpoints
+   Hold at fast (global_routing): worst -0.349 ns, total -12.891 ns over 174 endpoints
+   6.89  network latency gen_engine[0].u_coef_buffer/u_buffer_b/u_macro/clk1
+   8.85  network latency u_idct/u_row/g_lane[0].collect[3][2]$_DFFE_PP_/CLK
+
+The spread is still set by the SRAM clock pins, which the global router's
+wires show 0.6 to 1.0 ns early, and by the IDCT row pass, late. A likely
+reason for the first is that the balancing after the tree saw an SRAM
+pin's wire differently from the router; we have not confirmed it.
+``post_global_route.tcl`` now pads each SRAM clock pin that is early on the
+global router's estimates against the registers' mean (16 of 18 pins on
+the trial). That brought the SRAM pins' rising arrivals to 7.64 to 8.43 ns
+among registers at about 7.8 to 8.7 ns, but the skew at global route did
+not fall (6.94 ns at a register of the register file to 9.10 ns in the
+IDCT row pass, 2.16 ns), hold at ff went to -0.375 ns over 203 endpoints,
+and setup stayed at -0.904 ns (64 endpoints, -22.9 ns in all). The
+arrivals on the router's wires moved by a few tenths of a nanosecond
+between these runs, which the next runs need to explain before more
+balancing on estimates. The next steps are to hold those nets to
 the layers that their estimates assume, and to balance on the routed,
 extracted wires in the routed-database ECO stage, where the earlier
 attempt stopped on EST-0104.

@@ -67,6 +67,31 @@ namespace eval vdec_trunk {
     return $source
   }
 
+  # A row near y along which x0..x1 crosses no macro. The spine's east leg
+  # ran through the transpose macro and gained 0.49 ns on the global
+  # router's detour around it in run r14.
+  proc clear_y {x0 x1 y} {
+    set boxes [vdec_balance::macro_boxes]
+    set low [expr {min($x0, $x1)}]
+    set high [expr {max($x0, $x1)}]
+    for {set step 0} {$step <= 600000} {incr step 10000} {
+      foreach candidate [list [expr {$y - $step}] [expr {$y + $step}]] {
+        set blocked 0
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if { $high > $bx0 - 10000 && $low < $bx1 + 10000 && $candidate > $by0 - 10000 && $candidate < $by1 + 10000 } {
+            set blocked 1
+            break
+          }
+        }
+        if { !$blocked } {
+          return $candidate
+        }
+      }
+    }
+    return $y
+  }
+
   proc build {} {
     variable count
     set block [ord::get_db_block]
@@ -142,7 +167,11 @@ namespace eval vdec_trunk {
         set name clk_trunk_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
         set leg $source
         if { abs($x - $hub_x) > 100000 } {
-          set leg [segment $name $hub_x $row_y $x $row_y $source]
+          set along_y [clear_y $hub_x $x $row_y]
+          if { $along_y != $row_y } {
+            set leg [segment ${name}_down $hub_x $row_y $hub_x $along_y $leg]
+          }
+          set leg [segment $name $hub_x $along_y $x $along_y $leg]
         }
         set pin [$gate findITerm CLK]
         $pin disconnect

@@ -1,4 +1,44 @@
-# After global routing: antennas, then the stage's report
+# After global routing: the SRAM clock pins padded, antennas, then the stage's report
+
+# The placement estimates take an SRAM clock pin's wire from the macro, not
+# from the pin, and the balancing after the tree left those pins 0.6 to
+# 1.0 ns early on the global router's wires (run r14: clk1 of a buffer
+# macro at 6.89 ns against registers from about 7.8 ns). Each SRAM clock pin
+# that is early against the registers' mean rising arrival by more than a
+# stage gets delay stages at the pin, and the router routes them.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_tree_built 1
+source $::env(VDEC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set registers {}
+set macro_pins {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { [[[$db_pin getInst] getMaster] isBlock] } {
+    lappend macro_pins $pin
+  } else {
+    lappend registers [dict get $corners slow]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+global_route -start_incremental
+set padded 0
+foreach pin $macro_pins {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  set early [expr {$mean - [dict get $rising clk slow]}]
+  if { $early > 0.12e-9 } {
+    set chain [vdec_balance::chain_for $early]
+    if { [llength $chain] > 0 } {
+      vdec_balance::insert_chain $db_pin $chain
+      incr padded
+    }
+  }
+}
+utl::info FLW 962 "Global route: $padded SRAM clock pins padded towards the registers' mean of [format %.3f [expr {$mean * 1e9}]] ns"
+detailed_placement
+global_route -end_incremental
 
 # A margin of 30% leaves room for the extraction at sign-off
 repair_antennas -iterations 5 -ratio_margin 30

@@ -129,9 +129,11 @@ Work since run r13 (on `main`, not yet through routing):
   16 of 16, the scan shift passes through all nine chains, and idle power
   is 6.9% of the load on placement estimates. Global routing has no
   overflow, but on its wires the spread grows to about 1.1 ns for most
-  sinks (2.05 ns from the earliest SRAM clock pin to the latest register)
-  and setup is -0.954 ns at ss; a second balancing pass there did not
-  close it and is not in the flow.
+  sinks and 1.9 to 2.2 ns from the earliest to the latest sink, and setup
+  is about -0.9 ns at ss. A second balancing pass there did not close it
+  and is not in the flow; trunk legs clear of the macros, an
+  obstruction-aware tree and delay stages at early SRAM clock pins after
+  global routing are, with the figures of each trial in the run record.
 - The function checks on the RTL of commit d8e1fe2 (`signoff run --only
   lock,design,bench,coverage,mutants`): bench 12 of 12, lines 100%,
   branches 99.8%, mutants 27 of 30 and 19 of 20; the engine proof (2,529
