@@ -180,6 +180,36 @@ table.
      - see the record
      - 
      - 
+   * - r14 two-depth clock gating, trial placement (netlist of c6d390b), tree and global route
+     - c7e2fe7 (tree), 6bd702b (global route)
+     - global route
+     - -0.954 (global route); +0.179 after the tree
+     - -25.9
+     - -0.337 (ss), -0.370 (ff)
+     - 0
+     - not routed
+     - 
+     - 
+   * - r14 same placement, trunk clear of macros, obstruction-aware tree, SRAM pins padded at global route
+     - 463ad47
+     - global route
+     - -0.904 (global route); +0.157 after the tree
+     - -22.9
+     - -0.431 (ss), -0.375 (ff)
+     - 0
+     - not routed
+     - 
+     - 
+   * - r14 the flow of c7e2fe7 on the RTL of d8e1fe2
+     - d8e1fe2 (RTL), c7e2fe7 (flow)
+     - clock tree
+     - +0.170 after the tree; +0.896 placed
+     - 0
+     - +0.151 (ss), +0.031 (ff)
+     - 
+     - not routed
+     - 
+     - 
 
 Records
 -------
@@ -195,4 +225,5 @@ Records
 * ``r09_first_signoff.rst``, the first whole make signoff, and ``r09_route.png``
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
+* ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
