@@ -168,7 +168,10 @@ Where the covering test is not written or not run yet, the row says so.
        Rice order 2, exp-Golomb order 4, switch 0). It stays an open item
        until the customer's parameters and sample codewords arrive, and
        those codewords then become an independent test.
-     - Open.
+     - A bench run decoding the customer's sample codewords, to be written
+       when they arrive. Until then nothing covers the parameters
+       themselves, only the bench's ``level_rule`` run of revision B on the
+       assumed E8.
 
 The reviewers did not reach clock-tree skew with the unit gates, the
 ``pix_ready`` stall path through the transpose macro, scan stitching detail

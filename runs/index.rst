@@ -225,5 +225,5 @@ Records
 * ``r09_first_signoff.rst``, the first whole make signoff, and ``r09_route.png``
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
-* ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route
+* ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route, and ``r14_tree.png``
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes

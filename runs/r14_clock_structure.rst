@@ -125,6 +125,11 @@ not yet where the plan puts them:
 Checks on the tree
 ------------------
 
+``r14_tree.png`` (from ``scripts/layout_picture.tcl``) shows the placement
+after the tree on the RTL of d8e1fe2: the engines above and below the
+macro rows, the register port's logic at the west edge, and the spine with
+the dequantizer and the IDCT around the transpose macro.
+
 * Gate-level simulation (``signoff run --only gatesim``): PASS, 16 of 16,
   every bench run on the synthesized netlist of commit d8e1fe2 and on the
   netlist of its database after the tree, so the pushed-down gates, the

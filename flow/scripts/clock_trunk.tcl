@@ -54,6 +54,23 @@ namespace eval vdec_trunk {
     return $net
   }
 
+  # A clkbuf_16 that takes over every load of a net
+  proc take_loads {name net_name source x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [master sky130_fd_sc_hd__clkbuf_16] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach iterm [loads $source] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm A] connect $source
+    [$inst findITerm X] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+  }
+
   # Repeaters along a straight segment, the last one at its end
   proc segment {name x0 y0 x1 y1 source} {
     variable spacing
@@ -128,17 +145,8 @@ namespace eval vdec_trunk {
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set port_x [expr {[$core xMin] + 10000}]
-    set root [odb::dbInst_create $block [master sky130_fd_sc_hd__clkbuf_16] clk_root]
-    set root_net [odb::dbNet_create $block clk_root_net]
-    $root_net setSigType CLOCK
-    foreach iterm [loads $port_net] {
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-    [$root findITerm A] connect $port_net
-    [$root findITerm X] connect $root_net
-    $root setLocation $port_x $port_y
-    $root setPlacementStatus PLACED
+    set root_net [take_loads clk_root clk_root_net $port_net $port_x $port_y]
+    set root [$block findInst clk_root]
 
     lassign [::vdec_clock::spine_middle] hub_x hub_y
     set hub [segment clk_trunk_spine $port_x $hub_y $hub_x $hub_y $root_net]
@@ -178,18 +186,7 @@ namespace eval vdec_trunk {
         $pin connect $leg
 
         # Driver of the branch's tree beside the gate
-        set output [[$gate findITerm GCLK] getNet]
-        set driver [odb::dbInst_create $block [master sky130_fd_sc_hd__clkbuf_16] ${name}_driver]
-        set tree [odb::dbNet_create $block ${name}_tree]
-        $tree setSigType CLOCK
-        foreach load [loads $output] {
-          $load disconnect
-          $load connect $tree
-        }
-        [$driver findITerm A] connect $output
-        [$driver findITerm X] connect $tree
-        $driver setLocation [expr {$x + 10000}] $y
-        $driver setPlacementStatus PLACED
+        take_loads ${name}_driver ${name}_tree [[$gate findITerm GCLK] getNet] [expr {$x + 10000}] $y
         incr count
       }
     }

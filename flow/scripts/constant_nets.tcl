@@ -12,6 +12,8 @@
 # other modes, so a gate counts only if every constant input it has comes
 # from a tie cell. Gates on a port or a dont_touch net stay as they are.
 
+source [file join [file dirname [info script]] design_names.tcl]
+
 namespace eval vdec_constant {
   variable tie_master sky130_fd_sc_hd__conb_1
 
@@ -90,15 +92,6 @@ namespace eval vdec_constant {
     return $constant
   }
 
-  proc unused_name {base} {
-    set block [ord::get_db_block]
-    set index 0
-    while { [$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL" } {
-      incr index
-    }
-    return ${base}_$index
-  }
-
   proc tie_off {} {
     variable tie_master
     set block [ord::get_db_block]
@@ -127,7 +120,7 @@ namespace eval vdec_constant {
     # A tie cell at every pin beyond
     foreach entry $boundary {
       lassign $entry iterm value
-      set name [unused_name constant_tie]
+      set name [::vdec_names::unused_name constant_tie]
       set tie [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $net

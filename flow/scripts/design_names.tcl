@@ -49,6 +49,16 @@ namespace eval vdec_names {
     return spine
   }
 
+  # Base name with the first index that no instance or net has yet
+  proc unused_name {base} {
+    set block [ord::get_db_block]
+    set index 0
+    while { [$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL" } {
+      incr index
+    }
+    return ${base}_$index
+  }
+
   # First flop of a two-stage synchronizer
   proc first_stage_pattern {} {
     return {/stage1(\\\[\d+\\\])?\$}

@@ -9,6 +9,8 @@
 # placement then legalizes it, and repair sizes it with the rest.
 #
 
+source [file join [file dirname [info script]] design_names.tcl]
+
 namespace eval vdec_pin_buffers {
   variable gap_microns 1.0
 
@@ -21,15 +23,6 @@ namespace eval vdec_pin_buffers {
       return {}
     }
     return [list $load $limit]
-  }
-
-  proc unused_name {base} {
-    set block [ord::get_db_block]
-    set index 0
-    while { [$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL" } {
-      incr index
-    }
-    return ${base}_$index
   }
 
   # Lower-left corner for a cell of the given size outside the macro edge nearest the pin
@@ -73,7 +66,7 @@ namespace eval vdec_pin_buffers {
           if { $load <= $fraction * $limit } { continue }
 
           # The macro pin moves to a short net of its own
-          set buffer_name [unused_name pin_buffer]
+          set buffer_name [::vdec_names::unused_name pin_buffer]
           set cell [odb::dbInst_create $block $master $buffer_name]
           set short [odb::dbNet_create $block ${buffer_name}_pin]
           $iterm disconnect

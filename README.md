@@ -117,10 +117,12 @@ Closed:
 
 Work since run r13 (on `main`, not yet through routing):
 
-- The core clock is gated at two fixed depths (`runs/r14_clock_structure.rst`):
+- The core clock is gated at two fixed depths (run r14,
+  `runs/r14_clock_structure.rst`, placed picture `runs/r14_tree.png`):
   four branch gates with registered enables in the RTL, the unit gates
   pushed into their leaves after placement, an own trunk, and a tree built
-  only below the gates. After the tree, on placement estimates, setup at
+  only below the gates. After the tree (RTL of commit d8e1fe2, flow of
+  commit c7e2fe7), on placement estimates, setup at
   ss is +0.170 ns, hold +0.151 / +0.031 ns at ss / ff, the core spread
   0.372 ns at ss and 0.197 ns at ff, and the mean insertion delay 8.29 ns
   at ss (r13: -0.161 ns, 0.536 / 0.291 ns and 11.12 ns at the same stage).
@@ -130,7 +132,8 @@ Work since run r13 (on `main`, not yet through routing):
   is 6.9% of the load on placement estimates. Global routing has no
   overflow, but on its wires the spread grows to about 1.1 ns for most
   sinks and 1.9 to 2.2 ns from the earliest to the latest sink, and setup
-  is about -0.9 ns at ss. A second balancing pass there did not close it
+  is about -0.9 ns at ss (trial placement, flow of commits 6bd702b and
+  463ad47). A second balancing pass there did not close it
   and is not in the flow; trunk legs clear of the macros, an
   obstruction-aware tree and delay stages at early SRAM clock pins after
   global routing are, with the figures of each trial in the run record.
