@@ -141,8 +141,8 @@ Work since run r13 (on `main`, not yet through routing):
   lock,design,bench,coverage,mutants`): bench 12 of 12, lines 100%,
   branches 99.8%, mutants 27 of 30 and 19 of 20; the engine proof (2,529
   points), the IDCT pass proof and the four-state reset check pass. A CI
-  run from a clean clone of commit 08754e6 with an empty HOME passed 8 of
-  8 in 36 minutes.
+  run from a clean clone of commit 658555f with an empty HOME passed 8 of
+  8 in 29 minutes.
 - The IDCT passes register their multipliers' weight and operand a cycle
   ahead (`rtl/vdec_idct_pass.sv`), proved equal at the pass's ports to
   the frozen form (`scripts/idct_pass_equiv.sh`).
