@@ -6,7 +6,7 @@ OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv i
 
 include flow/flow.mk
 
-.PHONY: test model-test cases function early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
+.PHONY: test model-test cases function function-b early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
 
 # CI: model tests, sign-off's function checks, the flow through global
 # placement, and the checks of the placed design
@@ -21,6 +21,11 @@ cases:
 
 function:
 	signoff run signoff/vdec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+
+# Revision B's bench, on a copy of the working tree with eco/level_rule.patch
+function-b:
+	bash scripts/revision_b_copy.sh $(BUILD_DIR)/revision_b \
+	  signoff run signoff/vdec_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench
 
 early:
 	signoff run signoff/vdec.toml -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb

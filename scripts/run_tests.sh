@@ -37,6 +37,7 @@ run engine-equiv make engine-equiv
 run idct-equiv make idct-equiv
 run reset-x make reset-x
 run function make function SIGNOFF_CORES=8
+run function-b make function-b SIGNOFF_CORES=8
 
 wait "$flow_job"
 tail -n 15 "$logs/flow.log"

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Revision B on a patched copy of the working tree: revision_b_copy.sh DIR [COMMAND...]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+[ $# -ge 1 ] || { echo "usage: $0 DIR [COMMAND...]"; exit 2; }
+base=$1
+shift
+copy=$base/vdec
+
+# Fresh copy without the build folder or git metadata
+rm -rf "$copy" "$base/shared"
+mkdir -p "$copy"
+tar -c --exclude=./build --exclude=./.git . | tar -x -C "$copy"
+
+# signoff compares the locked files at ../shared/lock, so the copy gets the
+# same neighbour as the repository.
+if [ -d ../shared ]; then
+    ln -s "$(cd ../shared && pwd)" "$base/shared"
+fi
+
+# No fuzz: a hunk that only fits loosely means revision A moved under the patch.
+if ! (cd "$copy" && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < eco/level_rule.patch); then
+    echo "FAIL revision B: eco/level_rule.patch does not apply to this revision A"
+    exit 1
+fi
+echo "revision B copy: $copy"
+
+if [ $# -gt 0 ]; then
+    cd "$copy"
+    exec "$@"
+fi

@@ -208,11 +208,12 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
+| `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
 | `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 5 h (run r13: 3 h 45 min to GDS on 12 threads, of which 2 h 43 min in detailed routing, then 81 minutes for the checks on 6). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
+| `make function-b` | Applies `eco/level_rule.patch` to a copy of the working tree in `build/revision_b/vdec` and runs `signoff run signoff/vdec_eco.toml --only lock,design,bench` there (1 min 51 s on 2 cores); fails if the patch does not apply exactly |
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make reset-x` | Four-state reset check of the RTL |
