@@ -189,7 +189,7 @@ Open (each with its figure from run r13 in `signoff/pending`):
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Interface specification, design plan, design review, verification plan |
+| `doc/` | Interface specification, design plan, design review, verification plan, integration guide |
 | `model/` | Reference model, stream writer, throughput model and their tests |
 | `rtl/` | The RTL, one module per file; `rtl/ref/` holds the first-written engine |
 | `tb/`, `tests/` | Top-level testbench, its generated cases and their generator, planted faults |
@@ -214,6 +214,7 @@ off.
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
 | `make function-b` | Applies `eco/level_rule.patch` to a copy of the working tree in `build/revision_b/vdec` and runs `signoff run signoff/vdec_eco.toml --only lock,design,bench` there (1 min 51 s on 2 cores); fails if the patch does not apply exactly |
+| `make handoff` | The integrator's views of a final database in `build/handoff/REVISION` (`doc/integration.rst`) |
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make reset-x` | Four-state reset check of the RTL |
