@@ -10,8 +10,8 @@ place, route, time and power the block.
 
 Revision B adds the ``LEVEL_RULE`` bit and is made as an ECO on the routed
 database of revision A. The two revisions share the outline, the pins, the
-power grid and the clock tree, so everything below holds for both unless a
-revision is named.
+power grid and the clock tree's buffers, so everything below holds for both
+unless a revision is named.
 
 The final run is r15 (commit 4a1df23). Where its figure is not in yet, the
 table gives the figure of run r13 (commit 7c71058,
@@ -401,5 +401,6 @@ A net that has an instance's name would make the netlists illegal Verilog,
 and renaming it in the netlists alone would part them from the SPEF, so the
 views stop on such a name.
 
-The views of run r13's final database took about HANDOFF_R13_MINUTES
-minutes on 2 threads.
+From an empty folder the views of run r13's final database took 10 min
+46 s with ``HANDOFF_THREADS=2``, most of it in the three timing models and
+the three extractions.

@@ -176,7 +176,13 @@ Open (each with its figure from run r13 in `signoff/pending`):
   paths only at the loop registers and misses paths from `phase` and
   `dc_count`, which revision B lengthens most.
 - Revision B as an ECO on a routed base: the patch and its splice points
-  are ready, the ECO script is not.
+  are ready, the ECO script is not. Its sign-off configuration
+  (`signoff/vdec_eco.toml`) reads the ECO's outputs from `build/eco/results`
+  and freezes pins, outline, clock tree and placement against revision A's
+  `6_final.odb`, except the cells the ECO names `eco_*`, with at most 300
+  cells added or moved. CI runs revision B's bench on a patched copy.
+- The hand-off views (`make handoff`) and `doc/integration.rst` are tried
+  on run r13's database only; the final run's figures are still to come.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
   customer's parameters and sample codewords arrive (`doc/interface.rst`).
