@@ -1,5 +1,5 @@
 # Revision B: run from the root of a copy with eco/level_rule.patch applied
-include = ["signoff/vdec_eco.limits.toml", "signoff/vdec_power_sources.toml"]
+include = ["signoff/vdec_eco.limits.toml", "signoff/vdec_power_sources.toml", "signoff/vdec_common.toml"]
 design = "design.json"
 patience = 4
 
@@ -19,94 +19,3 @@ reason = "the ECO names every cell and flop that it adds eco_*, and the level ru
 figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 300
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/vdec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/vdec_shift.sdc"]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and the clock gates' test enables are added after global placement"
-
-# Register bridge crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.req_level"]
-to = ["u_regs.u_req_sync.stage1"]
-reason = "the request level stays high until the acknowledge comes back, and enters the core through the two stages of u_regs.u_req_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.ack_level"]
-to = ["u_reg_bridge.u_ack_sync.stage1"]
-reason = "the acknowledge level stays high until the request falls, and enters the register domain through the two stages of u_reg_bridge.u_ack_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
-reason = "the held fields change only while req_level and the synchronized acknowledge are both low, and the core takes them only under access or qm_we, which follow u_regs.u_req_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.rdata_hold"]
-to = ["u_reg_bridge.reg_rdata"]
-reason = "rdata_hold is loaded on the edge at which ack_level rises and holds until the next access, and reg_rdata takes it only under finish, which follows u_reg_bridge.u_ack_sync"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
-reason = "the core reset is asserted asynchronously and released through u_core_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
-reason = "the register port reset is asserted asynchronously and released through u_reg_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset_sync.stage2"]
-to = ["u_reg_bridge.u_core_ready.stage1", "u_reg_bridge.u_core_ready.stage2"]
-reason = "the synchronized core reset clears core_ready in the register domain at once, so that no acknowledge reaches reg_ack during a core reset, and core_ready is released through u_reg_bridge.u_core_ready"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "reg_rst_n"]
-reason = "with test_mode at 1 each port drives its domain's reset pins directly, bypassing the synchronizers, and the tester holds both resets inactive for the whole shift"
-
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-[[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
-reason = "the SRAMs' 0.04 ns transition limit on address and mask pins is only the edge of tables that do not change with slew; the SDC holds every net to 0.75 ns"
-
-[[fault]]
-patch = "tests/faults/engine_equiv.patch"
-command = "bash scripts/engine_equiv.sh"
-says = "FAIL"

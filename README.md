@@ -219,7 +219,7 @@ off.
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
-| `make function-b` | Applies `eco/level_rule.patch` to a copy of the working tree in `build/revision_b/vdec` and runs `signoff run signoff/vdec_eco.toml --only lock,design,bench` there (1 min 51 s on 2 cores); fails if the patch does not apply exactly |
+| `make function-b` | Applies `eco/level_rule.patch` to a copy of the working tree in `build/revision_b/vdec` and runs `signoff run signoff/vdec_eco.toml --only lock,design,bench` there (1 min 51 s to 2 min 43 s on 2 cores, with the other runs on the machine); fails if the patch does not apply exactly |
 | `make handoff` | The integrator's views of a final database in `build/handoff/REVISION` (`doc/integration.rst`) |
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
