@@ -307,20 +307,28 @@ Scan and test
 
 Full scan uses mux-D flops in nine chains, balanced within each clock.
 
-.. list-table:: Scan chains, run r13 (to be filled from run r15)
+.. list-table:: Scan chains (flow log of global placement)
    :header-rows: 1
 
    * - Chain
      - In, out
      - Clock
-     - Flops
-   * - 0 to 7
+     - Flops, run r15
+     - Flops, run r13
+   * - 0 to 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
+     - 1,918 each
      - 1,875 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 1,919
+     - 1,875
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``reg_clk``
+     - 81
      - 81
 
 For shift, ``test_mode`` and ``scan_en`` are 1, both clocks run at 50 ns,
@@ -352,11 +360,15 @@ Views
 -----
 
 ``make handoff`` writes the views of one revision's final database into
-``build/handoff/REVISION``. Revision A is the default, and revision B is
-made from its ECO database::
+``build/handoff/REVISION``. Revision A is the default. Revision B is made
+from its ECO database, which ``signoff/vdec_eco.toml`` reads from
+``build/eco/results`` of the patched copy (``build/revision_b/vdec``)::
 
    make handoff
-   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/eco/results/6_final.odb
+   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/revision_b/vdec/build/eco/results/6_final.odb
+
+The GDS is taken from beside the database (``HANDOFF_GDS`` overrides it),
+and ``HANDOFF_THREADS`` sets the threads of each openroad session.
 
 .. list-table::
    :header-rows: 1
