@@ -8,9 +8,11 @@ base=$1
 shift
 copy=$base/vdec
 
-# Fresh copy without the build folder or git metadata
-rm -rf "$copy" "$base/shared"
+# Fresh copy without git metadata. The copy's own build folder stays, since
+# revision B's ECO database and sign-off outputs live there.
 mkdir -p "$copy"
+find "$copy" -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
+rm -f "$base/shared"
 tar -c --exclude=./build --exclude=./.git . | tar -x -C "$copy"
 
 # signoff compares the locked files at ../shared/lock, so the copy gets the
