@@ -394,6 +394,9 @@ and ``HANDOFF_THREADS`` sets the threads of each openroad session.
      - Timing model of the functional mode at each corner
    * - ``reports/clocks_CORNER.txt``
      - Clock latency at the registers at each corner
+   * - ``reports/views_read.txt``
+     - ``vdec.v``, the typical SPEF and the functional SDC read together in
+       OpenSTA, with the worst slack at tt
 
 The flow's SDCs compute the port budgets' reference register when they are
 read, with procedures that the integrator does not have. The written SDCs
@@ -408,6 +411,12 @@ clock-to-output. Its SDC is the functional one without
 ``set_driving_cell``, because ``write_timing_model`` would count the clock
 port's driver into every arc. The SRAMs have a typical view only, and the
 SDC derates them by 10% at every corner. There is no model of shift mode.
+
+The last step reads the netlist, the typical SPEF and the functional SDC in
+OpenSTA as the integrator would, and fails if a driver with loads has no
+parasitics or if any object is not found. On run r13's views it found every
+driver annotated and gave the worst slack at tt as 3.137 ns for setup and
+-0.116 ns for hold, the hold figure that sign-off reported for that corner.
 
 A net that has an instance's name would make the netlists illegal Verilog,
 and renaming it in the netlists alone would part them from the SPEF, so the

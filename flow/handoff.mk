@@ -11,6 +11,7 @@ HANDOFF_THREADS ?= $(FLOW_CORES)
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
 HANDOFF_OPENROAD = openroad -no_splash -exit -threads $(HANDOFF_THREADS)
+HANDOFF_STA = sta -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # Extraction rules by corner, as in the sign-off limits
 HANDOFF_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -20,7 +21,8 @@ HANDOFF_RC_ff_n40C_1v95 = min
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vdec.gds $(HANDOFF_DIR)/vdec.lef $(HANDOFF_DIR)/vdec.v $(HANDOFF_DIR)/vdec_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/vdec_$(corner).spef $(HANDOFF_DIR)/lib/vdec_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/vdec_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/vdec_$(mode).sdc) \
+  $(HANDOFF_DIR)/reports/views_read.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -79,3 +81,14 @@ $(HANDOFF_DIR)/lib/vdec_%.lib: $(HANDOFF_DIR)/model/vdec_func.sdc $(HANDOFF_DIR)
 	@if grep -E '$(FLOW_UNMATCHED)' $(HANDOFF_DIR)/logs/lib_$*.log; then \
 	  echo "handoff: the model's SDC names objects that the $* libraries lack"; exit 1; fi
 	mv $@.part $@
+
+# The netlist, the typical SPEF and the functional SDC read back together
+$(HANDOFF_DIR)/reports/views_read.txt: $(HANDOFF_DIR)/vdec.v $(HANDOFF_DIR)/spef/vdec_tt_025C_1v80.spef \
+    $(HANDOFF_DIR)/sdc/vdec_func.sdc flow/scripts/handoff_check.tcl | $(FLOW_VIEWS)/done
+	VDEC_HANDOFF_DIR=$(HANDOFF_DIR) VDEC_VIEWS=$(FLOW_VIEWS) VDEC_CHECK_REPORT=$@.part \
+	  $(HANDOFF_STA) flow/scripts/handoff_check.tcl > $(HANDOFF_DIR)/logs/views_read.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/logs/views_read.log; exit 1; }
+	@if grep -E '$(FLOW_UNMATCHED)' $(HANDOFF_DIR)/logs/views_read.log; then \
+	  echo "handoff: the netlist, SPEF and SDC do not name the same objects"; exit 1; fi
+	mv $@.part $@
+	cat $@
