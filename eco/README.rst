@@ -54,7 +54,8 @@ Revision B is signed off with ``signoff/vdec_eco.toml`` from the root of the
 patched copy. It reads the ECO's netlist, database and GDS from
 ``build/eco/results`` (``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``)
 and compares the database with revision A's
-``build/flow/results/sky130hd/vdec/base/6_final.odb``. Ports, pins, pin
+``build/flow/results/sky130hd/vdec/base/6_final.odb``. Both paths, and the
+macro views in ``build/flow/views``, are taken inside the copy. Ports, pins, pin
 order, outline, clock tree and placement must be unchanged, except for the
 cells and flops that the ECO adds, which it names with the prefix ``eco_``.
 At most 300 cells may be added or moved. ``make function-b`` refreshes the
