@@ -148,7 +148,7 @@ Full load is the bench's sustained workload (a mixed 1080p30 frame at
 144 Msample/s) at tt_025C_1v80 with the routed parasitics, as ``signoff
 run`` reports it, and counts each SRAM at 4 mW. Idle is the clock running
 with no slice in the block, from gate-level activity of the final netlist
-(``scripts/idle_power.sh``). It covers the standard cells only, so it is
+(``scripts/idle_power.sh``, for run r13 at commit 9f55924). It covers the standard cells only, so it is
 given beside the standard cells' share of the same load.
 
 .. list-table:: Power at tt_025C_1v80
