@@ -29,7 +29,7 @@ and south edges (0.14 x 0.485 um) and on met3 on the west edge
 pins follow the bit order, lowest bit first, from south to north on the
 west edge and from west to east on the others.
 
-.. list-table:: Pin groups, run r13 (positions to be filled from run r15)
+.. list-table:: Pin groups, run r13 (final positions to be filled from run r15)
    :header-rows: 1
    :widths: 10 40 10 20 20
 
@@ -76,7 +76,8 @@ names that database::
 
 The pins are placed by ``flow/scripts/pins.tcl`` in fixed windows around
 the middle of each edge, so their order does not change between runs. The
-positions above are run r13's.
+positions above are run r13's final ones, and run r15's global-route
+database (``5_1_grt.odb``) gives the same table line for line.
 
 Keep-outs and blockages
 -----------------------
