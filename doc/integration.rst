@@ -362,11 +362,10 @@ Views
 
 ``make handoff`` writes the views of one revision's final database into
 ``build/handoff/REVISION``. Revision A is the default. Revision B is made
-from its ECO database, which ``signoff/vdec_eco.toml`` reads from
-``build/eco/results`` of the patched copy (``build/revision_b/vdec``)::
+from the database that ``make eco`` writes::
 
    make handoff
-   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/revision_b/vdec/build/eco/results/6_final.odb
+   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/eco/flow/results/sky130hd/vdec/eco/6_final.odb
 
 The GDS is taken from beside the database (``HANDOFF_GDS`` overrides it),
 and ``HANDOFF_THREADS`` sets the threads of each openroad session.

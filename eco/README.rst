@@ -50,14 +50,15 @@ new modules, so the engine proof runs on revision B. The patched copy passes
 ``signoff run signoff/vdec.toml --only lock,design,bench,coverage,mutants``
 and ``scripts/engine_equiv.sh``.
 
-Revision B is signed off with ``signoff/vdec_eco.toml`` from the root of the
-patched copy. It reads the ECO's netlist, database and GDS from
-``build/eco/results`` (``1_2_yosys.v``, ``6_final.odb``, ``6_final.gds``)
-and compares the database with revision A's
-``build/flow/results/sky130hd/vdec/base/6_final.odb``. Both paths, and the
-macro views in ``build/flow/views``, are taken inside the copy. Ports, pins, pin
-order, outline, clock tree and placement must be unchanged, except for the
-cells and flops that the ECO adds, which it names with the prefix ``eco_``.
-At most 300 cells may be added or moved. ``make function-b`` refreshes the
-copy in ``build/revision_b/vdec``, keeping its ``build`` folder, and runs
-revision B's bench there. CI runs it too.
+Revision B is signed off with ``signoff/vdec_eco.toml`` from the root of a
+patched copy. It reads the ECO's netlist, database and GDS where ``make eco``
+writes them with ``ECO_DIR=build/eco``
+(``build/eco/flow/results/sky130hd/vdec/eco``) and compares the database
+with revision A's ``build/flow/results/sky130hd/vdec/base/6_final.odb``.
+Both paths, and the macro views in ``build/flow/views``, are taken inside
+the copy. Ports, pins, pin order, outline, clock tree and placement must be
+unchanged, except for the cells and flops that the splice copies in, whose
+names start with ``eco_`` under their module's path. At most 300 cells may
+be added or moved. ``make function-b`` refreshes the copy in
+``build/revision_b/vdec``, keeping its ``build`` folder, and runs revision
+B's bench there. CI runs it too.

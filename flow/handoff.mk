@@ -1,7 +1,7 @@
 # Views for the integrator, from one revision's final database
 #
 #   make handoff                                  revision A, from the flow's 6_final.odb
-#   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/revision_b/vdec/build/eco/results/6_final.odb
+#   make handoff HANDOFF_REVISION=b HANDOFF_ODB=build/eco/flow/results/sky130hd/vdec/eco/6_final.odb
 
 HANDOFF_REVISION ?= a
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb

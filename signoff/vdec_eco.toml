@@ -4,16 +4,16 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/eco/results/1_2_yosys.v"
-odb = "build/eco/results/6_final.odb"
-gds = "build/eco/results/6_final.gds"
+synth = "build/eco/flow/results/sky130hd/vdec/eco/1_2_yosys.v"
+odb = "build/eco/flow/results/sky130hd/vdec/eco/6_final.odb"
+gds = "build/eco/flow/results/sky130hd/vdec/eco/6_final.gds"
 
 # ECO on revision A's routed database
 [frozen]
 start = "build/flow/results/sky130hd/vdec/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*"]
-reason = "the ECO names every cell and flop that it adds eco_*, and the level rule's flops (one for CONTROL bit 0 in the core domain, one sampled copy in each engine) join existing leaf nets of the core clock, so they are new sinks of the tree"
+except = ["*/eco_*"]
+reason = "the ECO names every cell and flop that it copies in eco_* under its module's path, and the level rule's flops (one for CONTROL bit 0 in the core domain, one sampled copy in each engine) join existing leaf nets of the core clock, so they are new sinks of the tree"
 
 [[goal]]
 figure = "eco_cells"
