@@ -34,17 +34,25 @@ foreach engine [lsort -dictionary [::vdec_names::engines]] {
     continue
   }
   set pattern [::vdec_names::loop_pattern $engine]
+  set sources_pattern [::vdec_names::loop_sources_pattern $engine]
   set loop {}
+  set sources {}
   foreach cell [get_cells *] {
-    if { [regexp $pattern [[sta::sta_to_db_inst $cell] getName]] } {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if { [regexp $pattern $name] } {
       lappend loop $cell
+    } elseif { [regexp $sources_pattern $name] } {
+      lappend sources $cell
     }
   }
-  if { [llength $loop] == 0 } {
-    puts "FAIL loop reserve: no loop registers in $engine"
+  if { [llength $loop] == 0 || [llength $sources] == 0 } {
+    puts "FAIL loop reserve: $engine has [llength $loop] loop registers and [llength $sources] phase and DC count registers"
     exit 1
   }
-  set path [lindex [find_timing_paths -from $loop -to $loop -path_delay max] 0]
+
+  # Revision B's rule sits on the codebook select from the phase and the DC
+  # count as well as on the loop's own outputs, so paths start at both
+  set path [lindex [find_timing_paths -from [concat $loop $sources] -to $loop -path_delay max] 0]
   if { $path eq "" } {
     puts "FAIL loop reserve: no timed path through the loop of $engine"
     exit 1

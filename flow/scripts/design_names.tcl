@@ -5,6 +5,10 @@ namespace eval vdec_names {
   # and one-hot forms, and the limited previous values that pick the codebooks
   variable loop_registers {bit_pointer byte_select bit_select dc_limited run_limited level_limited}
 
+  # Registers that feed the loop's codebook select, where revision B's rule
+  # sits: the phase and the DC count
+  variable loop_sources {phase dc_count}
+
   proc quote {text} {
     return [regsub -all {[][\\.*+?(){}^$|]} $text {\\&}]
   }
@@ -28,6 +32,11 @@ namespace eval vdec_names {
   proc loop_pattern {prefix} {
     variable loop_registers
     return "^[quote $prefix]/([join $loop_registers |])\[^/\]*\$"
+  }
+
+  proc loop_sources_pattern {prefix} {
+    variable loop_sources
+    return "^[quote $prefix]/([join $loop_sources |])\\W\[^/\]*\$"
   }
 
   proc registers_pattern {} {
