@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv idct_equiv loop_reserve
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: test model-test cases function early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
 

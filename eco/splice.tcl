@@ -723,7 +723,9 @@ set ::clock_tree_built 1
 source $flow_root/constraints/vdec_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+# Placement estimates serve on a routed base too: inside the router's
+# incremental mode the estimator refuses global-route parasitics (EST-0005).
+estimate_parasitics -placement
 set spliced_nets {}
 foreach inst $vdec_eco::added {
   foreach iterm [$inst getITerms] {
