@@ -290,6 +290,32 @@ equal inputs give equal products in both passes, so the proof holds for
 ``vdec_idct_multiply`` and for any other function in its place. Loading the
 weights from ``phase`` instead of the next phase makes the proof fail.
 
+ECO cell count
+--------------
+
+Revision B is made on the routed base by ``make eco`` (``eco/eco.mk``), and
+the result may add or move at most 300 cells. ``scripts/eco_cells.tcl``
+compares the ECO's database with the base by instance name. A cell is added
+when the base lacks its name, removed when the ECO lacks it, moved when its
+place or orientation changed, and resized when only its master changed.
+Filler cells are left out, because the ECO takes them out and fills the
+rows again. Added, moved and removed cells together must stay within the
+limit, and the resized ones are listed beside them. The script prints one
+``PASS`` or ``FAIL`` line and exits with 1 on a failure or on a missing
+database.
+
+It was seen to fail on a bad input. With the placed base of commit d8e1fe2
+(``3_place.odb``) as the base and the same run's clock-tree database
+(``4_cts.odb``) as the ECO, it printed ``FAIL eco cells: 10206 added, 53220
+moved, 0 removed (63426 of at most 300)``, and with a database path that
+names no file it printed ``FAIL eco cells: VDEC_ECO_ODB is not set or names
+no file``.
+
+The splice itself stops where it cannot find a splice point. On run r13's
+routed database, whose RTL had no splice wires, it stopped before changing
+anything with ``gen_engine\[0\].u_engine/phase_dc: no net of that name and
+none of its base pins found``.
+
 Not covered
 -----------
 

@@ -49,3 +49,54 @@ more codebook of its own select, and ``scripts/engine_equiv.sh`` reads the
 new modules, so the engine proof runs on revision B. The patched copy passes
 ``signoff run signoff/vdec.toml --only lock,design,bench,coverage,mutants``
 and ``scripts/engine_equiv.sh``.
+
+Making the ECO
+--------------
+
+The ECO is run on a copy of the base's routed database by one target::
+
+    make eco BASE_ODB=build/flow/results/sky130hd/vdec/base/6_final.odb ECO_DIR=build/eco ECO_CORES=3
+
+It reads the base's synthesized netlist (``1_2_yosys.v``) and SDC from the
+folder of ``BASE_ODB`` and writes everything under ``ECO_DIR``. The steps are
+these:
+
+#. The committed tree is copied to ``ECO_DIR/source`` and the patch applied
+   there. The project's synthesis runs on that copy as the flow variant
+   ``eco``, and its netlist is the one for the equivalence check
+   (``files.synth``).
+#. ``eco/synth_eco.tcl`` maps the new modules alone at ss: the two engine
+   modules joined in ``eco/vdec_eco_engine.sv`` (43 cells), and
+   ``vdec_regs_control`` (5 gates and a flop).
+#. ``eco/plan.py`` flattens the base netlist and writes, for every net that
+   the splice reads or cuts, the cell pins that the base netlist puts on it.
+#. ``eco/splice.tcl`` finds every splice point before it changes anything:
+   by its name where the name survives, otherwise through those cell pins,
+   and where both are found they must be the same net. It stops with an
+   error on a point that it cannot find, on loop outputs that share a net
+   and whose loads the base netlist cannot tell apart, and on a descriptor
+   clock gate that clocks other flops too.
+#. The cells are copied between the loop's nets, and the loop's pins on
+   ``phase_dc``, ``dc_first`` and ``dc_limited[3]`` and the engine's pins on
+   the corrected loop outputs move to the new nets. ``level_rule_held`` is
+   an ``sdfrtp_1`` on the clock leaf and reset of ``comp_desc[0]``, whose
+   fine clock gate holds the descriptor's enable, so the bit needs no
+   D-mux. The ``CONTROL`` flop sits on the leaf of ``ack_level``, which is
+   always clocked, and each new flop goes in front of its neighbour in that
+   neighbour's scan chain. ``LEVEL_RULE`` crosses the core through a spare
+   buffer beside the register file and one spine spare for each engine.
+#. Setup is repaired at ss with every other cell and net ``dont_touch``, and
+   the rows are legalized with every unchanged cell locked.
+#. On a routed base the fillers are taken out first and the global route
+   made again for the router's incremental mode. After legalization the
+   nets whose pins changed or moved lose their wires and are routed again,
+   antennas are repaired (at most three rounds) and the rows filled. The
+   flow's own last steps (``do-6_report do-gds``) then write
+   ``6_final.odb``, DEF, netlist, SPEF and GDS in ``ECO_DIR/flow``.
+#. ``scripts/eco_cells.tcl`` counts the cells added, moved, resized and
+   removed against the base, and ``eco/timing.tcl`` reports each loop's
+   setup slack at ss with OCV, from the loop, ``phase``, ``dc_count`` and
+   ``level_rule_held`` registers.
+
+On a base that is only placed the target stops after legalization and the
+checks, and fails, because there is nothing to route or stream.

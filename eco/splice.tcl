@@ -404,6 +404,7 @@ set block_start [clock seconds]
 read_db $::env(VDEC_ECO_BASE_ODB)
 source $::env(VDEC_ECO_DATA)
 set block [ord::get_db_block]
+
 # Splice points
 # Every base signal is found before the database changes, so that a base
 # whose names or pins do not fit stops here.
@@ -461,9 +462,12 @@ if { $routed } {
   }
   vdec_eco::note "routed base: fillers removed, global route made for the incremental round"
 }
+
+# Base cells as they were, for the figures and the locking
 foreach inst [$block getInsts] {
   set vdec_eco::before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
 # Register file: CONTROL with LEVEL_RULE
 # The flop sits on the clock leaf and reset of ack_level, which is always
 # clocked, and goes in front of it in its scan chain.
@@ -711,9 +715,10 @@ foreach inst $vdec_eco::added {
 # Timing of the new cells
 # The copied gates come from synthesis at their smallest sizes and without
 # the arrival times of their inputs, and the loop has little slack to give.
-# Setup is repaired at ss with every net that the splice left alone
-# dont_touch, so that repair resizes and buffers round the new cells; it may
-# still resize base cells on those nets, and the count below shows them.
+# Setup is repaired at ss with every net that the splice left alone, and
+# every cell off the spliced nets, dont_touch, so that repair resizes and
+# buffers round the new cells. It may still resize the base cells on the
+# spliced nets, and the count below shows them.
 set flow_root [file normalize [file join [file dirname [info script]] .. flow]]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(VDEC_ECO_VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
@@ -723,51 +728,77 @@ set ::clock_tree_built 1
 source $flow_root/constraints/vdec_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Repair sees every base cell and net off the spliced nets as dont_touch.
 # Placement estimates serve on a routed base too: inside the router's
 # incremental mode the estimator refuses global-route parasitics (EST-0005).
-estimate_parasitics -placement
-set spliced_nets {}
-foreach inst $vdec_eco::added {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" } {
-      dict set spliced_nets [$iterm getNet] 1
+proc repair_round {margin} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set spliced_nets {}
+  foreach inst $vdec_eco::added {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" } {
+        dict set spliced_nets [$iterm getNet] 1
+      }
     }
   }
-}
-set untouched {}
-foreach net [$block getNets] {
-  if { ![dict exists $spliced_nets $net] && ![$net isDoNotTouch] && ![$net isSpecial] } {
-    $net setDoNotTouch 1
-    lappend untouched $net
+  set free {}
+  dict for {net flag} $spliced_nets {
+    foreach iterm [$net getITerms] {
+      dict set free [$iterm getInst] 1
+    }
   }
-}
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
-foreach net $untouched {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  if { ![info exists vdec_eco::before([$inst getName])] && [lsearch -exact $vdec_eco::added $inst] < 0 } {
-    lappend vdec_eco::added $inst
+  set untouched {}
+  foreach net [$block getNets] {
+    if { ![dict exists $spliced_nets $net] && ![$net isDoNotTouch] && ![$net isSpecial] } {
+      $net setDoNotTouch 1
+      lappend untouched $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![dict exists $free $inst] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend untouched $inst
+    }
+  }
+  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  foreach object $untouched {
+    $object setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if { ![info exists vdec_eco::before([$inst getName])] && [lsearch -exact $vdec_eco::added $inst] < 0 } {
+      lappend vdec_eco::added $inst
+    }
   }
 }
 
 # Legalization with every unchanged cell locked
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![info exists vdec_eco::before($name)] || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $vdec_eco::before($name) } {
+      continue
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalization moves the new cells off the places that repair saw, so a
+# second round follows with the margin that the first kept in hand
 set_placement_padding -masters ${vdec_eco::library}conb_1 -left 1 -right 1
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![info exists vdec_eco::before($name)] || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $vdec_eco::before($name) } {
-    continue
-  }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+repair_round 0.1
+legalize
+repair_round 0.0
+legalize
 check_placement -verbose
 
 # Figures
