@@ -311,6 +311,15 @@ moved, 0 removed (63426 of at most 300)``, and with a database path that
 names no file it printed ``FAIL eco cells: VDEC_ECO_ODB is not set or names
 no file``.
 
+The ECO's engine logic is not the synthesis of the patch's modules as
+they stand. ``eco/vdec_eco_engine.sv`` computes the same function with the
+last gate on each loop net placed by hand, and ``eco/synth_eco.tcl`` proves
+its mapped netlist equal to the patch's ``vdec_engine_level_book`` and
+``vdec_engine_level_rule`` (joined in ``eco/vdec_eco_reference.sv``) with a
+SAT miter over every input. The ECO stops if the proof fails. With the data
+inputs of the ``offset[3]`` mux swapped, it printed ``SAT proof finished -
+model found: FAIL!``.
+
 The splice itself stops where it cannot find a splice point. On run r13's
 routed database, whose RTL had no splice wires, it stopped before changing
 anything with ``gen_engine\[0\].u_engine/phase_dc: no net of that name and

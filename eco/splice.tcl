@@ -736,7 +736,7 @@ proc repair_round {margin} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set spliced_nets {}
-  foreach inst $vdec_eco::added {
+  foreach inst [concat $vdec_eco::added $vdec_eco::spares_used] {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" } {
         dict set spliced_nets [$iterm getNet] 1

@@ -1,5 +1,10 @@
-// Revision B's new logic in one engine, between nets of revision A: the
-// level rule's two modules, joined by rule_high, as the ECO copies them.
+// Revision B's new logic in one engine, as the ECO copies it between nets of
+// revision A. It computes what vdec_engine_level_book and
+// vdec_engine_level_rule compute (eco/synth_eco.tcl proves it against
+// vdec_eco_reference), but the last gate on each loop net is placed by hand.
+// Synthesis does not know that the loop's outputs and the phase decodes
+// arrive late while the registers arrive early, and its own mapping put two
+// and three gates behind them.
 module vdec_eco_engine (
   input  logic        phase_dc,
   input  logic        dc_first,
@@ -22,34 +27,78 @@ module vdec_eco_engine (
   output logic [3:0]  limited_next
 );
 
-  logic rule_high;
+  logic       rule_high;
+  logic       use_e8;
+  logic       e8_rice;
+  logic       e8_short;
+  logic [3:0] e8_value;
+  logic       borrow;
+  logic [6:0] flip;
 
-  vdec_engine_level_book u_level_book (
-    .phase_dc                 (phase_dc),
-    .dc_first                 (dc_first),
-    .phase_level              (phase_level),
-    .dc_limited_high          (dc_limited_high),
-    .rule_high                (rule_high),
-    .codeword_dc              (codeword_dc),
-    .codeword_first           (codeword_first),
-    .codeword_dc_limited_high (codeword_dc_limited_high)
+  // Early terms, from registers and the window
+  assign rule_high = level_rule_held && (level_limited[3] || &level_limited[2:0]);
+  assign use_e8    = phase_level && rule_high;
+  assign e8_rice   = use_e8 && window[31];
+  assign e8_short  = use_e8 && (window[31] || window[30]);
+  assign borrow    = e8_rice && bit_pointer[1:0] == 2'b11;
+
+  always_comb begin
+    if (window[31]) begin
+      e8_value = {2'b00, window[30:29]};
+    end else if (window[29:26] >= 4'd11) begin
+      e8_value = 4'd15;
+    end else begin
+      e8_value = window[29:26] + 4'd4;
+    end
+  end
+
+  // Codebook inputs of the loop, one gate after the phase decodes
+  sky130_fd_sc_hd__a21o_1 u_dc (
+    .A1 (phase_level), .A2 (rule_high), .B1 (phase_dc), .X (codeword_dc)
+  );
+  sky130_fd_sc_hd__a21boi_1 u_first (
+    .A1 (phase_level), .A2 (rule_high), .B1_N (dc_first), .Y (codeword_first)
+  );
+  sky130_fd_sc_hd__a21o_1 u_dc_limited (
+    .A1 (phase_level), .A2 (rule_high), .B1 (dc_limited_high), .X (codeword_dc_limited_high)
   );
 
-  vdec_engine_level_rule u_level_rule (
-    .level_rule    (level_rule_held),
-    .phase_level   (phase_level),
-    .level_limited (level_limited),
-    .bit_pointer   (bit_pointer),
-    .window        (window),
-    .loop_pointer  (loop_pointer),
-    .loop_length   (loop_length),
-    .loop_offset   (loop_offset),
-    .loop_limited  (loop_limited),
-    .rule_high     (rule_high),
-    .pointer_next  (pointer_next),
-    .length        (length),
-    .offset        (offset),
-    .limited_next  (limited_next)
+  // Corrections, one gate after the loop's outputs. The pointer's bits 6:2
+  // take the borrow past the lower bits that are 0.
+  assign flip[0] = e8_rice;
+  assign flip[1] = e8_rice && bit_pointer[0];
+  assign flip[2] = borrow;
+  assign flip[3] = borrow && !loop_pointer[2];
+  assign flip[4] = borrow && !(|loop_pointer[3:2]);
+  assign flip[5] = borrow && !(|loop_pointer[4:2]);
+  assign flip[6] = borrow && !(|loop_pointer[5:2]);
+
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_pointer
+    sky130_fd_sc_hd__xor2_1 u_pointer (
+      .A (loop_pointer[bit_index]), .B (flip[bit_index]), .X (pointer_next[bit_index])
+    );
+  end
+
+  sky130_fd_sc_hd__and2b_1 u_length_2 (
+    .A_N (e8_rice), .B (loop_length[2]), .X (length[2])
   );
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_length
+    sky130_fd_sc_hd__or2_1 u_length (
+      .A (loop_length[bit_index]), .B (e8_rice), .X (length[bit_index])
+    );
+  end
+
+  sky130_fd_sc_hd__mux2_1 u_offset_3 (
+    .A0 (loop_offset[3]), .A1 (window[31]), .S (use_e8), .X (offset[3])
+  );
+  sky130_fd_sc_hd__a21o_1 u_offset_2 (
+    .A1 (use_e8), .A2 (loop_offset[3]), .B1 (loop_offset[2]), .X (offset[2])
+  );
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_limited
+    sky130_fd_sc_hd__mux2_1 u_limited (
+      .A0 (loop_limited[bit_index]), .A1 (e8_value[bit_index]), .S (e8_short), .X (limited_next[bit_index])
+    );
+  end
 
 endmodule
