@@ -47,7 +47,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_SOURCE)/done $(ECO_VIEWS)/done
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 
 # The new modules alone, which the splice copies
-$(ECO_CELLS)/vdec_eco_engine.json: $(ECO_SOURCE)/done eco/synth_eco.tcl eco/vdec_eco_engine.sv
+$(ECO_CELLS)/vdec_eco_engine.json: $(ECO_SOURCE)/done eco/synth_eco.tcl eco/vdec_eco_engine.sv eco/vdec_eco_reference.sv
 	mkdir -p $(ECO_CELLS)
 	TMPDIR=/tmp VDEC_ECO_RTL=$(ECO_SOURCE)/rtl VDEC_ECO_LIB=$(ECO_SLOW_LIB) \
 	  VDEC_ECO_DONT_USE="$(ECO_DONT_USE)" VDEC_ECO_OUT=$(ECO_CELLS) \
