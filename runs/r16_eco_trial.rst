@@ -1,0 +1,88 @@
+Run r16: the revision B ECO on a copy of the base
+=================================================
+
+The revision B ECO (``make eco``, ``eco/README.rst``) was tried before the
+routed base of this RTL existed. Its splice, repair and legalization ran on
+a copy of the clock-tree database of the current RTL (``4_cts.odb`` of a
+flow run of commit d8e1fe2, whose ``rtl/`` equals that of 4a1df23), with the
+scripts of commit e905006. That database has the same netlist names as the
+coming routed base, so it tests how the splice points are found. It has no
+wires, so the incremental route did not run on it. The routing part was
+tried on run r13's routed database, whose older RTL lacks the splice wires.
+
+Splice and placement
+--------------------
+
+Every splice point was found. Seven ``window`` bits had lost their names
+(bits 11, 20 and 26 in engine 0, 5 and 31 in engine 1, 31 in engine 2, 5
+in engine 3), as had ``offset[4]`` and ``offset[6]`` of each loop and, in
+the register file, ``read_data[0]``, ``held_addr[*]``, ``held_we`` and
+``held_wdata[0]``. Each of them was found through the cell pins that the
+base netlist puts on it (26 in all). Offset
+bits 3 and 4 of each loop are one net in the layout, and the base netlist's
+pins told their loads apart (``record_offset[3]`` moves to the corrected
+bit, ``record_offset[4]`` stays).
+
+The engine logic is 42 cells (the last gate on each loop net placed by
+hand, proved equal to the patch's modules), the ``CONTROL`` register 6.
+Four of them in each engine (two ``or2_1`` and two ``mux2_1``), the
+``mux2_1`` and the trunk ``buf_2`` beside the register file, and four spine
+``buf_4`` repeaters came from spares, 22 in all.
+
+With the synthesized sizes the loops missed by up to 6.05 ns (engine 1,
+from ``phase[2]`` through three new gates into the loop and three after
+it). ABC maps without the inputs' arrival times and put two and three gates
+behind the late loop outputs and phase decodes. The engine logic was
+rewritten with one gate after each of them, and setup is now repaired in
+two rounds around legalization, with every cell and net off the spliced
+nets ``dont_touch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - After the ECO
+   * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
+     - 1.160 / 0.780 / 0.899 / 0.683
+     - 0.011 / 0.062 / 0.106 / 0.039
+   * - Worst setup slack, whole design (ns)
+     - 0.170
+     - 0.011
+   * - Cells added / moved / removed (of at most 300)
+     - 
+     - 183 / 30 / 0 (213)
+   * - Cells resized in place
+     - 
+     - 23
+   * - Spares used
+     - 
+     - 22
+   * - Largest legalization move (um)
+     - 
+     - 21.1
+   * - Scan flops on chains
+     - 
+     - 15,431 of 15,431
+
+Slack is at ss_100C_1v60 with 5% OCV and the functional SDC, on placement
+estimates (``eco/timing.tcl``), from the loop, ``phase``, ``dc_count`` and
+``level_rule_held`` registers to the loop registers. Repair may only
+touch base cells on the spliced nets. The 30 moved cells all lie in the
+engines, and of the 23 resized in place one lies outside them. The splice, repair and legalization took 180 s on
+3 threads. The patched synthesis for ``files.synth`` has 105,828 cells
+(base 105,559).
+
+Routing trial on run r13
+------------------------
+
+On r13's routed database (``6_final.odb`` of that run) the ECO stopped in
+5.6 s, before changing anything, with ``gen_engine\[0\].u_engine/phase_dc:
+no net of that name and none of its base pins found``. r13's RTL had no
+splice wires, so that is the intended outcome. Its ``window[31]`` and
+``read_data[0]`` were found through base pins.
+
+To try the routed-database steps, a scratch copy of ``eco/splice.tcl``
+without the engine part made only the ``CONTROL`` register on that
+database: fillers out, global route, incremental mode, 5 cells added (2
+spares used), 3 moved and 4 resized by repair, and 39 nets to route again.
