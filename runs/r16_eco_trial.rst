@@ -65,11 +65,15 @@ nets ``dont_touch``.
      - 
      - 15,431 of 15,431
 
+The shift simulation of the ECO's netlist (``scripts/scan_shift_sim.sh``)
+passed on all nine chains, 2,048 bits each, with the five new flops in them.
+
 Slack is at ss_100C_1v60 with 5% OCV and the functional SDC, on placement
 estimates (``eco/timing.tcl``), from the loop, ``phase``, ``dc_count`` and
 ``level_rule_held`` registers to the loop registers. Repair may only
 touch base cells on the spliced nets. The 30 moved cells all lie in the
-engines, and of the 23 resized in place one lies outside them. The splice, repair and legalization took 180 s on
+engines, and of the 23 resized in place one (a repair buffer of the flow,
+named without the engine's prefix) lies outside them. The splice, repair and legalization took 180 s on
 3 threads. The patched synthesis for ``files.synth`` has 105,828 cells
 (base 105,559).
 
@@ -86,3 +90,33 @@ To try the routed-database steps, a scratch copy of ``eco/splice.tcl``
 without the engine part made only the ``CONTROL`` register on that
 database: fillers out, global route, incremental mode, 5 cells added (2
 spares used), 3 moved and 4 resized by repair, and 39 nets to route again.
+
+Real base after global route
+----------------------------
+
+The base run r15 (commit 4a1df23) had reached global route at the time of
+this record. On a copy of its ``5_1_grt.odb``, whose synthesized netlist is
+byte for byte that of the trial above, the same scripts found the same
+splice points and gave these figures (same conditions as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - After the ECO
+   * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
+     - 1.129 / 0.893 / 0.876 / 0.679
+     - 0.036 / 0.030 / 0.151 / 0.073
+   * - Worst setup slack, whole design (ns)
+     - 0.127
+     - 0.019
+   * - Cells added / moved / removed (of at most 300)
+     - 
+     - 182 / 34 / 0 (216)
+   * - Cells resized in place
+     - 
+     - 25
+
+Its global-route guides have no wires, so this too stopped after
+legalization.

@@ -69,7 +69,8 @@ foreach {label names} [list added $added moved $moved resized $resized removed $
     puts "$label ... [expr {[llength $names] - 20}] more"
   }
 }
-puts "outside the engines: [llength [lsearch -all -inline -not -glob $moved gen_engine*]] moved, [llength [lsearch -all -inline -not -glob $resized gen_engine*]] resized"
+set outside [lsearch -all -inline -not -glob [concat $moved $resized] gen_engine*]
+puts "outside the engines: [llength $outside] moved or resized [lrange [lsort $outside] 0 19]"
 set count [expr {[llength $added] + [llength $moved] + [llength $removed]}]
 set summary "[llength $added] added, [llength $moved] moved, [llength $removed] removed ($count of at most $limit), [llength $resized] resized in place, [dict size $base] base cells"
 if { $count > $limit } {
