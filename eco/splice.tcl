@@ -730,6 +730,8 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 # Repair sees every base cell and net off the spliced nets as dont_touch.
+# The new flops' clock, reset and scan nets reach other units and count as
+# base nets here.
 # Placement estimates serve on a routed base too: inside the router's
 # incremental mode the estimator refuses global-route parasitics (EST-0005).
 proc repair_round {margin} {
@@ -738,7 +740,7 @@ proc repair_round {margin} {
   set spliced_nets {}
   foreach inst [concat $vdec_eco::added $vdec_eco::spares_used] {
     foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] ne "NULL" } {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE} } {
         dict set spliced_nets [$iterm getNet] 1
       }
     }
@@ -795,9 +797,9 @@ proc legalize {} {
 # Legalization moves the new cells off the places that repair saw, so a
 # second round follows with the margin that the first kept in hand
 set_placement_padding -masters ${vdec_eco::library}conb_1 -left 1 -right 1
-repair_round 0.1
+repair_round 0.3
 legalize
-repair_round 0.0
+repair_round 0.15
 legalize
 check_placement -verbose
 
