@@ -66,7 +66,7 @@ these:
    ``eco``, and its netlist is the one for the equivalence check
    (``files.synth``).
 #. ``eco/synth_eco.tcl`` maps the new modules alone at ss: the two engine
-   modules joined in ``eco/vdec_eco_engine.sv`` (43 cells), and
+   modules as ``eco/vdec_eco_engine.sv`` writes them (42 cells), and
    ``vdec_regs_control`` (5 gates and a flop).
 #. ``eco/plan.py`` flattens the base netlist and writes, for every net that
    the splice reads or cuts, the cell pins that the base netlist puts on it.

@@ -5,7 +5,7 @@ The revision B ECO (``make eco``, ``eco/README.rst``) was tried before the
 routed base of this RTL existed. Its splice, repair and legalization ran on
 a copy of the clock-tree database of the current RTL (``4_cts.odb`` of a
 flow run of commit d8e1fe2, whose ``rtl/`` equals that of 4a1df23), with the
-scripts of commit e905006. That database has the same netlist names as the
+scripts of commit e68b890. That database has the same netlist names as the
 coming routed base, so it tests how the splice points are found. It has no
 wires, so the incremental route did not run on it. The routing part was
 tried on run r13's routed database, whose older RTL lacks the splice wires.
@@ -18,9 +18,8 @@ Every splice point was found. Seven ``window`` bits had lost their names
 in engine 3), as had ``offset[4]`` and ``offset[6]`` of each loop and, in
 the register file, ``read_data[0]``, ``held_addr[*]``, ``held_we`` and
 ``held_wdata[0]``. Each of them was found through the cell pins that the
-base netlist puts on it (26 in all). Offset
-bits 3 and 4 of each loop are one net in the layout, and the base netlist's
-pins told their loads apart (``record_offset[3]`` moves to the corrected
+base netlist puts on it (26 in all). Offset bits 3 and 4 of each loop are
+one net in the layout, and the base netlist's pins told their loads apart (``record_offset[3]`` moves to the corrected
 bit, ``record_offset[4]`` stays).
 
 The engine logic is 42 cells (the last gate on each loop net placed by
@@ -35,7 +34,9 @@ it). ABC maps without the inputs' arrival times and put two and three gates
 behind the late loop outputs and phase decodes. The engine logic was
 rewritten with one gate after each of them, and setup is now repaired in
 two rounds around legalization, with every cell and net off the spliced
-nets ``dont_touch``.
+nets ``dont_touch``, and with margins of 0.3 and 0.15 ns, since routed
+wires will differ from the estimates. With margins of 0.1 and 0 ns the
+loops kept only 0.011 to 0.106 ns, for 213 added and moved cells.
 
 .. list-table::
    :header-rows: 1
@@ -45,22 +46,19 @@ nets ``dont_touch``.
      - After the ECO
    * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
      - 1.160 / 0.780 / 0.899 / 0.683
-     - 0.011 / 0.062 / 0.106 / 0.039
+     - 0.197 / 0.332 / 0.253 / 0.214
    * - Worst setup slack, whole design (ns)
      - 0.170
-     - 0.011
+     - 0.197
    * - Cells added / moved / removed (of at most 300)
      - 
-     - 183 / 30 / 0 (213)
+     - 186 / 47 / 0 (233)
    * - Cells resized in place
      - 
-     - 23
+     - 29
    * - Spares used
      - 
      - 22
-   * - Largest legalization move (um)
-     - 
-     - 21.1
    * - Scan flops on chains
      - 
      - 15,431 of 15,431
@@ -70,12 +68,18 @@ passed on all nine chains, 2,048 bits each, with the five new flops in them.
 
 Slack is at ss_100C_1v60 with 5% OCV and the functional SDC, on placement
 estimates (``eco/timing.tcl``), from the loop, ``phase``, ``dc_count`` and
-``level_rule_held`` registers to the loop registers. Repair may only
-touch base cells on the spliced nets. The 30 moved cells all lie in the
-engines, and of the 23 resized in place one (a repair buffer of the flow,
-named without the engine's prefix) lies outside them. The splice, repair and legalization took 180 s on
-3 threads. The patched synthesis for ``files.synth`` has 105,828 cells
-(base 105,559).
+``level_rule_held`` registers to the loop registers. The whole design's
+worst slack rose from 0.170 to 0.197 ns, and we have not traced which
+repair did that.
+
+Repair may only touch base cells on the spliced nets, but it resized and
+moved ``u_dequant/_2061_``, the gate of the dequantizer's clock enable,
+which sits on none of them. We have not found how it reached that cell, so
+the restriction has a hole. The other 75 moved or resized cells lie in the
+engines (``place14716`` is a repair buffer of the flow on a window net,
+named without the engine's prefix). The splice, repair and legalization
+took 146 s on 3 threads, and the largest legalization move was 21.1 um. The
+patched synthesis for ``files.synth`` has 105,828 cells (base 105,559).
 
 Routing trial on run r13
 ------------------------
@@ -107,16 +111,19 @@ splice points and gave these figures (same conditions as above):
      - After the ECO
    * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
      - 1.129 / 0.893 / 0.876 / 0.679
-     - 0.036 / 0.030 / 0.151 / 0.073
+     - 0.169 / 0.274 / 0.254 / 0.289
    * - Worst setup slack, whole design (ns)
      - 0.127
-     - 0.019
+     - 0.105
    * - Cells added / moved / removed (of at most 300)
      - 
-     - 182 / 34 / 0 (216)
+     - 184 / 53 / 0 (237)
    * - Cells resized in place
      - 
-     - 25
+     - 27
 
-Its global-route guides have no wires, so this too stopped after
-legalization.
+The worst path of the whole design there ends at
+``gen_engine[1].u_engine/word_valid[1]``, outside the loop, where repair may
+not reach. The outside cells were ``u_dequant/_2061_`` again and two flow
+repair buffers on window nets. Its global-route guides have no wires, so
+this too stopped after legalization.
