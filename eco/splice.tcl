@@ -729,7 +729,8 @@ source $flow_root/constraints/vdec_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# Repair sees every base cell and net off the spliced nets as dont_touch.
+# Repair of slew, capacitance and setup sees every base cell and net off the
+# spliced nets as dont_touch.
 # The new flops' clock, reset and scan nets reach other units and count as
 # base nets here.
 # Placement estimates serve on a routed base too: inside the router's
@@ -764,6 +765,7 @@ proc repair_round {margin} {
       lappend untouched $inst
     }
   }
+  repair_design
   repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
   foreach object $untouched {
     $object setDoNotTouch 0
