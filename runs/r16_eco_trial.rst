@@ -5,7 +5,7 @@ The revision B ECO (``make eco``, ``eco/README.rst``) was tried before the
 routed base of this RTL existed. Its splice, repair and legalization ran on
 a copy of the clock-tree database of the current RTL (``4_cts.odb`` of a
 flow run of commit d8e1fe2, whose ``rtl/`` equals that of 4a1df23), with the
-scripts of commit e68b890. That database has the same netlist names as the
+scripts of commit 91d7d91. That database has the same netlist names as the
 coming routed base, so it tests how the splice points are found. It has no
 wires, so the incremental route did not run on it. The routing part was
 tried on run r13's routed database, whose older RTL lacks the splice wires.
@@ -36,7 +36,11 @@ rewritten with one gate after each of them, and setup is now repaired in
 two rounds around legalization, with every cell and net off the spliced
 nets ``dont_touch``, and with margins of 0.3 and 0.15 ns, since routed
 wires will differ from the estimates. With margins of 0.1 and 0 ns the
-loops kept only 0.011 to 0.106 ns, for 213 added and moved cells.
+loops kept only 0.011 to 0.106 ns, for 213 added and moved cells. Slew
+and capacitance are repaired on the spliced nets first: without that, the
+``LEVEL_RULE`` trunk from the register file to the four spine repeaters
+reached 2.24 ns against the SDC's 0.75 ns, and 54 pins of the new cells
+were over the limit.
 
 .. list-table::
    :header-rows: 1
@@ -46,16 +50,16 @@ loops kept only 0.011 to 0.106 ns, for 213 added and moved cells.
      - After the ECO
    * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
      - 1.160 / 0.780 / 0.899 / 0.683
-     - 0.197 / 0.332 / 0.253 / 0.214
+     - 0.274 / 0.385 / 0.215 / 0.269
    * - Worst setup slack, whole design (ns)
      - 0.170
-     - 0.197
+     - 0.215
    * - Cells added / moved / removed (of at most 300)
      - 
-     - 186 / 47 / 0 (233)
+     - 191 / 70 / 0 (261)
    * - Cells resized in place
      - 
-     - 29
+     - 40
    * - Spares used
      - 
      - 22
@@ -69,16 +73,19 @@ passed on all nine chains, 2,048 bits each, with the five new flops in them.
 Slack is at ss_100C_1v60 with 5% OCV and the functional SDC, on placement
 estimates (``eco/timing.tcl``), from the loop, ``phase``, ``dc_count`` and
 ``level_rule_held`` registers to the loop registers. The whole design's
-worst slack rose from 0.170 to 0.197 ns, and we have not traced which
+worst slack rose from 0.170 to 0.215 ns, and we have not traced which
 repair did that.
 
 Repair may only touch base cells on the spliced nets, but it resized and
 moved ``u_dequant/_2061_``, the gate of the dequantizer's clock enable,
-which sits on none of them. We have not found how it reached that cell, so
-the restriction has a hole. The other 75 moved or resized cells lie in the
-engines (``place14716`` is a repair buffer of the flow on a window net,
-named without the engine's prefix). The splice, repair and legalization
-took 146 s on 3 threads, and the largest legalization move was 21.1 um. The
+which sits on a reset net and on none of the spliced ones. We have not
+found how it reached that cell, so the restriction has a hole. Outside the
+engines, repair also resized ``u_regs/_516_`` (the ``access`` gate, which
+``CONTROL`` reads) and four of the spares in use, and moved a repair buffer
+of the flow on a window net (``place14685``, named without the engine's
+prefix). All other moved or resized cells lie in the engines. The splice,
+repair and legalization took 180 s on 3 threads, and the largest
+legalization move was 21.1 um. The
 patched synthesis for ``files.synth`` has 105,828 cells (base 105,559).
 
 Routing trial on run r13
@@ -111,19 +118,41 @@ splice points and gave these figures (same conditions as above):
      - After the ECO
    * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
      - 1.129 / 0.893 / 0.876 / 0.679
-     - 0.169 / 0.274 / 0.254 / 0.289
+     - 0.192 / 0.299 / 0.343 / 0.247
    * - Worst setup slack, whole design (ns)
      - 0.127
-     - 0.105
+     - 0.192
    * - Cells added / moved / removed (of at most 300)
      - 
-     - 184 / 53 / 0 (237)
+     - 195 / 77 / 0 (272)
    * - Cells resized in place
      - 
-     - 27
+     - 39
+   * - Pins over the slew, capacitance or fanout limit at ss
+     - 109
+     - 109, none on the ECO's cells
+   * - Hold at ff, paths into and out of the new flops (ns)
+     - 
+     - +0.263 or more
 
-The worst path of the whole design there ends at
-``gen_engine[1].u_engine/word_valid[1]``, outside the loop, where repair may
-not reach. The outside cells were ``u_dequant/_2061_`` again and two flow
-repair buffers on window nets. Its global-route guides have no wires, so
-this too stopped after legalization.
+The same cells outside the engines changed as above. The base's global
+route has no wires, so this too stopped after legalization.
+
+Not run or unchecked
+--------------------
+
+* The incremental route, antenna repair, fill, extraction, GDS and the
+  flow's final report on a routed base of this RTL. Run r15 had not written
+  its routed database when this record was closed. On run r13 the
+  ``CONTROL``-only trial's detailed route was still in pin access (60,000
+  groups) after about an hour on 3 threads, shared with the runs above, and
+  was stopped. So no DRC or antenna figure exists for the ECO, and the loop
+  slack on extracted wires, which the sheet asks for, is not measured.
+* Hold at ff was measured once, on placement estimates, and only on paths
+  into and out of the new flops. The flow's hold repair does not run in the
+  ECO.
+* signoff's ``equiv`` (the ECO's netlist against ``files.synth``), its
+  ``gatesim`` and ``frozen`` checks, and the ``level_rule`` bench run on the
+  ECO's netlist were not run.
+* The ``CONTROL`` netlist is the synthesis of the patch's module and is not
+  proved against it, unlike the engine logic.
