@@ -210,6 +210,16 @@ table.
      - not routed
      - 
      - 
+   * - r16 revision B ECO (``make eco``) on copies of r14's tree and r15's global route
+     - 91d7d91 (scripts), 4a1df23 (r15)
+     - ECO splice and legalization, not routed
+     - +0.215 (r14 tree); +0.192 (r15 global route), placement estimates
+     - 0
+     - +0.263 (ff, new flops only)
+     - 
+     - not routed
+     - 191 and 195 added, 70 and 77 moved
+     - 
 
 Records
 -------
@@ -226,4 +236,5 @@ Records
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
 * ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route, and ``r14_tree.png``
+* ``r16_eco_trial.rst``, the revision B ECO on copies of the clock-tree and global-route databases
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
