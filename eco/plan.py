@@ -41,12 +41,10 @@ class Module:
         self.cells = []
 
 
-TOKEN = re.compile(r"\\\S+|\d+'[bhdo][0-9a-fA-FxXzZ_]+|[A-Za-z_$][\w$]*|\[[^\]]*\]|[{},]")
-
-
 def read_netlist(path):
     modules = {}
     module = None
+    header = False
     statement = ""
     with open(path) as handle:
         for line in handle:
@@ -56,6 +54,10 @@ def read_netlist(path):
             if line.startswith("module "):
                 name = line.split()[1].split("(")[0]
                 module = modules[name.lstrip("\\")] = Module(name.lstrip("\\"))
+                header = not line.endswith(";")
+                continue
+            if header:
+                header = not line.endswith(";")
                 continue
             if line == "endmodule":
                 module = None
@@ -72,7 +74,6 @@ def read_netlist(path):
 
 DECLARATION = re.compile(r"^(input|output|inout|wire|reg)\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[\w$]+)\s*;")
 CELL = re.compile(r"^(\\\S+|[\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*;$")
-PIN = re.compile(r"\.(\w+)\((.*?)\)\s*(?:,|$)")
 
 
 def parse_statement(module, text):
@@ -97,6 +98,7 @@ def parse_statement(module, text):
             pins[pin] = expr
         module.cells.append((kind.lstrip("\\"), name.lstrip("\\"), pins))
         return
+    fail(f"unread statement in {module.name}: {text[:80]}")
 
 
 def split_pins(body):
@@ -330,8 +332,7 @@ def main():
     args = parser.parse_args()
 
     modules = read_netlist(args.base_netlist)
-    tops = [name for name in modules if name == "vdec"]
-    if not tops:
+    if "vdec" not in modules:
         fail("no module vdec in the base netlist")
     flat = flatten(modules, "vdec")
 
