@@ -65,9 +65,12 @@ these:
    there. The project's synthesis runs on that copy as the flow variant
    ``eco``, and its netlist is the one for the equivalence check
    (``files.synth``).
-#. ``eco/synth_eco.tcl`` maps the new modules alone at ss: the two engine
-   modules as ``eco/vdec_eco_engine.sv`` writes them (42 cells), and
-   ``vdec_regs_control`` (5 gates and a flop).
+#. ``eco/synth_eco.tcl`` maps the new logic alone at ss. The engine's part
+   is ``eco/vdec_eco_engine.sv`` (42 cells), which computes what the two
+   engine modules compute with the last gate on each loop net placed by
+   hand, and a SAT miter proves it equal to them
+   (``eco/vdec_eco_reference.sv``). ``vdec_regs_control`` is mapped as the
+   patch writes it (5 gates and a flop).
 #. ``eco/plan.py`` flattens the base netlist and writes, for every net that
    the splice reads or cuts, the cell pins that the base netlist puts on it.
 #. ``eco/splice.tcl`` finds every splice point before it changes anything:
@@ -85,8 +88,10 @@ these:
    always clocked, and each new flop goes in front of its neighbour in that
    neighbour's scan chain. ``LEVEL_RULE`` crosses the core through a spare
    buffer beside the register file and one spine spare for each engine.
-#. Setup is repaired at ss with every other cell and net ``dont_touch``, and
-   the rows are legalized with every unchanged cell locked.
+#. Slew, capacitance and then setup are repaired at ss on the spliced nets,
+   with every other cell and net ``dont_touch``, in two rounds with margins
+   of 0.3 and 0.15 ns, and the rows are legalized after each round with
+   every unchanged cell locked.
 #. On a routed base the fillers are taken out first and the global route
    made again for the router's incremental mode. After legalization the
    nets whose pins changed or moved lose their wires and are routed again,

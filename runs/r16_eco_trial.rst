@@ -69,6 +69,8 @@ were over the limit.
 
 The shift simulation of the ECO's netlist (``scripts/scan_shift_sim.sh``)
 passed on all nine chains, 2,048 bits each, with the five new flops in them.
+Among the 191 new cells and the 102 spares, no input is open and no net has
+two drivers or none.
 
 Slack is at ss_100C_1v60 with 5% OCV and the functional SDC, on placement
 estimates (``eco/timing.tcl``), from the loop, ``phase``, ``dc_count`` and
