@@ -103,6 +103,11 @@ To try the routed-database steps, a scratch copy of ``eco/splice.tcl``
 without the engine part made only the ``CONTROL`` register on that
 database: fillers out, global route, incremental mode, 5 cells added (2
 spares used), 3 moved and 4 resized by repair, and 39 nets to route again.
+Global route and the splice took about 5 minutes. The detailed router then
+spent its time in pin access over the whole block, which it does however
+small the change: after 91 minutes (2 h of processor time on 3 threads,
+paused while the placed trials above ran) it had done 70,000 groups, and it
+was stopped there. The trial's scripts predate commit 91d7d91.
 
 Real base after global route
 ----------------------------
@@ -145,11 +150,11 @@ Not run or unchecked
 
 * The incremental route, antenna repair, fill, extraction, GDS and the
   flow's final report on a routed base of this RTL. Run r15 had not written
-  its routed database when this record was closed. On run r13 the
-  ``CONTROL``-only trial's detailed route was still in pin access (60,000
-  groups) after about an hour on 3 threads, shared with the runs above, and
-  was stopped. So no DRC or antenna figure exists for the ECO, and the loop
-  slack on extracted wires, which the sheet asks for, is not measured.
+  its routed database when this record was closed, and the r13 trial was
+  stopped in pin access. So no DRC or antenna figure exists for the ECO,
+  and the loop slack on extracted wires, which the sheet asks for, is not
+  measured. A full detailed route of the block's pins must be allowed for
+  (about 2 minutes per 10,000 cells on 8 cores).
 * Hold at ff was measured once, on placement estimates, and only on paths
   into and out of the new flops. The flow's hold repair does not run in the
   ECO.
