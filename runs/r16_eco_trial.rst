@@ -109,6 +109,14 @@ small the change: after 91 minutes (2 h of processor time on 3 threads,
 paused while the placed trials above ran) it had done 70,000 groups, and it
 was stopped there. The trial's scripts predate commit 91d7d91.
 
+The target's last steps were tried alone on a copy of r13's routed database
+in place of an ECO result: ``do-6_report do-gds`` of the flow variant
+``eco`` wrote ``6_final.odb``, DEF, netlist, SPEF and GDS in 7.5 minutes on
+3 threads. ``eco/timing.tcl`` on that SPEF read loop slacks of 1.304,
+0.822, 1.253 and 1.263 ns. The r13 record gives 1.26 to 1.57 ns for the
+loop registers alone, so the paths from ``phase`` and ``dc_count``, which
+``scripts/loop_reserve.tcl`` leaves out, are the worse ones there.
+
 Real base after global route
 ----------------------------
 
