@@ -448,9 +448,11 @@ foreach net [$block getNets] {
 }
 if { $routed } {
   remove_fillers
-  # The flow's layer adjustments (flow/scripts/pre_global_route.tcl), without
-  # its channel legalization, which would move base cells
+  # The platform's layers and the flow's adjustments
+  # (flow/scripts/pre_global_route.tcl), without its channel legalization,
+  # which would move base cells
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_routing_layers -clock met3-met5 -signal met1-met5
   set_global_routing_layer_adjustment met1 0.3
   set_global_routing_layer_adjustment met2 0.2
   set_global_routing_layer_adjustment met3-met5 0.1
