@@ -107,7 +107,11 @@ Global route and the splice took about 5 minutes. The detailed router then
 spent its time in pin access over the whole block, which it does however
 small the change: after 91 minutes (2 h of processor time on 3 threads,
 paused while the placed trials above ran) it had done 70,000 groups, and it
-was stopped there. The trial's scripts predate commit 91d7d91.
+was stopped there. The same trial with the scripts of the final commit
+(slew repair and two repair rounds) reached the detailed router in 3.5
+minutes, with 9 cells added, 15 moved and 12 resized, and 87 nets to route
+again, and was stopped in pin access too. Repair resized more of r13's
+cells there, since r13 has less slack than the margins ask for.
 
 The target's last steps were tried alone on a copy of r13's routed database
 in place of an ECO result: ``do-6_report do-gds`` of the flow variant
