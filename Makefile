@@ -6,6 +6,7 @@ OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv i
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: test model-test cases function function-b early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run $(addprefix own-,$(OWN_CHECKS))
 
