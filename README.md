@@ -176,7 +176,13 @@ Open (each with its figure from run r13 in `signoff/pending`):
   paths only at the loop registers and misses paths from `phase` and
   `dc_count`, which revision B lengthens most.
 - Revision B as an ECO on a routed base: the patch and its splice points
-  are ready, the ECO script is not.
+  are ready, the ECO script is not. Its sign-off configuration
+  (`signoff/vdec_eco.toml`) reads the ECO's outputs from `build/eco/results`
+  and freezes pins, outline, clock tree and placement against revision A's
+  `6_final.odb`, except the cells the ECO names `eco_*`, with at most 300
+  cells added or moved. CI runs revision B's bench on a patched copy.
+- The hand-off views (`make handoff`) and `doc/integration.rst` are tried
+  on run r13's database only; the final run's figures are still to come.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
   customer's parameters and sample codewords arrive (`doc/interface.rst`).
@@ -189,7 +195,7 @@ Open (each with its figure from run r13 in `signoff/pending`):
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Interface specification, design plan, design review, verification plan |
+| `doc/` | Interface specification, design plan, design review, verification plan, integration guide |
 | `model/` | Reference model, stream writer, throughput model and their tests |
 | `rtl/` | The RTL, one module per file; `rtl/ref/` holds the first-written engine |
 | `tb/`, `tests/` | Top-level testbench, its generated cases and their generator, planted faults |
@@ -208,11 +214,13 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
+| `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
 | `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 5 h (run r13: 3 h 45 min to GDS on 12 threads, of which 2 h 43 min in detailed routing, then 81 minutes for the checks on 6). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
+| `make function-b` | Applies `eco/level_rule.patch` to a copy of the working tree in `build/revision_b/vdec` and runs `signoff run signoff/vdec_eco.toml --only lock,design,bench` there (1 min 51 s to 2 min 43 s on 2 cores, with the other runs on the machine); fails if the patch does not apply exactly |
+| `make handoff` | The integrator's views of a final database in `build/handoff/REVISION` (`doc/integration.rst`) |
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make scan-shift` | Shifts a pattern through every scan chain of the placed netlist |
 | `make reset-x` | Four-state reset check of the RTL |
