@@ -25,9 +25,12 @@ function:
 	signoff run signoff/vdec.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 
 # Revision B's bench, on a copy of the working tree with eco/level_rule.patch
+# The patch leaves the limits alone, so revision B's lock is compared here
+# and its design and bench in the patched copy
 function-b:
+	signoff run signoff/vdec_eco.toml --only lock
 	bash scripts/revision_b_copy.sh $(BUILD_DIR)/revision_b \
-	  signoff run signoff/vdec_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench
+	  signoff run signoff/vdec_eco.toml -j $(SIGNOFF_CORES) --only design,bench
 
 early:
 	signoff run signoff/vdec.toml -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb

@@ -67,11 +67,6 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
-# The adaptation loops' nets get up to five times their weight (stock 1.9),
-# and a fifth of the nets is reweighted (stock a tenth). With the stock
-# weights the loops of three engines spread and missed by up to 1.9 ns at
-# placement in the trial of the two-depth clock gating.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(VDEC_FLOW)/scripts/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(VDEC_FLOW)/scripts/pre_detail_place.tcl

@@ -12,14 +12,7 @@ copy=$base/vdec
 # revision B's ECO database and sign-off outputs live there.
 mkdir -p "$copy"
 find "$copy" -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-rm -f "$base/shared"
 tar -c --exclude=./build --exclude=./.git . | tar -x -C "$copy"
-
-# signoff compares the locked files at ../shared/lock, so the copy gets the
-# same neighbour as the repository.
-if [ -d ../shared ]; then
-    ln -s "$(cd ../shared && pwd)" "$base/shared"
-fi
 
 # No fuzz: a hunk that only fits loosely means revision A moved under the patch.
 if ! (cd "$copy" && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < eco/level_rule.patch); then
