@@ -34,7 +34,9 @@ What changed
   driver after each gate. The tree builder builds only below the drivers and
   the leaf gates (``-clk_nets``).
 * Placement: the timing-driven placer's repair buffers join their engine's
-  region, and the loop nets get a stronger weight.
+  region, and the loop nets get a stronger weight. Run r15 later showed
+  that the weight arguments change nothing (the placed database is the same
+  without them), so they are no longer in the flow.
 
 Trials
 ------
