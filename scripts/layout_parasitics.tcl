@@ -2,19 +2,28 @@
 
 namespace eval vdec_parasitics {
   # A routed layout is extracted with the platform's rules and the SPEF read
-  # at each corner. A database without wires (a clock tree before routing)
-  # gets placement estimates, which leave out the detours that routing adds.
-  # Returns a line that says which.
+  # at each corner. A database with the global router's guides and no wires
+  # gets the router's estimates. A database with neither (a clock tree before
+  # routing) gets placement estimates, which leave out the detours that
+  # routing adds. Returns a line that says which.
   proc load {spef corners} {
     set routed 0
+    set guided 0
     foreach net [[ord::get_db_block] getNets] {
       if { [$net getWire] ne "NULL" } {
         set routed 1
         break
       }
+      if { !$guided && [llength [$net getGuides]] > 0 } {
+        set guided 1
+      }
     }
     if { !$routed } {
       source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+      if { $guided } {
+        estimate_parasitics -global_routing
+        return "NOT ROUTED: global-route estimates from the guides (estimate_parasitics -global_routing)"
+      }
       estimate_parasitics -placement
       return "NOT ROUTED: placement estimates (estimate_parasitics -placement)"
     }
