@@ -13,8 +13,10 @@ namespace eval vdec_balance {
   variable stages {{sky130_fd_sc_hd__clkdlybuf4s50_1 0.85e-9} {sky130_fd_sc_hd__clkdlybuf4s25_1 0.60e-9} {sky130_fd_sc_hd__clkbuf_2 0.25e-9}}
   variable arrival
   variable latest
+  variable earliest
   variable inserted 0
   variable added 0
+  variable removed 0
 
   proc key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -68,6 +70,33 @@ namespace eval vdec_balance {
       }
     }
     set latest($name) $value
+    return $value
+  }
+
+  # Earliest sink arrival below a load pin, or "" when no sink is below it
+  proc earliest_below {iterm} {
+    variable arrival
+    variable earliest
+    set name [key $iterm]
+    if { [info exists earliest($name)] } {
+      return $earliest($name)
+    }
+    set inst [$iterm getInst]
+    set value ""
+    if { [info exists arrival($name)] } {
+      set value $arrival($name)
+    } elseif { [is_tree_cell $inst] } {
+      set output [output_of $inst]
+      if { $output ne "" && [$output getNet] ne "NULL" } {
+        foreach load [loads [$output getNet]] {
+          set below [earliest_below $load]
+          if { $below ne "" && ($value eq "" || $below < $value) } {
+            set value $below
+          }
+        }
+      }
+    }
+    set earliest($name) $value
     return $value
   }
 
@@ -307,13 +336,14 @@ namespace eval vdec_balance {
     return $padded
   }
 
-  # One pass. Later passes keep the first pass's target and add what the
-  # stages' estimates left short.
-  proc run {port_name clock scene threshold {target ""}} {
+  # Sink arrivals of a clock at one corner, into arrival(); returns the latest
+  proc collect {clock scene} {
     variable arrival
     variable latest
+    variable earliest
     array unset arrival
     array unset latest
+    array unset earliest
     set pins [dict get [::clock_arrival::latencies {}] $clock]
     set latest_sink ""
     dict for {pin corners} $pins {
@@ -336,12 +366,121 @@ namespace eval vdec_balance {
         set latest_sink $value
       }
     }
+    return [list [dict size $pins] $latest_sink]
+  }
+
+  # One pass. Later passes keep the first pass's target and add what the
+  # stages' estimates left short.
+  proc run {port_name clock scene threshold {target ""}} {
+    lassign [collect $clock $scene] count latest_sink
     if { $target eq "" } {
       set target $latest_sink
     }
     set net [[[ord::get_db_block] findBTerm $port_name] getNet]
     set padded [pad $net 0.0 $target $threshold]
-    utl::info FLW 920 "Clock $clock: [dict size $pins] sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns, target [format %.3f [expr {$target * 1e9}]] ns, $padded branches delayed"
+    utl::info FLW 920 "Clock $clock: $count sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns, target [format %.3f [expr {$target * 1e9}]] ns, $padded branches delayed"
     return $target
+  }
+
+  # Two-sided balancing after global routing. A branch that is early as a
+  # whole gets delay stages at its head, and one that is late as a whole
+  # loses delay stages from its head, while it stays within the threshold of
+  # the target. The walk stops at the leaf gates.
+  proc is_delay_stage {inst} {
+    return [regexp {^clock_delay_[0-9]+$} [$inst getName]]
+  }
+
+  proc is_leaf_gate {inst} {
+    return [expr {[string match *sdlclkp* [[$inst getMaster] getName]] && ![regexp {^u_branch_} [$inst getName]]}]
+  }
+
+  proc stage_delay {inst clock scene} {
+    set times {}
+    foreach iterm [list [$inst findITerm A] [output_of $inst]] {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if { ![dict exists $found $clock $scene] } {
+        error "clock balance: no arrival of $clock at [get_full_name $pin]"
+      }
+      lappend times [dict get $found $clock $scene]
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+  }
+
+  # The stage's loads go over to its input net
+  proc remove_stage {inst} {
+    set input [$inst findITerm A]
+    set output [output_of $inst]
+    set source [$input getNet]
+    set net [$output getNet]
+    set next [loads $net]
+    foreach load $next {
+      $load disconnect
+      $load connect $source
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return $next
+  }
+
+  proc settle_net {net shift target threshold clock scene} {
+    variable removed
+    set changed 0
+    foreach load [loads $net] {
+      set high [latest_below $load]
+      if { $high eq "" } {
+        continue
+      }
+      set low [earliest_below $load]
+      set moved 0.0
+      if { $high + $shift < $target - $threshold } {
+        set chain [chain_for [expr {$target - $high - $shift}]]
+        if { [llength $chain] > 0 } {
+          insert_chain $load $chain
+          set moved [chain_delay $chain]
+          incr changed
+        }
+      } elseif { $low + $shift > $target + $threshold } {
+        # Stages come off the head of the branch while the branch stays
+        # within the threshold of the target
+        set excess [expr {$low + $shift - $target}]
+        while { [is_delay_stage [$load getInst]] } {
+          set delay [stage_delay [$load getInst] $clock $scene]
+          if { -$moved + $delay > $excess + $threshold } {
+            break
+          }
+          set next [remove_stage [$load getInst]]
+          set moved [expr {$moved - $delay}]
+          incr removed
+          if { [llength $next] != 1 } {
+            error "clock balance: delay stage drove [llength $next] loads"
+          }
+          set load [lindex $next 0]
+        }
+        if { $moved < 0 } {
+          incr changed
+        }
+      }
+      set inst [$load getInst]
+      if { [is_tree_cell $inst] && ![is_leaf_gate $inst] } {
+        set output [output_of $inst]
+        if { $output ne "" && [$output getNet] ne "NULL" } {
+          incr changed [settle_net [$output getNet] [expr {$shift + $moved}] $target $threshold $clock $scene]
+        }
+      }
+    }
+    return $changed
+  }
+
+  proc settle {port_name clock scene threshold target} {
+    variable added
+    variable removed
+    set added 0
+    set removed 0
+    lassign [collect $clock $scene] count latest_sink
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set changed [settle_net $net 0.0 $target $threshold $clock $scene]
+    utl::info FLW 963 "Clock $clock: $count sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns, target [format %.3f [expr {$target * 1e9}]] ns, $changed branches moved, $added delay stages added and $removed removed"
+    return $changed
   }
 }

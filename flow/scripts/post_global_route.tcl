@@ -1,4 +1,4 @@
-# After global routing: the SRAM clock pins padded, antennas, then the stage's report
+# After global routing: the SRAM clock pins padded, antennas, the tree settled, then the stage's report
 
 # The placement estimates take an SRAM clock pin's wire from the macro, not
 # from the pin, and the balancing after the tree left those pins 0.6 to
@@ -11,17 +11,22 @@ set ::clock_tree_built 1
 source $::env(VDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-set registers {}
-set macro_pins {}
-dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-  set db_pin [sta::sta_to_db_pin $pin]
-  if { [[[$db_pin getInst] getMaster] isBlock] } {
-    lappend macro_pins $pin
-  } else {
-    lappend registers [dict get $corners slow]
+
+# Registers' mean arrival of clk at ss, and the SRAM clock pins
+proc clock_sinks {} {
+  set registers {}
+  set macro_pins {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { [[[$db_pin getInst] getMaster] isBlock] } {
+      lappend macro_pins $pin
+    } else {
+      lappend registers [dict get $corners slow]
+    }
   }
+  return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] $macro_pins]
 }
-set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+lassign [clock_sinks] mean macro_pins
 global_route -start_incremental
 set padded 0
 foreach pin $macro_pins {
@@ -43,8 +48,26 @@ global_route -end_incremental
 # A margin of 30% leaves room for the extraction at sign-off
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# The router's wires move whole branches of the tree against each other by
+# up to half a nanosecond, in the long nets above the leaf gates (run r15).
+# Padding every branch to the latest sink, as after the tree, raised the
+# mean arrival by 0.7 ns and worsened setup (run r14). Here a branch that is
+# early as a whole gets delay stages at its head, and one that is late as a
+# whole loses some, towards the registers' mean. This comes after antenna
+# repair, so that its diodes and reroutes are in the wires measured. The
+# delay stages' own nets are a few microns long and need no antenna repair.
 estimate_parasitics -global_routing
+lassign [clock_sinks] mean macro_pins
+foreach pass {1 2 3} {
+  global_route -start_incremental
+  vdec_balance::settle clk clk slow 0.12e-9 $mean
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Save before the report, so that a failing report costs no rerun of the router
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
