@@ -383,9 +383,8 @@ namespace eval vdec_balance {
   }
 
   # Two-sided balancing after global routing. A branch that is early as a
-  # whole gets delay stages at its head, and one that is late as a whole
-  # loses delay stages from its head, while it stays within the threshold of
-  # the target. The walk stops at the leaf gates.
+  # whole gets delay stages at its head, and a late branch loses delay
+  # stages from its head. The walk stops at the leaf gates.
   proc is_delay_stage {inst} {
     return [regexp {^clock_delay_[0-9]+$} [$inst getName]]
   }
@@ -423,7 +422,7 @@ namespace eval vdec_balance {
     return $next
   }
 
-  proc settle_net {net shift target threshold clock scene} {
+  proc settle_net {net shift target threshold clock scene {tree 0}} {
     variable removed
     set changed 0
     foreach load [loads $net] {
@@ -440,10 +439,13 @@ namespace eval vdec_balance {
           set moved [chain_delay $chain]
           incr changed
         }
-      } elseif { $low + $shift > $target + $threshold } {
+      } elseif { ($tree ? $high : $low) + $shift > $target + $threshold } {
         # Stages come off the head of the branch while the branch stays
-        # within the threshold of the target
-        set excess [expr {$low + $shift - $target}]
+        # within the threshold of the target. Below a branch driver, that
+        # is its latest sink, and parts of the branch that become early get
+        # delay stages further down. On the trunk it is its earliest sink,
+        # since a trunk branch holds a quarter of the sinks or more.
+        set excess [expr {($tree ? $high : $low) + $shift - $target}]
         while { [is_delay_stage [$load getInst]] } {
           set delay [stage_delay [$load getInst] $clock $scene]
           if { -$moved + $delay > $excess + $threshold } {
@@ -465,7 +467,8 @@ namespace eval vdec_balance {
       if { [is_tree_cell $inst] && ![is_leaf_gate $inst] } {
         set output [output_of $inst]
         if { $output ne "" && [$output getNet] ne "NULL" } {
-          incr changed [settle_net [$output getNet] [expr {$shift + $moved}] $target $threshold $clock $scene]
+          set below [expr {$tree || [regexp {^clk_trunk_.*_driver$} [$inst getName]]}]
+          incr changed [settle_net [$output getNet] [expr {$shift + $moved}] $target $threshold $clock $scene $below]
         }
       }
     }

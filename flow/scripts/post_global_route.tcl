@@ -53,10 +53,9 @@ check_placement -verbose
 # up to half a nanosecond, in the long nets above the leaf gates (run r15).
 # Padding every branch to the latest sink, as after the tree, raised the
 # mean arrival by 0.7 ns and worsened setup (run r14). Here a branch that is
-# early as a whole gets delay stages at its head, and one that is late as a
-# whole loses some, towards the registers' mean. This comes after antenna
-# repair, so that its diodes and reroutes are in the wires measured. The
-# delay stages' own nets are a few microns long and need no antenna repair.
+# early as a whole gets delay stages at its head, and a branch whose latest
+# sink is late loses some, towards the registers' mean. This comes after
+# antenna repair, so that its diodes and reroutes are in the wires measured.
 estimate_parasitics -global_routing
 lassign [clock_sinks] mean macro_pins
 foreach pass {1 2 3} {
@@ -66,8 +65,14 @@ foreach pass {1 2 3} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# A delay stage at the head of a long tree net leaves that net ending at a
+# small gate, which broke the antenna ratio on 17 clock nets of a trial, so
+# antennas are repaired once more
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
 
 # Save before the report, so that a failing report costs no rerun of the router
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
