@@ -272,7 +272,9 @@ gate. A clkbuf_16 stage takes about 0.33 ns at ss whether it drives 330 or
 900 um of trunk, so few long stages are faster than many short ones. Each
 branch gate stands at the middle of its leaf gates, and the gates and
 drivers are held in place while the tree builder builds below them, since
-it otherwise moved a driver 870 um away. Delay stages
+it otherwise moved a driver 870 um away. The spine's leaves west of the
+transpose macro belong to its west half, so that no branch tree spans that
+macro, and an SRAM clock pin never shares a leaf gate with registers. Delay stages
 (``flow/scripts/clock_balance.tcl``) then pad the early branches. While
 the decoder is idle, only the trunk, the always-enabled branch and its
 leaves run.

@@ -177,6 +177,35 @@ namespace eval vdec_clock {
     return $count
   }
 
+  # An SRAM clock pin that shares a leaf with registers moves to a copy of
+  # the leaf gate beside the pin. Balancing stops at the leaf gates, so a
+  # shared leaf cannot part the pin's own delay stages from its registers
+  # (run r15: init_done at 7.601 ns and the SRAM pin beside it at 8.108 ns
+  # on global-route estimates).
+  proc macro_leaves {} {
+    set count 0
+    foreach gate [[ord::get_db_block] getInsts] {
+      if { ![is_gate $gate] || [regexp {^u_branch_} [$gate getName]] } {
+        continue
+      }
+      set pins [loads [[$gate findITerm GCLK] getNet]]
+      set macro_pins [lmap pin $pins {expr {[[[$pin getInst] getMaster] isBlock] ? $pin : [continue]}}]
+      if { [llength $macro_pins] == 0 || [llength $macro_pins] == [llength $pins] } {
+        continue
+      }
+      set clock [[$gate findITerm CLK] getNet]
+      set enable [[$gate findITerm GATE] getNet]
+      set scan [[$gate findITerm SCE] getNet]
+      leaf_gate [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_macro $clock $enable $scan $macro_pins
+      set rest [loads [[$gate findITerm GCLK] getNet]]
+      $gate swapMaster [leaf_master [llength $rest]]
+      place $gate {*}[centroid $rest]
+      incr count
+    }
+    utl::info FLW 964 "Clock structure: $count SRAM clock pins take leaves of their own."
+    return $count
+  }
+
   # Branch gate copy that takes the loads east of the middle
   proc split_branch {gate middle} {
     variable added

@@ -84,15 +84,16 @@ namespace eval vdec_trunk {
     return $source
   }
 
-  # A row near y along which x0..x1 crosses no macro. The spine's east leg
+  # A row near y along which x0..x1 crosses no macro, tried below (-1) and
+  # above (1) y in the order of the directions. The spine's east leg
   # ran through the transpose macro and gained 0.49 ns on the global
   # router's detour around it in run r14.
-  proc clear_y {x0 x1 y} {
+  proc clear_y {x0 x1 y {directions {-1 1}}} {
     set boxes [vdec_balance::macro_boxes]
     set low [expr {min($x0, $x1)}]
     set high [expr {max($x0, $x1)}]
     for {set step 0} {$step <= 600000} {incr step 10000} {
-      foreach candidate [list [expr {$y - $step}] [expr {$y + $step}]] {
+      foreach candidate [lmap direction $directions {expr {$y + $direction * $step}}] {
         set blocked 0
         foreach box $boxes {
           lassign $box bx0 by0 bx1 by1
@@ -109,10 +110,39 @@ namespace eval vdec_trunk {
     return $y
   }
 
+  # The spine's east half also held the leaves of the centre column, west of
+  # the transpose macro, so the tree builder spread its tree across the
+  # macro. In run r15 the net from its driver to the tree's root went round
+  # the north macro row (1,308 um half-perimeter, 2,801 um routed, 1,035 um
+  # of it on met1 and met2, +0.42 ns at ss). Those leaves join the west half.
+  proc regroup_spine {} {
+    set block [ord::get_db_block]
+    set names {u_idct/u_transpose/u_macro u_branch_spine/u_gate u_branch_spine_u_gate_east}
+    lassign [lmap name $names {$block findInst $name}] macro west east
+    foreach name $names inst [list $macro $west $east] {
+      if { $inst eq "NULL" } {
+        error "clock trunk: no instance $name"
+      }
+    }
+    set edge [[$macro getBBox] xMin]
+    set west_net [[$west findITerm GCLK] getNet]
+    set moved 0
+    foreach pin [loads [[$east findITerm GCLK] getNet]] {
+      set box [[$pin getInst] getBBox]
+      if { ([$box xMin] + [$box xMax]) / 2 < $edge } {
+        $pin disconnect
+        $pin connect $west_net
+        incr moved
+      }
+    }
+    utl::info FLW 965 "Clock trunk: $moved leaves west of the transpose macro move to the spine's west half."
+  }
+
   proc build {} {
     variable count
     set block [ord::get_db_block]
     set core [$block getCoreArea]
+    regroup_spine
 
     # Branch gates at the middle of their leaf gates
     set gates {}
@@ -152,11 +182,11 @@ namespace eval vdec_trunk {
     set hub [segment clk_trunk_spine $port_x $hub_y $hub_x $hub_y $root_net]
 
     # Engine rows share a leg up or down the middle, then one leg a gate
-    # along the row or the spine
+    # along the row or the spine. The spine branch's gates stay on the spine.
     set rows {}
     foreach gate $gates {
       lassign [$gate getLocation] x y
-      if { abs($y - $hub_y) > 100000 } {
+      if { abs($y - $hub_y) > 100000 && ![string match u_branch_spine* [$gate getName]] } {
         dict lappend rows [expr {$y > $hub_y ? "north" : "south"}] $gate
       } else {
         dict lappend rows spine $gate
@@ -175,7 +205,9 @@ namespace eval vdec_trunk {
         set name clk_trunk_[regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
         set leg $source
         if { abs($x - $hub_x) > 100000 } {
-          set along_y [clear_y $hub_x $x $row_y]
+          # Along the spine a leg passes below the transpose macro, because
+          # the channel above it is the crowded one (pre_global_route.tcl)
+          set along_y [clear_y $hub_x $x $row_y [expr {$row eq "spine" ? -1 : {-1 1}}]]
           if { $along_y != $row_y } {
             set leg [segment ${name}_down $hub_x $row_y $hub_x $along_y $leg]
           }

@@ -6,6 +6,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Own trunk up to the branch gates; the tree builder builds below the gates
 source [file join [file dirname [info script]] clock_structure.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
+vdec_clock::macro_leaves
 vdec_trunk::build
 detailed_placement
 vdec_trunk::hold
