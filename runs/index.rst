@@ -236,6 +236,6 @@ Records
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
 * ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route, and ``r14_tree.png``
-* ``r15_clock_routed.rst``, the core clock's spread on global-route wires and the tree settled at global route
+* ``r15_clock_routed.rst``, the core clock's spread on global-route wires, the tree settled at global route and the spine's tree kept on one side of the transpose macro
 * ``r16_eco_trial.rst``, the revision B ECO on copies of the clock-tree and global-route databases
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes

@@ -210,7 +210,8 @@ What was not checked
 * The spine's east branch is late because of one detoured net. Moving its
   branch gate and driver next to its tree's root, or taking that net on
   trunk repeaters along a row clear of macros (as the trunk's legs are),
-  would remove the cause rather than trim after it. Neither was tried.
+  would remove the cause rather than trim after it. The section below
+  tries both.
 * The tree's non-default rules stay off (GRT-0183). Whether a rule or a
   layer range that the router honours would keep the two detoured nets
   off met1 and met2 was not tried.
@@ -226,3 +227,156 @@ What was not checked
   run on three global-route databases and one placement database. Its
   check for unannotated drivers was not seen to fail on a database with
   guides.
+
+The spine's tree on one side of the transpose macro
+---------------------------------------------------
+
+The spine's east half held 157 leaf gates in two groups: 82 in the centre
+column west of the transpose macro (x from 1,668 to 1,840 um) and 75 east
+of it (x from 2,291 um). Their median put the branch gate and driver at
+the macro's south-west corner, while the tree's root buffer stood east of
+the macro (2,782, 1,322 um). Any tree
+over both groups has to cross one of the two 80 um channels above and below
+the macro, and in r15's global route both carry 76 to 100 met3 routes
+across, so the router went round.
+
+Two changes, both before the tree (``flow/scripts/pre_cts.tcl``):
+
+* ``vdec_trunk::regroup_spine`` moves the spine's east leaves west of the
+  transpose macro to the west half, whose tree reaches the centre column
+  without crossing a macro. The east gate then stands at the middle of the
+  east group, and its trunk leg passes below the macro, since the channel
+  above it is the one that overflowed before (``pre_global_route.tcl``).
+  The procedure stops the flow when the macro or either spine gate is
+  missing (seen to fail with the transpose macro renamed in memory).
+* ``vdec_clock::macro_leaves`` gives each SRAM clock pin that shares a
+  leaf with registers a copy of that leaf gate (three pins in r15: the
+  buffer macros' ``clk1`` beside ``init_done`` and ``slice_start``, and the
+  transpose macro's ``clk0`` beside ``column_done``), so that balancing can
+  part them.
+
+The always-enabled branch's long nets on met4 (the second cause above) are
+left to the settling at global route.
+
+The trial runs the flow's tree and global-route stages (``make
+do-4_1_cts`` and ``do-5_1_grt``, flow scripts of commit 7ccdb38) on a copy
+of r15's ``3_place.odb``. Figures are from ``scripts/clock_skew.tcl`` and
+the stages' own reports, as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - r15 ``5_1_grt.odb``
+     - second trial (settled)
+     - this trial, after the tree
+     - this trial, global route
+   * - Spread at ss, all / 1% to 99%
+     - 1.696 / 1.253 ns
+     - 0.870 / 0.403 ns
+     - 0.356 / 0.248 ns
+     - 0.639 / 0.348 ns
+   * - Spread at ff, all / 1% to 99%
+     - 0.789 / 0.656 ns
+     - 0.508 / 0.333 ns
+     - 0.184 / 0.122 ns
+     - 0.308 / 0.145 ns
+   * - Mean arrival at ss / ff
+     - 8.060 / 3.142 ns
+     - 8.028 / 3.131 ns
+     - 7.390 / 2.864 ns
+     - 7.258 / 2.818 ns
+   * - Setup at ss, worst / total
+     - -0.808 / -10.488 ns (47)
+     - -0.506 / -9.190 ns (49)
+     - +0.305 ns
+     - -0.894 / -12.844 ns (58)
+   * - Hold at ss
+     - -0.839 ns
+     - +0.079 ns
+     - +0.073 ns
+     - +0.045 ns
+   * - Hold at ff, worst / total
+     - -0.564 / -125.661 ns (707)
+     - -0.199 / -12.012 ns (184)
+     - +0.029 ns
+     - -0.039 / -0.107 ns (6)
+   * - Delay stages on ``clk``
+     - 3,368
+     - 3,818
+     - 2,853 (both clocks)
+     - 3,311
+   * - Overflow, antenna nets left
+     - 0, 2
+     - 0, 0
+     - 
+     - 0, 0
+
+Before balancing after the tree, the latest sink arrives at 7.391 ns at
+ss (8.101 ns in r15), so the balancing adds about 500 fewer delay stages
+and the mean insertion falls by 0.73 ns. On global-route estimates the
+settling starts from a latest sink 0.52 ns after the target rather than
+1.05 ns:
+
+.. code-block:: text
+
+   [INFO FLW-0963] Clock clk: 15363 sinks, latest at 7.803 ns, target 7.285 ns, 519 branches moved, 463 delay stages added and 66 removed
+   [INFO FLW-0963] Clock clk: 15363 sinks, latest at 7.606 ns, target 7.285 ns, 137 branches moved, 98 delay stages added and 39 removed
+   [INFO FLW-0963] Clock clk: 15363 sinks, latest at 7.614 ns, target 7.285 ns, 13 branches moved, 7 delay stages added and 6 removed
+
+``scripts/clock_growth.tcl`` on the trial's ``5_1_grt.odb`` moves the
+sinks from placement to global-route estimates by -0.132 ns (median),
+from -0.282 to +0.127 ns (5% to 95%), where r15 ranged up to +0.493 ns.
+The east driver's net now routes at its estimate. The detour is now on
+the trunk leg ahead of the east gate, which the router took down the
+centre channel, east along the bottom edge of the south macro row and up
+between engine 3's two buffer macros:
+
+.. code-block:: text
+
+   clk_trunk_u_branch_spine_u_gate_east_tree     2 pins, half-perimeter 862 um
+     routed 856 um (met3 573, met4 283), wire delay -0.001 ns
+   clk_trunk_u_branch_spine_u_gate_east_down_1_net  half-perimeter 867 um
+     routed 1994 um (met1/met2 338, met3 876, met4 697, met5 83)
+     capacitance 186 -> 354 fF, wire delay +0.104 ns, +0.247 ns after the next repeater
+
+A clkbuf_16 repeater drives that detour, and the edge at its load is
+0.56 ns, where r15's driver net reached 1.01 ns. The spine's east half
+now has a median of 7.318 ns against 7.234 to 7.285 ns for the other
+seven halves. The register that shared a leaf with an SRAM pin
+(``gen_engine[0].u_coef_buffer/init_done``) is at 7.206 ns, no longer the
+earliest. The earliest sinks are IDCT row registers in the spine's west
+half (6.974 ns), and the latest are IDCT row registers of the east half
+(7.614 ns) and ``u_dequant/rd_addr_b[10]`` (7.517 ns).
+
+Setup at ss is worse than in the settled trial. We timed the three worst
+paths on both databases with the same estimates. The worst
+(``u_idct/u_row/weight[2][3]`` to ``g_lane[1].product[2][25]``, -0.894 ns
+here and -0.238 ns in the settled trial) sees the same clock skew in both,
+within 0.04 ns. Its data path is 0.62 ns longer because one net on it
+(``net13862``, from a placement buffer west of the transpose macro to one
+east of it, 742 um half-perimeter, both ends where they were) was routed
+2,249 um long, against 1,311 um in the settled trial. The second (IDCT
+column pass, -0.685 against -0.448 ns) runs from the spine's east half to
+a register of the centre column and loses 0.13 ns to skew and 0.10 ns to
+its data path. The third (engine 3, -0.503 ns) is the settled trial's
+worst and is unchanged. Hold at ff is nearly met, and the adaptation
+loops at ss (+0.267, -0.001, -0.168, -0.314 ns) are within 0.08 ns of the
+settled trial's.
+
+Not checked in this trial:
+
+* The two changes ran together in one trial, and their effects are told
+  apart only by the nets and sinks above.
+* The trunk leg's detour round the south macro row was not removed. Both
+  channels past the transpose macro are full, so a leg through met5 over
+  the macro or a branch driver fed from the south engine row would be the
+  next things to try.
+* The setup loss on ``net13862`` was not traced further. Whether the
+  tree's buffers in the centre column crowd its route, or the router
+  varies this much between runs, is open.
+* The new leaf gates are made before the tree, after ``make flow-checks``
+  reads ``3_place.odb``, so the clock-gate check
+  (``scripts/check_clock_gates.tcl``) does not see them. Gate-level
+  simulation, scan shift and idle power were not run on the trial's netlist.
+* Nothing was detail-routed, extracted or signed off.
