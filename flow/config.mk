@@ -67,6 +67,12 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+# The timing-driven placer's repair is virtual, so it only reweights nets.
+# The buffers that it kept belonged to no engine group and were held outside
+# the engine regions, and with them the adaptation loops lost up to 1.34 ns
+# at placement (run r17). Nets of many loads get trees after global
+# placement instead.
+export GPL_KEEP_OVERFLOW = 0
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(VDEC_FLOW)/scripts/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(VDEC_FLOW)/scripts/pre_detail_place.tcl

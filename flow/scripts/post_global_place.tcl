@@ -1,4 +1,4 @@
-# After global placement: spare cells, then scan chains stitched by location
+# After global placement: spare cells, scan chains stitched by location and trees for nets of many loads
 
 source [file join [file dirname [info script]] design_names.tcl]
 
@@ -62,57 +62,6 @@ namespace eval vdec_place {
     }
     set roots($start) $roots($net)
     return $roots($net)
-  }
-
-  # Repair buffers of an engine join its region
-  # The timing-driven placer keeps the buffers of its own repair, which join
-  # no group, and then keeps them out of the engine regions. In a trial they
-  # piled up at the core's east edge, up to 0.9 mm from the adaptation loop
-  # whose nets they buffer, and the loop missed by 1.9 ns at placement. Each
-  # such buffer joins its engine's group at the median of the cells it
-  # connects.
-  proc adopt_buffers {} {
-    set block [ord::get_db_block]
-    set groups {}
-    foreach group [$block getGroups] {
-      if { [regexp {^engine(\d+)$} [$group getName] -> index] } {
-        dict set groups $index $group
-      }
-    }
-    set adopted 0
-    foreach inst [$block getInsts] {
-      if { [$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || ![regexp {^gen_engine\\\[(\d+)\\\]\.u_engine/} [$inst getName] -> index] || [$inst isFixed] || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      if { ![dict exists $groups $index] } {
-        continue
-      }
-      set xs {}
-      set ys {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL" } {
-          continue
-        }
-        foreach other [$net getITerms] {
-          if { [$other getInst] ne $inst } {
-            lassign [[$other getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-          }
-        }
-      }
-      if { [llength $xs] == 0 } {
-        continue
-      }
-      if { [catch {[dict get $groups $index] addInst $inst} message] } {
-        utl::warn FLW 960 "Engine regions: [$inst getName] stays outside its group ($message)."
-        continue
-      }
-      $inst setLocation [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-      incr adopted
-    }
-    utl::info FLW 959 "Engine regions: $adopted repair buffers moved into their engines' groups."
   }
 
   # Spare cells
@@ -384,7 +333,7 @@ namespace eval vdec_place {
       [bisect [lrange $sorted $half end] $size]]
   }
 
-  proc tree_level {loads size master level} {
+  proc tree_level {loads size master prefix} {
     variable library
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -396,7 +345,7 @@ namespace eval vdec_place {
     set drivers {}
     set count 0
     foreach group [bisect $points $size] {
-      set name scan_enable_${level}_[incr count]
+      set name ${prefix}_[incr count]
       set buffer [odb::dbInst_create $block [$db findMaster ${library}$master] $name]
       set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
@@ -417,16 +366,64 @@ namespace eval vdec_place {
 
   proc scan_enable_tree {flops} {
     set pins [lmap inst $flops {$inst findITerm SCE}]
-    set inputs [tree_level $pins 32 buf_4 leaf]
+    set inputs [tree_level $pins 32 buf_4 scan_enable_leaf]
     set level 0
     while { [llength $inputs] > 8 } {
-      set inputs [tree_level $inputs 8 buf_8 trunk[incr level]]
+      set inputs [tree_level $inputs 8 buf_8 scan_enable_trunk[incr level]]
     }
     set source [inner_net [[ord::get_db_block] findBTerm scan_en]]
     foreach iterm $inputs {
       $iterm connect $source
     }
     utl::info FLW 904 "Scan enable tree: [llength $pins] flops, $level trunk levels, [llength $inputs] buffers on the port."
+  }
+
+  # Trees for nets of many loads
+  # The placer's own repair is only virtual (GPL_KEEP_OVERFLOW), so the nets
+  # reach repair_design unbuffered. On the placed core it buffered the core
+  # reset and the FIFO read pointers as chains of up to 30 repeaters, and the
+  # clock gate enables behind the reset missed by 1.96 ns (run r17). Such a
+  # net gets a tree split by location, as scan enable does.
+  proc fanout_trees {limit} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= $limit } {
+        continue
+      }
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        } elseif { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+          lappend loads $iterm
+        }
+      }
+      if { $driver eq "" || [regexp {__(conb|sdlclkp|clkbuf|clkinv)} [[$driver getMaster] getName]] || [llength $loads] <= $limit } {
+        continue
+      }
+      lappend nets $net $loads
+    }
+    set count 0
+    set buffers 0
+    foreach {net loads} $nets {
+      incr count
+      foreach iterm $loads {
+        $iterm disconnect
+      }
+      set inputs [tree_level $loads 32 buf_4 fanout${count}_leaf]
+      incr buffers [llength $inputs]
+      set level 0
+      while { [llength $inputs] > 8 } {
+        set inputs [tree_level $inputs 8 buf_8 fanout${count}_trunk[incr level]]
+        incr buffers [llength $inputs]
+      }
+      foreach iterm $inputs {
+        $iterm connect $net
+      }
+    }
+    utl::info FLW 961 "Fanout trees: $count nets of more than $limit loads, $buffers buffers."
   }
 
   proc stitch {} {
@@ -473,7 +470,6 @@ namespace eval vdec_place {
   }
 }
 
-vdec_place::adopt_buffers
 vdec_place::place_spares
 source [file join [file dirname [info script]] clock_structure.tcl]
 vdec_clock::build
@@ -483,3 +479,7 @@ source [file join [file dirname [info script]] constant_nets.tcl]
 # Macro outputs over 70% of their 27.56 fF limit get a buffer at the pin
 source [file join [file dirname [info script]] pin_buffers.tcl]
 vdec_pin_buffers::insert 0.7
+
+# Nets of more than 64 loads
+vdec_place::fanout_trees 64
+
