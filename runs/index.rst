@@ -220,6 +220,16 @@ table.
      - not routed
      - 191 and 195 added, 70 and 77 moved
      - 
+   * - r17 placement trials on copies of r15's floorplan: the placer's repair virtual, trees for nets of many loads
+     - b8791cf (flow), d8e1fe2 (RTL)
+     - placement
+     - +0.962 placed; loops 1.803 to 2.207
+     - 0
+     - +0.053 (ff, before the tree)
+     - 
+     - not routed
+     - 
+     - 3,537,586 incl. 9 macros
 
 Records
 -------
@@ -238,4 +248,5 @@ Records
 * ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route, and ``r14_tree.png``
 * ``r15_clock_routed.rst``, the core clock's spread on global-route wires and the tree settled at global route
 * ``r16_eco_trial.rst``, the revision B ECO on copies of the clock-tree and global-route databases
+* ``r17_loop_slack.rst``, the adaptation loops' slack at placement since r13 and the trials on the placer's repair
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
