@@ -7,7 +7,7 @@ Each engine's adaptation loop (``bit_pointer``, ``byte_select``,
 7c71058) and only 0.911 to 1.354 ns in run r15 (RTL of d8e1fe2, flow of
 4a1df23). Revision B adds logic to this loop, and the routed base must keep
 0.9 ns for it (``scripts/loop_reserve.tcl``), so we looked for the lost
-nanosecond. Every figure below is from ``flow/scripts/report_place.tcl`` or
+nanosecond. Every slack below is from ``flow/scripts/report_place.tcl`` or
 from OpenSTA on the same database, slow corner, placement parasitics. The
 trials ran on copies of run r15's ``2_floorplan.odb``, through the ORFS
 steps ``3_1`` to ``3_5``, on 2 or 3 threads.
@@ -18,11 +18,14 @@ Cause
 Synthesis is not the cause. With pin loads only, the loops of the
 synthesized netlists (``1_synth.odb``) have 5.869 to 5.892 ns in r13 and
 5.880 to 6.015 ns in r15, the codeword units have 2,246 and 2,275 cells
-(engines 1 to 3), and the placed units have the same mix of drive
-strengths (engine 1: 1,819 and 1,855 cells of size 1, 311 and 302 of size
-2, 106 and 113 of size 4). The loss is in the wires. With pin loads only,
-the placed loops have 4.786 to 5.084 ns in r13 and 4.388 to 4.797 ns in
-r15, so the wires take 2.77 to 2.95 ns in r13 and 3.03 to 3.88 ns in r15.
+(engines 1 to 3), and the placed units have the same mix of drive strengths
+(engine 1: 1,819 and 1,855 cells of size 1, 311 and 302 of size 2, 106 and
+113 of size 4). The placement SDC is the same file and the engine regions
+are the same boxes in both runs. The loss comes from placement. With pin
+loads only, the placed loops have 4.786 to 5.084 ns in r13 and 4.388 to
+4.797 ns in r15, 0.07 to 0.57 ns less, from the buffers and sizes that
+placement left on the paths. The wires take 2.77 to 2.95 ns in r13 and 3.03
+to 3.88 ns in r15, 0.15 to 1.10 ns more.
 
 The worst r15 paths run through buffers that the timing-driven placer's
 own repair inserted and kept, and that sit outside their engine's region.
