@@ -84,10 +84,11 @@ the placer keeps none::
    [INFO FLW-0961] Fanout trees: 101 nets of more than 64 loads, 1369 buffers.
 
 Its global placement is that of trial A, so the codeword cells spread 348
-and 379 um in x (engines 1 and 3) again, and the loops keep their gain.
-On trial C's ``3_place.odb``, ``check_floorplan.tcl`` (all targets met,
-nine chains), ``check_clock_gates.tcl`` and the three ``check_flow.tcl`` runs
-of ``make flow-checks`` pass. The worst static IR drop at placement is 9.6 mV
+and 379 um in x (engines 1 and 3) again, and the loops keep their gain. On
+trial C's ``3_place.odb``, ``check_floorplan.tcl`` (all targets met, nine
+chains), ``check_clock_gates.tcl``, the three ``check_flow.tcl`` runs of
+``make flow-checks`` and the scan shift simulation (2,047 bits through each
+of the nine chains) pass. The worst static IR drop at placement is 9.6 mV
 on VDD (r15: 9.9 mV). Three pins are over the slew limit at placement
 (``scan_out[4]`` at 0.94 ns and two SRAM address pins at 0.75 ns), against
 two in r15 (``scan_out[5]`` and ``scan_out[2]``).
