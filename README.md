@@ -134,12 +134,16 @@ Open:
   setup at ss worse (-0.894 ns), and have not been routed.
 - The mean insertion delay is about 7.3 to 8.1 ns at ss, against the
   plan's 4.5 to 5 ns.
-- The adaptation loops lost about 1 ns at placement against r13 (0.91 to
-  1.35 ns at placement, -0.30 to +0.20 ns at global route), so revision B's
-  loop misses after the ECO on routed wires is likely. The codeword logic
-  of engines 1 and 3 spreads over 422 and 393 um against 288 and 339 um in
-  r13. The cause is not yet found; the placer's net-weight arguments were
-  shown to change nothing and are gone from the flow.
+- The adaptation loops. On r15 they lost about 1 ns at placement against
+  r13 (0.91 to 1.35 ns, and -0.30 to +0.20 ns at global route), because
+  the placer's own repair buffers on nets leaving an engine were pushed out
+  of the engine regions. The flow now keeps none of those buffers and
+  builds trees for nets of more than 64 loads after global placement; a
+  placement trial from r15's floorplan gives 1.80 to 2.21 ns for the loop
+  registers and 1.47 to 2.09 ns with the paths from `phase` and `dc_count`
+  (`runs/r17_loop_slack.rst`). Not yet routed; on r13's loss from
+  placement to routing, engine 1 would end near 0.8 ns, below the 0.9 ns
+  reserve, and revision B's loop after the ECO would miss.
 - Setup and hold on routed wires, removal, clock-pin slew, port skew, slew
   and antennas on the new tree, and the whole `signoff run`, are to be
   measured on a finished run.
