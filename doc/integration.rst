@@ -13,10 +13,11 @@ database of revision A. The two revisions share the outline, the pins, the
 power grid and the clock tree's buffers, so everything below holds for both
 unless a revision is named.
 
-The final run is r15 (commit 4a1df23). Where its figure is not in yet, the
-table gives the figure of run r13 (commit 7c71058,
-``runs/r13_clean_route.rst``) and marks the final one "to be filled from
-run r15".
+The figures come from run r13 (commit 7c71058,
+``runs/r13_clean_route.rst``), the last run with a whole sign-off, and
+where it has them from run r15 (commit 4a1df23, ``runs/r15_closure.rst``),
+the first run of the current clock tree, which has not reached sign-off.
+A figure that no run has measured yet is marked as such.
 
 Outline and pins
 ----------------
@@ -29,7 +30,7 @@ and south edges (0.14 x 0.485 um) and on met3 on the west edge
 pins follow the bit order, lowest bit first, from south to north on the
 west edge and from west to east on the others.
 
-.. list-table:: Pin groups, run r13 (final positions to be filled from run r15)
+.. list-table:: Pin groups, run r13 (run r15's global-route database gives the same table)
    :header-rows: 1
    :widths: 10 40 10 20 20
 
@@ -139,8 +140,8 @@ drop of its own grid at our pins.
      - 0.21% (3.83 mV)
      - 0.23% (4.06 mV)
    * - r15
-     - to be filled from run r15
-     - to be filled from run r15
+     - not measured
+     - not measured
 
 Power consumption
 -----------------
@@ -164,9 +165,9 @@ given beside the standard cells' share of the same load.
      - 55.371 mW
      - 4.679 mW (8.5%)
    * - A, r15
-     - to be filled from run r15
-     - to be filled from run r15
-     - to be filled from run r15
+     - not measured
+     - not measured
+     - not measured
    * - B
      - not measured
      - not measured
@@ -203,25 +204,25 @@ delay below.
 
    * - Clock, corner
      - r13 (model, min to max)
-     - r15
+     - r15 (global route, registers)
    * - ``clk``, ss_100C_1v60
      - 10.04 to 11.46 ns
-     - to be filled from run r15
+     - 7.08 to 9.11 ns
    * - ``clk``, tt_025C_1v80
      - 5.58 to 6.34 ns
-     - to be filled from run r15
+     - not measured
    * - ``clk``, ff_n40C_1v95
      - 3.62 to 4.16 ns
-     - to be filled from run r15
+     - 2.82 to 3.69 ns
    * - ``reg_clk``, ss_100C_1v60
      - 1.65 to 1.77 ns
-     - to be filled from run r15
+     - 2.21 to 2.42 ns
    * - ``reg_clk``, tt_025C_1v80
      - 0.94 to 0.97 ns
-     - to be filled from run r15
+     - not measured
    * - ``reg_clk``, ff_n40C_1v95
      - 0.63 to 0.65 ns
-     - to be filled from run r15
+     - 0.84 to 0.91 ns
 
 The figures are the rising edge's clock tree paths (``min_clock_tree_path``
 and ``max_clock_tree_path``) in the timing models, which leave out the
@@ -231,7 +232,11 @@ clock's spread over its registers and SRAM clock pins was 1.244 ns at ss
 and 0.577 ns at ff in that run (``scripts/clock_skew.tcl``). The tree of
 the final RTL is built differently (two gate levels below an own trunk,
 run r14), with a mean insertion delay of 8.29 ns at ss after the tree on
-placement estimates, so the r13 figures do not stand for r15.
+placement estimates, so the r13 figures do not stand for r15. The r15
+column gives the registers' earliest and latest rising arrival on the
+global router's estimates, from the flow's report of that stage
+(``vdec_grt_summary.txt``), with the derate and before the tree is settled
+on those estimates, as the flow now does.
 
 Resets
 ------
