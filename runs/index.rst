@@ -210,6 +210,26 @@ table.
      - not routed
      - 
      - 
+   * - r15 ``make signoff`` on a fresh clone (closure run)
+     - 4a1df23
+     - detailed route (no violation after 32 passes); antenna repair when recorded
+     - -0.808 (global route); +0.123 after the tree; +0.896 placed
+     - -10.49 (global route)
+     - -0.839 (ss), -0.564 (ff) at global route
+     - 0
+     - 0 after 32 passes
+     - 128,763 at global route
+     - 
+   * - r15 clock trials on copies of r15's databases (settling; spine regrouped)
+     - 13522f2, 7ccdb38
+     - global route
+     - -0.506; -0.894
+     - -9.19; -12.84
+     - +0.079 / -0.199; +0.045 / -0.039 (ss / ff)
+     - 0
+     - not routed
+     - 
+     - 
    * - r16 revision B ECO (``make eco``) on copies of r14's tree and r15's global route
      - 91d7d91 (scripts), 4a1df23 (r15)
      - ECO splice and legalization, not routed
@@ -246,6 +266,7 @@ Records
 * ``r10_wide_channels.rst``, trials r10 to r12 on the clock's routed spread
 * ``r13_clean_route.rst``, the routed trial configuration in main, and ``r13_route.png``
 * ``r14_clock_structure.rst``, clock gating at two fixed depths, through the tree and global route, and ``r14_tree.png``
+* ``r15_closure.rst``, the closure run of commit 4a1df23
 * ``r15_clock_routed.rst``, the core clock's spread on global-route wires, the tree settled at global route and the spine's tree kept on one side of the transpose macro
 * ``r16_eco_trial.rst``, the revision B ECO on copies of the clock-tree and global-route databases
 * ``r17_loop_slack.rst``, the adaptation loops' slack at placement since r13 and the trials on the placer's repair
