@@ -325,6 +325,36 @@ routed database, whose RTL had no splice wires, it stopped before changing
 anything with ``gen_engine\[0\].u_engine/phase_dc: no net of that name and
 none of its base pins found``.
 
+Revision B on its patched RTL
+-----------------------------
+
+``make function-b`` runs revision B's bench in CI on a copy with
+``eco/level_rule.patch`` applied. The same copy was also run through
+coverage, mutants and the engine proof (``signoff run
+signoff/vdec_eco.toml --only coverage,mutants`` and
+``scripts/engine_equiv.sh`` in the copy, RTL of commit d8e1fe2 with the
+patch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision B
+   * - Bench (``lock``, ``design``, ``bench``)
+     - 13 of 13 runs, ``level_rule`` among them; throughput 144.18 Msample/s
+   * - Coverage
+     - 100% of lines, 99.8% of branches
+   * - Mutants
+     - 28 of 30 and 19 of 20 caught; the survivors are revision A's (south
+       branch gate's enable stuck at 1, ``vdec_idct_output.sv`` line 33,
+       ``vdec_idct_pass.sv`` line 94)
+   * - Engine proof
+     - PASS, 2,530 points
+
+Gate-level simulation, the proof of the ECO netlist against the patched
+RTL (sign-off's ``equiv``) and the ``level_rule`` run on the ECO netlist
+need the routed ECO database, which has not been built.
+
 Not covered
 -----------
 
