@@ -37,7 +37,8 @@ Stages
      - not measured yet
      -
      - no violation after 32 passes (95,210 after the first, 4 h 10 min);
-       302 antenna nets before the first repair
+       302 antenna nets before the first repair; the first repair's
+       reroute had 75 violations left after 5 passes when the run ended
 
 The stage figures come from the flow's own reports
 (``vdec_place_summary.txt``, ``vdec_cts_summary.txt``,
@@ -60,3 +61,28 @@ about 200, 1,800 and 2,000 um. It reached zero at the 32nd and last pass::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0198] Complete detail routing.
     [INFO GRT-0012] Found 302 antenna violations.
+
+The first antenna repair's reroute went from 14,130 violations to 75 in
+five passes (45 minutes) and stood there when the run was ended at
+03:54 UTC, before ``5_2_route.odb`` was written. So the run has no routed
+database, no extraction, no routed-database ECO stage and no sign-off. Its
+placement, tree and global route are reproduced by the flow of commit
+4a1df23 and are the databases of the trials in ``runs/r15_clock_routed.rst``
+and ``runs/r17_loop_slack.rst``.
+
+What it decided
+---------------
+
+* Detailed routing of this floorplan on 10 threads takes about four hours
+  to reach no violation, and each antenna round close to an hour, against
+  2 h 46 min for all of r13's routing. The late violations sit in the
+  engines' codeword logic, the same cells whose spread cost the loops their
+  slack (``runs/r17_loop_slack.rst``).
+* A whole ``make signoff`` does not fit beside other work in less than
+  about seven hours on this machine: the next closure run has to start
+  first, with every fix judged at placement and global route already in.
+* Not measured here: setup, hold, removal, clock-pin slew, port skew, slew
+  and antennas on routed wires, the routed clock spread and the loop
+  reserve. The flow has changed since (settling at global route, the
+  regrouped spine, trees for large fan-out nets with the placer's repair
+  kept virtual), so the next run measures them on that flow.

@@ -34,9 +34,10 @@ Two runs give the figures. Run r13 (`runs/r13_clean_route.rst`, commit
 `signoff run`, and its verdict was SIGNOFF FAIL. Run r15
 (`runs/r15_closure.rst`) is `make signoff` on a fresh clone of commit
 4a1df23, the first run of the two-depth clock gating through detailed
-routing. Its router finished with no violation after 32 passes and was repairing
-antennas when these figures were written, so its column gives global-route
-figures and its `signoff run` has not run.
+routing. Its router finished with no violation after 32 passes, but the run was
+ended in the first antenna repair (75 violations left in its reroute)
+before it wrote a routed database, so its column gives global-route
+figures and it has no `signoff run`.
 Revision B's figures come from the patched RTL
 (`make function-b` and the checks named) and from the ECO trial r16
 (`runs/r16_eco_trial.rst`), which has not been routed.
@@ -121,11 +122,16 @@ Closed:
   database that lowers the reserve from 1.263 to 0.822 ns, so r13's pass
   was not a pass.
 
+- CI (`.ci/run`, which calls `make test`) from a clean clone of commit
+  4561550 with an empty HOME passed 9 of 9 steps in 35 minutes; the
+  placement in it reproduces run r17's loops (1.803 to 2.207 ns) and worst
+  setup (+0.962 ns) at 6 threads. Later commits change documents only.
+
 Open:
 
-- Revision A is not signed off. Run r15 had routed clean and was in the
-  router's antenna repair when this was written; its `signoff run` and the
-  own checks on its final database had not run.
+- Revision A is not signed off. Run r15 routed clean in four hours but
+  was ended in the first antenna repair, with no routed database, no
+  `signoff run` and no own checks on a final database.
 - The clock on routed wires. On r15's global route the core spread is
   1.696 ns at ss. The causes are measured (`runs/r15_clock_routed.rst`):
   one branch net of the spine's east half routed 2,801 um round the north
