@@ -208,3 +208,20 @@ routing session (DRT-1010, a non-orthogonal wire).
 Not done here: no sign-off ran on the ECO's result. The stage is in
 ``flow/config.mk`` from the commit after this record, so the next
 ``make signoff`` runs it.
+
+Loop reserve, measured again
+----------------------------
+
+``scripts/loop_reserve.tcl`` of commit 5623b85 also starts the loop's
+paths at the ``phase`` and ``dc_count`` registers, where revision B's rule
+sits. On this run's routed database and SPEF it reads::
+
+    gen_engine\[0\].u_engine: loop slack 1.304 ns, from gen_engine[0].u_engine/phase[2]$_DFFE_PN0P_/Q ...
+    gen_engine\[1\].u_engine: loop slack 0.822 ns, from gen_engine[1].u_engine/dc_count[0]$_DFFE_PN0P_/Q ...
+    gen_engine\[2\].u_engine: loop slack 1.253 ns, from gen_engine[2].u_engine/phase[2]$_DFFE_PN0P_/Q ...
+    gen_engine\[3\].u_engine: loop slack 1.263 ns, from gen_engine[3].u_engine/byte_select[8]$_DFFE_PN0P_/Q ...
+    FAIL loop reserve: worst loop slack 0.822 ns, below the 0.900 ns reserve
+
+So the 1.263 ns reserve given above held for the loop registers alone, and
+this run did not keep the 0.9 ns reserve on the paths that revision B
+lengthens.

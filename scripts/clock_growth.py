@@ -155,24 +155,22 @@ def main():
             print(f"{stage:13} {len(drivers):5d} nets: length {spread(ratio)}; cap {spread(cap_ratio)}; "
                   f"below met3 {statistics.mean(lower) if lower else 0:.2f}; wire {spread(wire)}")
 
-    print("\nnets on the paths of the 20 sinks that grow most")
     seen = set()
-    for pin in ordered[-20:]:
-        print(f"sink {pin} {growth[pin]:+.3f} ns ({place[pin][0]:.3f} -> {route[pin][0]:.3f})")
-        for child in reversed(path(pin)):
-            parent = tree[child][0]
-            if parent in guides and parent not in seen and parent != "clk":
-                seen.add(parent)
-                print("  " + net_line(parent))
+
+    def print_paths(pins):
+        for pin in pins:
+            print(f"sink {pin} {growth[pin]:+.3f} ns ({place[pin][0]:.3f} -> {route[pin][0]:.3f})")
+            for child in reversed(path(pin)):
+                parent = tree[child][0]
+                if parent in guides and parent not in seen and parent != "clk":
+                    seen.add(parent)
+                    print("  " + net_line(parent))
+
+    print("\nnets on the paths of the 20 sinks that grow most")
+    print_paths(ordered[-20:])
 
     print("\nnets on the paths of the 10 sinks that grow least")
-    for pin in ordered[:10]:
-        print(f"sink {pin} {growth[pin]:+.3f} ns ({place[pin][0]:.3f} -> {route[pin][0]:.3f})")
-        for child in reversed(path(pin)):
-            parent = tree[child][0]
-            if parent in guides and parent not in seen and parent != "clk":
-                seen.add(parent)
-                print("  " + net_line(parent))
+    print_paths(ordered[:10])
 
     print(f"\nearliest and latest sinks on {after} estimates at slow")
     late = sorted(sinks, key=lambda pin: route[pin][0])

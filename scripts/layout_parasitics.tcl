@@ -1,4 +1,5 @@
-# Parasitics for the project's own checks, after read_db and the SDC
+# Parasitics for the project's own checks, after read_db and the SDC.
+# The annotation check uses timer commands alone, so plain sta can use it too.
 
 namespace eval vdec_parasitics {
   # A routed layout is extracted with the platform's rules and the SPEF read
@@ -60,8 +61,8 @@ namespace eval vdec_parasitics {
         lappend found $name
         continue
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if { $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
         lappend found $name
       }
     }

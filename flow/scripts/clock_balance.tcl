@@ -46,13 +46,15 @@ namespace eval vdec_balance {
     return $found
   }
 
-  # Latest sink arrival below a load pin, or "" when no sink is below it
-  proc latest_below {iterm} {
+  # Latest or earliest sink arrival below a load pin, or "" when no sink is
+  # below it. Side is latest or earliest, which also names its cache.
+  proc extreme_below {side iterm} {
     variable arrival
-    variable latest
+    variable $side
+    upvar 0 $side cache
     set name [key $iterm]
-    if { [info exists latest($name)] } {
-      return $latest($name)
+    if { [info exists cache($name)] } {
+      return $cache($name)
     }
     set inst [$iterm getInst]
     set value ""
@@ -62,42 +64,23 @@ namespace eval vdec_balance {
       set output [output_of $inst]
       if { $output ne "" && [$output getNet] ne "NULL" } {
         foreach load [loads [$output getNet]] {
-          set below [latest_below $load]
-          if { $below ne "" && ($value eq "" || $below > $value) } {
+          set below [extreme_below $side $load]
+          if { $below ne "" && ($value eq "" || ($side eq "latest" ? $below > $value : $below < $value)) } {
             set value $below
           }
         }
       }
     }
-    set latest($name) $value
+    set cache($name) $value
     return $value
   }
 
-  # Earliest sink arrival below a load pin, or "" when no sink is below it
+  proc latest_below {iterm} {
+    return [extreme_below latest $iterm]
+  }
+
   proc earliest_below {iterm} {
-    variable arrival
-    variable earliest
-    set name [key $iterm]
-    if { [info exists earliest($name)] } {
-      return $earliest($name)
-    }
-    set inst [$iterm getInst]
-    set value ""
-    if { [info exists arrival($name)] } {
-      set value $arrival($name)
-    } elseif { [is_tree_cell $inst] } {
-      set output [output_of $inst]
-      if { $output ne "" && [$output getNet] ne "NULL" } {
-        foreach load [loads [$output getNet]] {
-          set below [earliest_below $load]
-          if { $below ne "" && ($value eq "" || $below < $value) } {
-            set value $below
-          }
-        }
-      }
-    }
-    set earliest($name) $value
-    return $value
+    return [extreme_below earliest $iterm]
   }
 
   # Stage masters for a delay, coarse first

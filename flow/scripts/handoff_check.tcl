@@ -13,27 +13,9 @@ read_spef $out/spef/vdec_tt_025C_1v80.spef
 read_sdc $out/sdc/vdec_func.sdc
 
 # Drivers with loads and no parasitics
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-  error "handoff: no parasitic annotation report"
-}
-set missing {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  set name [string trim $line]
-  if { $name eq "" || [string match "Found *" $name] } {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    lappend missing $name
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
-    lappend missing $name
-  }
+source [file join [file dirname [file normalize [info script]]] .. .. scripts layout_parasitics.tcl]
+if { [catch {vdec_parasitics::unannotated} missing] } {
+  error "handoff: $missing"
 }
 
 set report [open $::env(VDEC_CHECK_REPORT) w]

@@ -52,16 +52,16 @@ Revision B's figures come from the patched RTL
 | Clock-pin slew at tt | at most 150 ps | not measured | 372.9 ps (256 pins over) | not routed | `signoff run`, clocks |
 | Port skew at ss | at most 0.5 ns | not measured | 0.681 ns (3 of 226 port registers) | not routed | `signoff run`, clocks |
 | Slew at ss | at most 0.75 ns | not measured | 1,020 pins over, worst 2.581 ns | not routed | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | -0.30 to +0.20 ns at global route (loop registers alone, flow report) | 0.822 ns (engine 1, from `dc_count`; FAIL) | 0.19 to 0.34 ns after the ECO on placement estimates | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | | 195 added, 77 moved (272) on a copy of r15's global route | `scripts/eco_cells.tcl` |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | -0.30 to +0.20 ns at global route (loop registers alone, flow report); 1.47 to 2.09 ns placed with paths from `phase` and `dc_count` on the flow of b8791cf (run r17) | 0.822 ns (engine 1, from `dc_count`; FAIL; script of 5623b85) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16, scripts of 91d7d91) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Cells added or moved by the ECO | at most 300 | | | 195 added, 77 moved (272) on a copy of r15's global route (run r16) | `scripts/eco_cells.tcl` |
 | Detailed routing | no violation | none after 32 passes | none after 28 passes | not routed | flow |
 | Antenna | no violation | 302 nets before the first repair on routed wires | 8 nets | not routed | `signoff run`, antenna (r13); flow (r15) |
 | DRC, LVS | clean | not run | clean | not run | `signoff run`, drc and lvs |
 | Static IR drop per rail | at most 2% | not run | 0.21% VDD, 0.23% VSS | not run | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of full load | 6.9% on placement estimates (trial tree, r14) | 8.5% | not run | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 (RTL) | 144.18 | 144.18 (patched RTL) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% / 99.8%; 27 of 30, 19 of 20 (RTL of d8e1fe2) | same on r13's RTL | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 | `signoff run`, function |
-| Engine proof | proved | 2,529 points | 2,530 points | 2,530 points | `scripts/engine_equiv.sh` |
+| Idle standard-cell power | at most 15% of full load | 6.9% on placement estimates (run r14's trial tree, netlist of c6d390b, flow of c7e2fe7) | 8.5% | not run | `scripts/idle_power.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 (RTL of d8e1fe2) | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% / 99.8%; 27 of 30, 19 of 20 (RTL of d8e1fe2) | same on r13's RTL | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
+| Engine proof | proved | 2,529 points (RTL of d8e1fe2) | 2,530 points | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
 | Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 114,164 placed without taps, 128,763 at global route | 110,856 placed, 122,669 final | base plus 195 | `scripts/utilization.tcl` |
 | Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um | same; 1.025 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan |
 
