@@ -91,7 +91,11 @@ these:
 #. Slew, capacitance and then setup are repaired at ss on the spliced nets,
    with every other cell and net ``dont_touch``, in two rounds with margins
    of 0.3 and 0.15 ns, and the rows are legalized after each round with
-   every unchanged cell locked.
+   every unchanged cell locked. A base cell on a spliced net outside the
+   engines that repair resized gets its own size back before legalization,
+   so that placement outside the engines stays as it was. Repair's buffers
+   are renamed ``eco_repair_N`` under the module that holds them (or at the
+   top level).
 #. On a routed base the fillers are taken out first and the global route
    made again for the router's incremental mode. After legalization the
    nets whose pins changed or moved lose their wires and are routed again,
@@ -116,8 +120,10 @@ writes them with ``ECO_DIR=build/eco``
 with revision A's ``build/flow/results/sky130hd/vdec/base/6_final.odb``.
 Both paths, and the macro views in ``build/flow/views``, are taken inside
 the copy. Ports, pins, pin order, outline, clock tree and placement must be
-unchanged, except for the cells and flops that the splice copies in, whose
-names start with ``eco_`` under their module's path. At most 300 cells may
+unchanged, except for the cells that the ECO adds, whose names start with
+``eco_`` (under their module's path or at the top level), and its flops,
+which keep the names that synthesis of the patched RTL gives them
+(``level_rule_held`` in each engine, ``u_regs/u_control/level_rule``). At most 300 cells may
 be added or moved. ``make function-b`` refreshes the copy in
 ``build/revision_b/vdec``, keeping its ``build`` folder, and runs revision
 B's bench there. CI runs it too.

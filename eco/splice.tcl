@@ -12,6 +12,7 @@
 namespace eval vdec_eco {
   variable library sky130_fd_sc_hd__
   variable added {}
+  variable repair_index 0
   variable spares_used {}
   variable report {}
 
@@ -720,7 +721,8 @@ foreach inst $vdec_eco::added {
 # Setup is repaired at ss with every net that the splice left alone, and
 # every cell off the spliced nets, dont_touch, so that repair resizes and
 # buffers round the new cells. It may still resize the base cells on the
-# spliced nets, and the count below shows them.
+# spliced nets; inside the engines the count below shows them, and outside
+# them they are set back to their size.
 set flow_root [file normalize [file join [file dirname [info script]] .. flow]]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(VDEC_ECO_VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
@@ -772,8 +774,30 @@ proc repair_round {margin} {
   foreach object $untouched {
     $object setDoNotTouch 0
   }
+  # A base cell outside the engines keeps its size, since placement there
+  # stays as it was (a wider cell would move at legalization)
+  set restored 0
   foreach inst [$block getInsts] {
-    if { ![info exists vdec_eco::before([$inst getName])] && [lsearch -exact $vdec_eco::added $inst] < 0 } {
+    set name [$inst getName]
+    if { [string match {gen_engine*} $name] || ![info exists vdec_eco::before($name)] } {
+      continue
+    }
+    set master [lindex $vdec_eco::before($name) 0]
+    if { [[$inst getMaster] getName] ne $master } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  vdec_eco::note "repair at a margin of $margin ns: $restored base cells outside the engines set back to their size"
+  # Repair's buffers take the ECO's names, eco_repair_N under the module
+  # that repair put them in
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![info exists vdec_eco::before($name)] && [lsearch -exact $vdec_eco::added $inst] < 0 } {
+      if { ![string match eco_* [lindex [split $name /] end]] } {
+        set slash [string last / $name]
+        $inst rename "[string range $name 0 $slash]eco_repair_[incr vdec_eco::repair_index]"
+      }
       lappend vdec_eco::added $inst
     }
   }

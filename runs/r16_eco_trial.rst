@@ -157,6 +157,54 @@ splice points and gave these figures (same conditions as above):
 The same cells outside the engines changed as above. The base's global
 route has no wires, so this too stopped after legalization.
 
+Outside the engines, and the new cells' names
+----------------------------------------------
+
+The hole above came from the set of cells that repair may touch: every
+cell on a spliced net was free, including base cells outside the engines
+on ``LEVEL_RULE``'s trunk and on the register file's nets. Two changes
+(``eco/splice.tcl``), tried on the same copy of r15's ``5_1_grt.odb`` on
+one thread:
+
+* After each repair round, a base cell outside the engines whose size
+  repair changed gets its own size back before legalization, which then
+  leaves it where it was. Marking those cells ``dont_touch`` instead
+  stopped repair with ``RSZ-3006`` (no buffer can go in front of a
+  ``dont_touch`` load, ``gen_engine[2].u_engine/u_codeword/_3793_`` on
+  ``net653``), so the size is restored rather than frozen.
+* Repair's buffers were named by the repair tool (``rebuffer24686``,
+  ``wire24684``, ``load_slew24685`` and so on; 40 cells, most at the top
+  level), which the ``[frozen]`` exception list did not cover. They are now
+  renamed ``eco_repair_N`` under the module that holds them. The list also
+  names the new flops, which keep the names that synthesis of the patched
+  RTL gives them (``level_rule_held`` in each engine and
+  ``u_regs/u_control/level_rule``), as ``signoff help closing`` says that
+  ``clock_tree`` counts an added flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the change
+     - After it
+   * - Cells added / moved / removed (of at most 300)
+     - 195 / 77 / 0 (272)
+     - 196 / 73 / 0 (269)
+   * - Cells resized in place
+     - 39
+     - 36, all in the engines
+   * - Base cells outside the engines moved or resized
+     - 6 (as listed above)
+     - 0 (``scripts/eco_cells.tcl``); 7 and 4 set back after the two rounds
+   * - Loop slack, engine 0 / 1 / 2 / 3 (ns)
+     - 0.192 / 0.299 / 0.343 / 0.247
+     - 0.192 / 0.299 / 0.343 / 0.222
+   * - New cells not named ``eco_*``
+     - 40
+     - 0 besides the five flops (read from both databases)
+
+The splice, repair and legalization took 227 s on one thread.
+
 Not run or unchecked
 --------------------
 
