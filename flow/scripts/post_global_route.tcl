@@ -58,13 +58,19 @@ check_placement -verbose
 # antenna repair, so that its diodes and reroutes are in the wires measured.
 estimate_parasitics -global_routing
 lassign [clock_sinks] mean macro_pins
+# The incremental route after the first pass ended with congestion in run
+# r18 (613 delay stages added at once), and the stage stopped there. The
+# passes now route incrementally allowing congestion, and the whole design
+# is routed again after them, which stops the stage if overflow remains.
 foreach pass {1 2 3} {
   global_route -start_incremental
   vdec_balance::settle clk clk slow 0.12e-9 $mean
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -verbose
   estimate_parasitics -global_routing
 }
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_settled.rpt -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
 
 # A delay stage at the head of a long tree net leaves that net ending at a
 # small gate, which broke the antenna ratio on 17 clock nets of a trial, so
