@@ -865,7 +865,8 @@ if { $routed } {
     incr rerouted
   }
   vdec_eco::note "$rerouted nets to route again"
-  global_route -end_incremental -verbose
+  # -allow_congestion: see flow/scripts/eco.tcl (run r18)
+  global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
