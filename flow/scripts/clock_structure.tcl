@@ -177,6 +177,41 @@ namespace eval vdec_clock {
     return $count
   }
 
+  # One clock buffer below each leaf gate. The tree builder put two levels
+  # of clkbuf_16 under every leaf gate, even one of 8 registers (run r18),
+  # so that a gate's clock led its registers' by 0.6 to 1.3 ns and the
+  # gates' enables were the worst setup paths at global route. Here each
+  # leaf gate drives one buffer at the middle of its registers, sized by
+  # their count, and the tree builder builds only above the leaf gates. The
+  # gate then drives a short net and can stay small.
+  proc leaf_buffers {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach gate [$block getInsts] {
+      if { ![is_gate $gate] || [regexp {^u_branch_} [$gate getName]] } {
+        continue
+      }
+      set gated [[$gate findITerm GCLK] getNet]
+      set pins [loads $gated]
+      set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_leaf_buffer
+      set buffer [odb::dbInst_create $block [master [expr {[llength $pins] <= 12 ? "clkbuf_8" : "clkbuf_16"}]] $name]
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm X] connect $net
+      lassign [centroid $pins] x y
+      place $buffer $x $y
+      place $gate [expr {$x - 4000}] $y
+      $gate swapMaster [master sdlclkp_1]
+      incr count
+    }
+    utl::info FLW 966 "Leaf buffers: $count leaf gates drive one clock buffer each."
+  }
+
   # An SRAM clock pin that shares a leaf with registers moves to a copy of
   # the leaf gate beside the pin. Balancing stops at the leaf gates, so a
   # shared leaf cannot part the pin's own delay stages from its registers

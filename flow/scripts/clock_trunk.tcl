@@ -18,6 +18,7 @@ namespace eval vdec_trunk {
   variable repeater sky130_fd_sc_hd__clkbuf_16
   variable spacing 900000
   variable count 0
+  variable leaf_buffers 0
 
   proc master {name} {
     return [[ord::get_db] findMaster $name]
@@ -259,7 +260,9 @@ namespace eval vdec_trunk {
     foreach inst [[ord::get_db_block] getInsts] {
       set name [[$inst getMaster] getName]
       if { [string match *sdlclkp* $name] && ![regexp {^u_branch_} [$inst getName]] } {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        if { !$::vdec_trunk::leaf_buffers } {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
       } elseif { [regexp {^clk_trunk_.*_driver$} [$inst getName]] } {
         lappend nets [[$inst findITerm X] getNet]
       }
