@@ -70,11 +70,11 @@ from = ["u_core_reset_sync.stage2"]
 to = ["u_reg_bridge.u_core_ready.stage1", "u_reg_bridge.u_core_ready.stage2"]
 reason = "the synchronized core reset clears core_ready in the register domain at once, so that no acknowledge reaches reg_ack during a core reset, and core_ready is released through u_reg_bridge.u_core_ready"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "reg_rst_n"]
-reason = "with test_mode at 1 each port drives its domain's reset pins directly, bypassing the synchronizers, and the tester holds both resets inactive for the whole shift"
+# Shift mode: with test_mode at 1 each port drives its domain's reset pins
+# directly, bypassing the synchronizers, and the tester holds both resets
+# inactive for the whole shift (the shift SDC sets both constant). Sign-off
+# does not search the shift mode for crossings, and an entry for it matched
+# nothing and failed the crossings check (run r19), so it is not listed.
 
 [power]
 mode = "func"
