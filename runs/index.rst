@@ -250,6 +250,26 @@ table.
      - not routed
      - 
      - 3,537,586 incl. 9 macros
+   * - r18 ``make signoff`` on a fresh clone (closure run 2), ended by the machine's shutdown in the ECO stage
+     - 9329846, then 7459004 from global route
+     - detailed route and antenna repair (results lost)
+     - -0.863 (global route)
+     - -20.561 (global route)
+     - -0.047 (ff, global route)
+     - 0
+     - not read
+     - 
+     - 
+   * - r19 ``make signoff`` on a fresh clone (closure run 3, leaf buffers), SIGNOFF FAIL
+     - 572c883
+     - GDS, ``signoff run`` and own checks
+     - -0.144 (sign-off)
+     - -0.281 (sign-off)
+     - -0.013 (ff, sign-off)
+     - 0
+     - clean (sign-off drc, lvs)
+     - 119,747 final without taps
+     - 1,050,700 cells; die 7,599,893
 
 Records
 -------
@@ -271,3 +291,5 @@ Records
 * ``r16_eco_trial.rst``, the revision B ECO on copies of the clock-tree and global-route databases
 * ``r17_loop_slack.rst``, the adaptation loops' slack at placement since r13 and the trials on the placer's repair
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
+* ``r18_closure.rst``, the second closure run, ended before a final database
+* ``r19_closure.rst``, the third closure run (leaf buffers, commit 572c883), its sign-off verdict, and ``r19_route.png``

@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r13](runs/r13_route.png)
+![routed layout, run r19](runs/r19_route.png)
 
-The picture is the routed design of run r13: cells, and the wires on met3
+The picture is the routed design of run r19: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -29,51 +29,44 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, and every open item is listed below and in
 `signoff/pending`.
 
-Two runs give the figures. Run r13 (`runs/r13_clean_route.rst`, commit
-7c71058, the RTL before the clock restructure) is the last one with a whole
-`signoff run`, and its verdict was SIGNOFF FAIL. Run r15
-(`runs/r15_closure.rst`) is `make signoff` on a fresh clone of commit
-4a1df23, the first run of the two-depth clock gating through detailed
-routing. Its router finished with no violation after 32 passes, but the run was
-ended in the first antenna repair (75 violations left in its reroute)
-before it wrote a routed database, so its column gives global-route
-figures and it has no `signoff run`.
-Revision B's figures come from the patched RTL
-(`make function-b` and the checks named) and from the ECO trial r16
-(`runs/r16_eco_trial.rst`), which has not been routed.
+Revision A's figures come from run r19 (`runs/r19_closure.rst`): one whole
+`make signoff` on a fresh clone of commit 572c883, from an empty build
+folder, through GDS, `signoff run signoff/vdec.toml` and all eight own
+checks on the final database. Its verdict is SIGNOFF FAIL: the slack,
+clocks and electrical checks are open (below), and the crossings and
+antenna checks failed on two entries of the project's configuration
+that commit 315485d removes (a crossings-only run on r19 with it passes 9
+of 9). Every own check passed. Revision B's figures come from the patched
+RTL (`make function-b` and the checks named) and from the ECO trial r16
+(`runs/r16_eco_trial.rst`); revision B has not been made on a routed base.
 
-| Target | Limit | Revision A, run r15 | Revision A, run r13 (sign-off) | Revision B | Source |
-|---|---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | -0.808 ns at global route (47 endpoints) | -0.611 ns (48 endpoints) | not routed | `signoff run`, slack (r13); flow's reports and extraction (r15) |
-| Hold slack, ss / tt / ff | at least 0 ns | -0.839 (ss) / -0.564 ns (ff) at global route | -0.476 / -0.116 / -0.112 ns | not routed | as above |
-| Removal, func / shift at ss | at least 0 ns | not measured | -0.138 / -1.554 ns (shift now holds both resets constant, not yet measured on a routed run) | not routed | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 1.696 / 0.789 ns at global route | 1.244 / 0.577 ns | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss | plan 4.5 to 5 ns | 8.06 ns at global route | about 11 ns | as revision A | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | not measured | 372.9 ps (256 pins over) | not routed | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | not measured | 0.681 ns (3 of 226 port registers) | not routed | `signoff run`, clocks |
-| Slew at ss | at most 0.75 ns | not measured | 1,020 pins over, worst 2.581 ns | not routed | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | -0.30 to +0.20 ns at global route (loop registers alone, flow report); 1.47 to 2.09 ns placed with paths from `phase` and `dc_count` on the flow of b8791cf (run r17) | 0.822 ns (engine 1, from `dc_count`; FAIL; script of 5623b85) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16, scripts of 91d7d91) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | | 195 added, 77 moved (272) on a copy of r15's global route (run r16) | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after 32 passes | none after 28 passes | not routed | flow |
-| Antenna | no violation | 302 nets before the first repair on routed wires | 8 nets | not routed | `signoff run`, antenna (r13); flow (r15) |
-| DRC, LVS | clean | not run | clean | not run | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | not run | 0.21% VDD, 0.23% VSS | not run | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of full load | 6.9% on placement estimates (run r14's trial tree, netlist of c6d390b, flow of c7e2fe7) | 8.5% | not run | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 (RTL of d8e1fe2) | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% / 99.8%; 27 of 30, 19 of 20 (RTL of d8e1fe2) | same on r13's RTL | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
-| Engine proof | proved | 2,529 points (RTL of d8e1fe2) | 2,530 points | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 114,164 placed without taps, 128,763 at global route | 110,856 placed, 122,669 final | base plus 195 | `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um | same; 1.025 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan |
+| Target | Limit | Revision A, run r19 | Revision B | Source |
+|---|---|---|---|---|
+| Setup slack, func, ss | at least 0 ns | -0.144 ns (2 of 33,119 endpoints, clock-gating checks of the dequantizer's leaf gates); tt +3.342, ff +4.276; shift passes | not routed | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | -0.002 (2 endpoints) / +0.021 / -0.013 ns (1 endpoint), both modes | not routed | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | +0.239 / +0.111 / +0.062 ns; recovery +5.871 ns at ss | not routed | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.699 / 0.332 ns (SRAM clock pins included) | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 6.952 / 2.713 ns | as revision A | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 231.2 ps (7,379 of 15,426 pins over) | not routed | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.406 ns (0 of 226 port registers over) | not routed | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 169 pins over, worst 1.587 ns; 1 pin over its capacitance (238.8 against 227.1 fF) | not routed | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.265 ns (engine 1, from `phase`) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16, scripts of 91d7d91) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Cells added or moved by the ECO | at most 300 | | 195 added, 77 moved (272) on a copy of r15's global route (run r16) | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none after the ECO stage's route (16 left after the first route's 32 passes) | not routed | flow |
+| Antenna | no violation | 0 nets | not routed | `signoff run`, antenna |
+| DRC, LVS | clean | clean | not run | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | 0.213% VDD, 0.226% VSS | not run | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 141.9 mW | not run | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 6.9% (4.610 of 66.729 mW) | not run | `scripts/idle_power.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
+| Engine proof | proved | pass | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | not run | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,844 placed and 119,747 final without taps | base plus 195 | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.051 mm2 of cells, 2.467 mm2 of macros, 48.1% utilization | same outline | floorplan, `scripts/utilization.tcl` |
 
-The r15 column gives global-route or detailed-route figures where the run
-got that far, each named in `runs/r15_closure.rst`. The clock trials on
-r15's databases (`runs/r15_clock_routed.rst`) took the spread at global
-route from 1.696 to 0.870 ns at ss by balancing on the router's estimates,
-and to 0.639 ns (0.308 ns at ff) by regrouping the spine's east half and
-giving SRAM clock pins leaves of their own. Both are in the flow now, but
-no whole run has been made with them, and the second cost setup at ss
-(-0.894 ns at global route against -0.506 ns) through a trunk leg and a
-data net that the router took round the south macro row.
+The earlier runs (r13, the last whole sign-off before the clock
+restructure, and r15 and r18, which did not finish) are in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -99,10 +92,10 @@ Closed:
   simulation of the synthesized netlist and of the netlist after the tree.
 - Constraints for func and shift (shift holds both resets constant), the
   flow from synthesis to GDS with scan, and `make signoff` reaching a
-  verdict from a clean clone (runs r09 and r13).
+  verdict from a clean clone (runs r09, r13 and r19).
 - The core clock gated at two fixed depths, with an own trunk and branch
-  gates in the RTL (run r14). On r15 the router finished clean after 32
-  passes.
+  gates in the RTL (run r14), and one clock buffer below each leaf gate
+  (run r19).
 - Revision B: `eco/level_rule.patch`, the ECO script (`make eco`) that
   splices the rule into a copy of the routed base with unchanged cells
   locked, the cell count check (`scripts/eco_cells.tcl`, at most 300 added
@@ -127,37 +120,39 @@ Closed:
   placement in it reproduces run r17's loops (1.803 to 2.207 ns) and worst
   setup (+0.962 ns) at 6 threads. Later commits change documents only.
 
+- Run r19 (`runs/r19_closure.rst`): `make signoff` from a clean clone of
+  commit 572c883 reached GDS, `signoff run` and every own check. Clock
+  spread (0.699 ns), removal, port skew, antennas, DRC, LVS, IR drop, the
+  loop reserve (1.265 ns), idle power (6.9%), scan shift and the reset
+  check pass there. Each leaf gate drives one clock buffer at its
+  registers (commit 572c883), which took global-route setup from -0.863
+  (r18) to -0.254 ns and the tree from 5,736 buffers and 3,446 delay
+  stages to 2,105 buffers and 2,053 delay stages.
+
 Open:
 
-- Revision A is not signed off. Run r15 routed clean in four hours but
-  was ended in the first antenna repair, with no routed database, no
-  `signoff run` and no own checks on a final database.
-- The clock on routed wires. On r15's global route the core spread is
-  1.696 ns at ss. The causes are measured (`runs/r15_clock_routed.rst`):
-  one branch net of the spine's east half routed 2,801 um round the north
-  macro row, and the always-enabled branch's long nets on met4. The two
-  fixes now in the flow reach 0.639 ns at global route on a trial, with
-  setup at ss worse (-0.894 ns), and have not been routed.
-- The mean insertion delay is about 7.3 to 8.1 ns at ss, against the
-  plan's 4.5 to 5 ns.
-- The adaptation loops. On r15 they lost about 1 ns at placement against
-  r13 (0.91 to 1.35 ns, and -0.30 to +0.20 ns at global route), because
-  the placer's own repair buffers on nets leaving an engine were pushed out
-  of the engine regions. The flow now keeps none of those buffers and
-  builds trees for nets of more than 64 loads after global placement; a
-  placement trial from r15's floorplan gives 1.80 to 2.21 ns for the loop
-  registers and 1.47 to 2.09 ns with the paths from `phase` and `dc_count`
-  (`runs/r17_loop_slack.rst`). Not yet routed; on r13's loss from
-  placement to routing, engine 1 would end near 0.8 ns, below the 0.9 ns
-  reserve, and revision B's loop after the ECO would miss.
-- Setup and hold on routed wires, removal, clock-pin slew, port skew, slew
-  and antennas on the new tree, and the whole `signoff run`, are to be
-  measured on a finished run.
-- Revision B is not routed: the ECO has run on placed and global-routed
-  copies only, its routed path was tried as far as the router on r13's
-  database, and `signoff run signoff/vdec_eco.toml` has not been run whole.
-  `signoff/pending` has no `vdec_eco` rows yet, so such a run fails on the
-  same open items as revision A.
+- Revision A is not signed off. Run r19's `signoff run` is SIGNOFF FAIL
+  with three open checks (`signoff/pending`):
+  - clock-pin slew at tt, 231 ps against 150 ps at 7,379 pins. Cause: one
+    leaf buffer drives each leaf's registers, up to 32; the fix is to part
+    a leaf's registers into groups that one buffer drives within the limit,
+    which needs a run from the tree stage;
+  - setup at ss, -0.144 ns at 2 clock-gating checks of the dequantizer,
+    and hold, at most 13 ps at 3 endpoints; the flow's extraction after its
+    ECO stage gave +0.062 / +0.001 ns, so sign-off's parasitics need a
+    margin in the routed-database ECO;
+  - 169 slew pins (worst 1.587 ns) and one capacitance pin at ss.
+  The crossings and antenna failures of r19 were configuration entries,
+  removed in commit 315485d; a whole `signoff run` with that commit has not
+  been made.
+- The mean insertion delay is 6.95 ns at ss, against the plan's 4.5 to 5 ns.
+- Revision B is not made on a routed base: the ECO has run on placed and
+  global-routed copies only (r16), and `signoff run signoff/vdec_eco.toml`
+  has not been run whole. `signoff/pending` has no `vdec_eco` rows yet, so
+  such a run fails on the same open items as revision A. Its loop reserve
+  after a real ECO is not measured.
+- The hand-off views have not been written from r19's database, and
+  `doc/integration.rst` still gives the figures of r13.
 - Release 1.0 has not been made.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
@@ -165,7 +160,10 @@ Open:
   This is an assumption, not a check miss, so it is not in
   `signoff/pending`.
 - Mutation survivors that no functional test can catch are listed in
-  `doc/verification.rst`.
+  `doc/verification.rst`; r19's sign-off run lists four survivors as notes
+  (a branch gate's enable stuck at 1, a constant bit in the IDCT output's
+  free count, a codeword length bound, the column pass's low_pending
+  without reset).
 
 ## Layout of the repository
 
@@ -191,7 +189,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 5 h (run r13: 3 h 45 min to GDS on 12 threads, of which 2 h 43 min in detailed routing, then 81 minutes for the checks on 6). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
+| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 4 h (run r19: 3 h 10 min to GDS on 14 threads, of which 2 h 27 min in detailed routing, then about 50 minutes for the checks on 8). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
