@@ -216,7 +216,11 @@ power, and gave cases 17 to 21.
        when the always-enabled leaves are left out). The skew script on the
        tree of run r14 with placement estimates: 0.372 ns at ss, 0.197 ns at
        ff. On global-route estimates the spread grew to about 1.1 ns at ss.
-       Not run on a routed, extracted database yet.
+       Since run r19 each leaf gate drives one clock buffer at its
+       registers, so the gate's own load is that buffer alone; on r19's
+       routed, extracted database the skew script gives 0.699 ns at ss and
+       0.332 ns at ff (PASS). The leaf buffers of up to 32 registers leave
+       sign-off's clock-pin slew at tt at 231 ps against 150 ps (open).
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -232,7 +236,7 @@ power, and gave cases 17 to 21.
        behind a closed branch gate (it fails in every run when the north
        branch loses the dispatcher's busy term). The idle power script on
        the tree of run r14 with placement estimates: 6.9% (5.250 of 75.821
-       mW). Not run on a final database yet.
+       mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS).
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -241,7 +245,9 @@ power, and gave cases 17 to 21.
      - The tester holds both resets inactive for the whole shift, so the
        shift mode's constraints set ``rst_n`` and ``reg_rst_n`` constant.
      - Sign-off slack in shift mode, and the scan shift simulation, which
-       holds both resets high. Not run with the new constraints yet.
+       holds both resets high. Run r19: sign-off times no removal path in
+       shift (both resets constant), and the scan shift simulation passes
+       on the final database.
    * - 20
      - Scan steps between branches can miss hold. With 0.7 ns of skew,
        about 0.35 ns of variation on the unshared tree and 50 ps of
@@ -254,7 +260,11 @@ power, and gave cases 17 to 21.
        than they need to.
      - Sign-off hold in shift at every corner, and the scan shift
        simulation (PASS on the netlist of run r14 after the tree, 2,047
-       bits through each chain). Sign-off hold not run on the new tree yet.
+       bits through each chain). Run r19: the scan shift simulation passes
+       on the final database; sign-off hold in shift misses at ff by
+       0.013 ns at one scan step, u_regs/slices[18] into the quantization
+       matrix's scan data (open), and by 0.002 ns at ss at two macro write
+       masks.
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'
@@ -263,4 +273,4 @@ power, and gave cases 17 to 21.
      - None. Port budgets count from the registers' mean clock arrival, so
        only the spread of the port registers matters, which sign-off's port
        skew item holds to 0.5 ns.
-     - Sign-off's port skew item.
+     - Sign-off's port skew item: 0.406 ns at ss on run r19 (PASS).

@@ -11,6 +11,14 @@ builder put two levels of ``clkbuf_16`` and delay stages under every leaf
 gate, so the gates' clocks led their registers' by 1.0 to 1.3 ns and the
 gates' enables were the worst setup paths at global route (-0.863 ns).
 
+The change was judged first on trial t1, from r18's placed database (the
+tree on 1 thread, global route on 6): tree setup +0.186 ns; at global
+route setup -0.552 ns (94 endpoints) against r18's -0.863, hold -0.053 ns
+at ff, routing demand 781,018 against 836,555, no overflow, and 294 tree
+buffers, 1,841 leaf buffers and 1,652 delay stages against r18's 5,736
+buffers and 3,446 delay stages. Its databases were lost with r18's
+machine; its clock spread and idle power were not read.
+
 Verdict: SIGNOFF FAIL. The own checks all pass on the final database.
 
 Stages
