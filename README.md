@@ -118,7 +118,9 @@ Closed:
 - CI (`.ci/run`, which calls `make test`) from a clean clone of commit
   4561550 with an empty HOME passed 9 of 9 steps in 35 minutes; the
   placement in it reproduces run r17's loops (1.803 to 2.207 ns) and worst
-  setup (+0.962 ns) at 6 threads. Later commits change documents only.
+  setup (+0.962 ns) at 6 threads. Later commits change the flow from the
+  tree stage on, the ECO scripts, the sign-off crossings entries and
+  documents; CI has not been run on them here.
 
 - Run r19 (`runs/r19_closure.rst`): `make signoff` from a clean clone of
   commit 572c883 reached GDS, `signoff run` and every own check. Clock
