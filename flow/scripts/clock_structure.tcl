@@ -177,39 +177,64 @@ namespace eval vdec_clock {
     return $count
   }
 
-  # One clock buffer below each leaf gate. The tree builder put two levels
-  # of clkbuf_16 under every leaf gate, even one of 8 registers (run r18),
-  # so that a gate's clock led its registers' by 0.6 to 1.3 ns and the
-  # gates' enables were the worst setup paths at global route. Here each
-  # leaf gate drives one buffer at the middle of its registers, sized by
-  # their count, and the tree builder builds only above the leaf gates. The
-  # gate then drives a short net and can stay small.
+  # Clock buffers below each leaf gate. The tree builder put two levels of
+  # clkbuf_16 under every leaf gate, even one of 8 registers (run r18), so
+  # that a gate's clock led its registers' by 0.6 to 1.3 ns and the gates'
+  # enables were the worst setup paths at global route. Here each leaf gate
+  # drives its own buffers, and the tree builder builds only above the leaf
+  # gates. With one buffer for a whole leaf of up to 32 registers spread
+  # over the leaf, clock-pin slew at tt reached 231 ps against 150, at 7,379
+  # of 15,426 pins (run r19). So a leaf's registers are parted by location
+  # into groups of at most leaf_buffer_size pins within leaf_buffer_extent,
+  # each driven by a buffer at its centre, and the gate, at the centre of
+  # its buffers, is sized by their count.
+  variable leaf_buffer_size 16
+  variable leaf_buffer_extent 160000
+
   proc leaf_buffers {} {
+    variable leaf_extent
+    variable leaf_buffer_size
+    variable leaf_buffer_extent
     set block [ord::get_db_block]
     set count 0
+    set buffers 0
+    set saved_extent $leaf_extent
+    set leaf_extent $leaf_buffer_extent
     foreach gate [$block getInsts] {
       if { ![is_gate $gate] || [regexp {^u_branch_} [$gate getName]] } {
         continue
       }
       set gated [[$gate findITerm GCLK] getNet]
-      set pins [loads $gated]
-      set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_leaf_buffer
-      set buffer [odb::dbInst_create $block [master [expr {[llength $pins] <= 12 ? "clkbuf_8" : "clkbuf_16"}]] $name]
-      set net [odb::dbNet_create $block ${name}_clock]
-      $net setSigType CLOCK
-      foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
+      set groups [bisect [loads $gated] $leaf_buffer_size]
+      set stem [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_leaf_buffer
+      set index 0
+      set sx 0
+      set sy 0
+      foreach group $groups {
+        set name $stem[expr {$index == 0 ? "" : $index + 1}]
+        incr index
+        set buffer [odb::dbInst_create $block [master [expr {[llength $group] <= 8 ? "clkbuf_8" : "clkbuf_16"}]] $name]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        foreach pin $group {
+          $pin disconnect
+          $pin connect $net
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $net
+        lassign [centroid $group] x y
+        place $buffer $x $y
+        incr sx $x
+        incr sy $y
       }
-      [$buffer findITerm A] connect $gated
-      [$buffer findITerm X] connect $net
-      lassign [centroid $pins] x y
-      place $buffer $x $y
-      place $gate [expr {$x - 4000}] $y
-      $gate swapMaster [master sdlclkp_1]
+      set n [llength $groups]
+      place $gate [expr {$sx / $n - ($n == 1 ? 4000 : 0)}] [expr {$sy / $n}]
+      $gate swapMaster [master [expr {$n == 1 ? "sdlclkp_1" : ($n == 2 ? "sdlclkp_2" : "sdlclkp_4")}]]
       incr count
+      incr buffers $n
     }
-    utl::info FLW 966 "Leaf buffers: $count leaf gates drive one clock buffer each."
+    set leaf_extent $saved_extent
+    utl::info FLW 966 "Leaf buffers: $count leaf gates drive $buffers clock buffers."
   }
 
   # An SRAM clock pin that shares a leaf with registers moves to a copy of

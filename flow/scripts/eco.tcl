@@ -14,19 +14,39 @@ namespace eval vdec_eco {
   variable spef_index 0
   variable scripts [file dirname [file normalize [info script]]]
 
-  # Parasitics of the routed wires, for both corners, extracted from a
-  # saved copy of the database in a session of its own (flow/scripts/extract.tcl)
+  # Parasitics of the routed wires, extracted from a saved copy of the
+  # database in sessions of their own (flow/scripts/extract.tcl): the slow
+  # corner with the kit's maximum rules and the fast corner with its
+  # minimum rules, as sign-off extracts them. With the platform's nominal
+  # rules for both, this stage read +0.062 ns of setup at ss where
+  # sign-off read -0.144 ns on the same database (run r19).
   proc extract {} {
     variable spef_index
     variable scripts
     incr spef_index
     set odb $::env(RESULTS_DIR)/5_2_eco_extract_$spef_index.odb
-    set spef $::env(RESULTS_DIR)/5_2_eco_$spef_index.spef
     write_db $odb
-    exec env VDEC_EXTRACT_ODB=$odb VDEC_EXTRACT_SPEF=$spef \
-      $::env(OPENROAD_EXE) -no_splash -exit -threads [thread_count] [file join $scripts extract.tcl] >@ stdout 2>@ stderr
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    set threads [expr {max(1, [thread_count] / 2)}]
+    set commands {}
+    set outputs {}
+    foreach {corner extreme} {slow max fast min} {
+      set spef $::env(RESULTS_DIR)/5_2_eco_${spef_index}_$corner.spef
+      set log $::env(RESULTS_DIR)/5_2_eco_${spef_index}_$corner.log
+      lappend outputs $corner $spef $log
+      lappend commands "env VDEC_EXTRACT_ODB=$odb VDEC_EXTRACT_SPEF=$spef\
+ VDEC_EXTRACT_RULES=$rules.$extreme.calibre $::env(OPENROAD_EXE) -no_splash -exit\
+ -threads $threads [file join $scripts extract.tcl] > $log 2>&1 &"
+    }
+    # Both corners side by side; wait returns when both have ended
+    exec bash -c "[join $commands "\n"]\nwait"
     file delete $odb
-    read_spef $spef
+    foreach {corner spef log} $outputs {
+      if { ![file exists $spef] || [file size $spef] == 0 } {
+        utl::error FLW 944 "ECO: extraction for the $corner corner wrote no SPEF; see $log"
+      }
+      read_spef -corner $corner $spef
+    }
   }
 
   # What a net's routing depends on: its pins' cells, masters and places
@@ -40,6 +60,33 @@ namespace eval vdec_eco {
       lappend pins [$bterm getName]
     }
     return [lsort $pins]
+  }
+
+  # Nets with a pin over a tightened slew limit or a driver over a
+  # tightened capacitance limit, at ss on the extracted wires. The limits
+  # are those of the SDC (0.75 ns, and the cells' own capacitance limits)
+  # less the flow's margins, so that the reroute of the repaired nets does
+  # not leave them over the bar.
+  proc electrical_nets {} {
+    set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+    set_max_transition $slew_limit [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+      if { ![string match "*VIOLATED*" $line] } {
+        continue
+      }
+      set pin [get_pins -quiet [lindex $line 0]]
+      if { $pin eq "" } {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set nets [$net getName] $net
+    }
+    set_max_transition 0.75 [current_design]
+    return [dict values $nets]
   }
 
   proc signal_nets {} {
@@ -97,9 +144,34 @@ if { [info exists ::env(VDEC_ECO_BALANCE)] && $::env(VDEC_ECO_BALANCE) } {
   utl::info FLW 941 "ECO: $vdec_balance::added clock delay stages"
 }
 
-# Setup with the flow's margin, then hold. Slew and capacitance were
-# repaired after the tree with a margin; repair_design on global-route
-# estimates visits every net and took about 600 nets a minute here.
+# Slew and capacitance on the extracted wires. Sign-off counted 169 pins
+# over the slew limit and one over its capacitance limit at ss after this
+# stage (run r19), where repair had run only on placement estimates.
+# repair_design on global-route estimates visits every net and took about
+# 600 nets a minute here, so it works only on the nets found over the
+# limits less the flow's margins, with every other net dont_touch for the
+# call.
+set electrical [vdec_eco::electrical_nets]
+set held {}
+array set wanted {}
+foreach net $electrical {
+  set wanted([$net getName]) 1
+}
+foreach net [vdec_eco::signal_nets] {
+  if { ![info exists wanted([$net getName])] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+utl::info FLW 945 "ECO: [llength $electrical] nets over the slew or capacitance limit less the margins"
+if { [llength $electrical] > 0 } {
+  repair_design_helper
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Setup with the flow's margin, then hold
 repair_timing_helper -setup -max_iterations 300
 repair_timing_helper -hold
 
