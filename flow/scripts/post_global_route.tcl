@@ -12,6 +12,25 @@ source $::env(VDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# Setup and hold on the router's estimates, before the detailed route. The
+# tree's repair works on placement estimates, which read a long data net
+# of the IDCT column pass (six wire buffers over 650 um) 2 ns faster than
+# the router's wires did (a trial of run r20: +0.36 ns on placement
+# estimates, -1.73 ns at global route, 11 endpoints). In run r19 the slack
+# at global route and after the detailed route differed by 35 ps, so the
+# repair is made here, on the few endpoints that miss, with the flow's
+# margins, and routed incrementally. Repair runs first in this stage: after
+# the SRAM pins' padding and the balancing below, which edit the netlist
+# through the database, repair_timing stopped with EST-0104 (inconsistent
+# parasitics state), outside the router's incremental mode as well as in it.
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+
 # Registers' mean arrival of clk at ss, and the SRAM clock pins
 proc clock_sinks {} {
   set registers {}
@@ -69,24 +88,6 @@ foreach pass {1 2 3} {
   global_route -end_incremental -allow_congestion -verbose
   estimate_parasitics -global_routing
 }
-# Setup and hold on the router's estimates, before the detailed route. The
-# tree's repair works on placement estimates, which read a long data net
-# of the IDCT column pass (six wire buffers over 650 um) 2 ns faster than
-# the router's wires did (a trial of run r20: +0.36 ns on placement
-# estimates, -1.73 ns at global route, 11 endpoints). In run r19 the slack
-# at global route and after the detailed route differed by 35 ps, so the
-# repair is made here, on the few endpoints that miss, with the flow's
-# margins, and routed incrementally. Repair runs outside the router's
-# incremental mode, as the flow's own repair at this stage does: inside it,
-# repair_timing stopped with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -global_routing
-repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -verbose
-estimate_parasitics -global_routing
-
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_settled.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 
