@@ -263,6 +263,14 @@ leaf gate:
   to 10 sinks, sdlclkp_2 up to 20, sdlclkp_4 above). The north, south and
   spine branches are each split into a west and an east half, and the seven
   branch gates stand together at the middle of the spine.
+* Below each leaf gate, its registers are parted by location into groups
+  of at most 16 within 160 um (width and height together), and each group
+  gets its own clock buffer at its centre (clkbuf_8 up to 8 registers,
+  clkbuf_16 above). The gate stands at the centre of its buffers and is
+  sized by their count (sdlclkp_1 for one, sdlclkp_2 for two, sdlclkp_4
+  above). The tree builder builds only above the leaf gates. With one
+  buffer for a whole leaf of up to 32 registers, clock-pin slew at tt
+  reached 231 ps against 150 (run r19).
 
 The trunk is our own (``flow/scripts/clock_trunk.tcl``): a clkbuf_16 beside
 the port, repeaters 900 um apart along the spine to its middle, a shared
