@@ -270,6 +270,26 @@ table.
      - clean (sign-off drc, lvs)
      - 119,747 final without taps
      - 1,050,700 cells; die 7,599,893
+   * - r20 trial, a clock buffer per group of at most 16 registers, on r20's placement
+     - e63ad08 (content), separate folder
+     - tree and global route
+     - -1.735 (global route, no repair there); +0.201 after the tree
+     - -8.811
+     - -0.225 (ff, global route)
+     - 0
+     - not routed
+     - 
+     - 
+   * - r20 ``make signoff`` on a fresh clone (closure run 4, buffer groups, repair at global route, ECO on max/min extraction), SIGNOFF FAIL
+     - 8893950 (cloned at e63ad08, brought to 8893950 before global route; see the record)
+     - GDS, ``signoff run`` and own checks
+     - -0.065 (sign-off)
+     - -0.065 (sign-off)
+     - -0.0075 (ff, sign-off)
+     - 0
+     - clean (sign-off drc, lvs); 2 antenna nets
+     - 124,911 final without taps
+     - 1,111,800 cells; die 7,599,893
 
 Records
 -------
@@ -293,3 +313,4 @@ Records
 * ``rtl_freeze.rst``, the frozen RTL and the outline that it fixes
 * ``r18_closure.rst``, the second closure run, ended before a final database
 * ``r19_closure.rst``, the third closure run (leaf buffers, commit 572c883), its sign-off verdict, and ``r19_route.png``
+* ``r20_closure.rst``, the fourth closure run (a clock buffer per group of registers, commit 8893950), its trials, its sign-off verdict, and ``r20_route.png``
