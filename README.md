@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r19](runs/r19_route.png)
+![routed layout, run r20](runs/r20_route.png)
 
-The picture is the routed design of run r19: cells, and the wires on met3
+The picture is the routed design of run r20: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -29,44 +29,45 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, and every open item is listed below and in
 `signoff/pending`.
 
-Revision A's figures come from run r19 (`runs/r19_closure.rst`): one whole
-`make signoff` on a fresh clone of commit 572c883, from an empty build
-folder, through GDS, `signoff run signoff/vdec.toml` and all eight own
-checks on the final database. Its verdict is SIGNOFF FAIL: the slack,
-clocks and electrical checks are open (below), and the crossings and
-antenna checks failed on two entries of the project's configuration
-that commit 315485d removes (a crossings-only run on r19 with it passes 9
-of 9). Every own check passed. Revision B's figures come from the patched
-RTL (`make function-b` and the checks named) and from the ECO trial r16
-(`runs/r16_eco_trial.rst`); revision B has not been made on a routed base.
+Revision A's figures come from run r20 (`runs/r20_closure.rst`): one whole
+`make signoff` on a fresh clone, from an empty build folder, through GDS,
+`signoff run signoff/vdec.toml` and all eight own checks on the final
+database, on the content of commit 8893950 (the clone was made at e63ad08
+and brought to 8893950 before its global-route stage, the only stage that
+the two commits differ in). Its verdict is SIGNOFF FAIL: slack and
+electrical are open, two nets break an antenna rule, and the clocks check
+failed only on its pending row, which commit 0d5e30a removes since every
+clocks item passed. Two own checks fail: the clock spread and the loop
+reserve. REVB_SUMMARY_PLACEHOLDER
 
-| Target | Limit | Revision A, run r19 | Revision B | Source |
+| Target | Limit | Revision A, run r20 | Revision B | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | -0.144 ns (2 of 33,119 endpoints, clock-gating checks of the dequantizer's leaf gates); tt +3.342, ff +4.276; shift passes | not routed | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | -0.002 (2 endpoints) / +0.021 / -0.013 ns (1 endpoint), both modes | not routed | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | +0.239 / +0.111 / +0.062 ns; recovery +5.871 ns at ss | not routed | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.699 / 0.332 ns (SRAM clock pins included) | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 6.952 / 2.713 ns | as revision A | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 231.2 ps (7,379 of 15,426 pins over) | not routed | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.406 ns (0 of 226 port registers over) | not routed | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | 169 pins over, worst 1.587 ns; 1 pin over its capacitance (238.8 against 227.1 fF) | not routed | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.265 ns (engine 1, from `phase`) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16, scripts of 91d7d91) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | 195 added, 77 moved (272) on a copy of r15's global route (run r16) | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after the ECO stage's route (16 left after the first route's 32 passes) | not routed | flow |
-| Antenna | no violation | 0 nets | not routed | `signoff run`, antenna |
-| DRC, LVS | clean | clean | not run | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | 0.213% VDD, 0.226% VSS | not run | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 141.9 mW | not run | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | 6.9% (4.610 of 66.729 mW) | not run | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
-| Engine proof | proved | pass | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
-| Scan shift, reset check | pass | 2,047 bits through every chain; pass | not run | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,844 placed and 119,747 final without taps | base plus 195 | `signoff run`, size; `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.051 mm2 of cells, 2.467 mm2 of macros, 48.1% utilization | same outline | floorplan, `scripts/utilization.tcl` |
+| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | REVB_SETUP | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | REVB_HOLD | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | REVB_REMOVAL | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | REVB_SKEW | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | REVB_CLKSLEW | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | REVB_PORTSKEW | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | REVB_SLEW | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | REVB_LOOP | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Cells added or moved by the ECO | at most 300 | | REVB_CELLS | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | REVB_ROUTE | flow |
+| Antenna | no violation | 2 nets over the ratio (met3 and met5) | REVB_ANTENNA | `signoff run`, antenna |
+| DRC, LVS | clean | clean | REVB_DRC | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | REVB_IR | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 145.9 mW | REVB_POWER | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | REVB_IDLE | `scripts/idle_power.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | REVB_TPUT | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | REVB_BENCH | `signoff run`, function |
+| Engine proof | proved | pass | REVB_ENGINE | `scripts/engine_equiv.sh` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | REVB_SCAN | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | REVB_SIZE | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.112 mm2 of cells, 2.467 mm2 of macros, 48.9% utilization | same outline | floorplan, `scripts/utilization.tcl` |
 
 The earlier runs (r13, the last whole sign-off before the clock
-restructure, and r15 and r18, which did not finish) are in `runs/index.rst`.
+restructure, r19, with one clock buffer per leaf gate, and r15 and r18,
+which did not finish) are in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -115,45 +116,47 @@ Closed:
   database that lowers the reserve from 1.263 to 0.822 ns, so r13's pass
   was not a pass.
 
-- CI (`.ci/run`, which calls `make test`) from a clean clone of commit
-  4561550 with an empty HOME passed 9 of 9 steps in 35 minutes; the
-  placement in it reproduces run r17's loops (1.803 to 2.207 ns) and worst
-  setup (+0.962 ns) at 6 threads. Later commits change the flow from the
-  tree stage on, the ECO scripts, the sign-off crossings entries and
-  documents; CI has not been run on them here.
+- CI (`.ci/run`, which calls `make test`) on a clean checkout of commit
+  c1aae98 passed, in 15 minutes. Its placement reproduces run r17's loops
+  (1.803 to 2.207 ns) and worst setup (+0.962 ns) at 6 threads, as run r20
+  did at 14. Later commits change the flow from the tree stage on, the
+  `signoff` targets of the Makefile, signoff/pending and documents; `make
+  test` runs none of those stages and targets.
 
-- Run r19 (`runs/r19_closure.rst`): `make signoff` from a clean clone of
-  commit 572c883 reached GDS, `signoff run` and every own check. Clock
-  spread (0.699 ns), removal, port skew, antennas, DRC, LVS, IR drop, the
-  loop reserve (1.265 ns), idle power (6.9%), scan shift and the reset
-  check pass there. Each leaf gate drives one clock buffer at its
-  registers (commit 572c883), which took global-route setup from -0.863
-  (r18) to -0.254 ns and the tree from 5,736 buffers and 3,446 delay
-  stages to 2,105 buffers and 2,053 delay stages.
+- Run r20 (`runs/r20_closure.rst`): `make signoff` from a clean clone
+  reached GDS, `signoff run` and every own check. Each leaf gate now drives
+  one clock buffer per group of at most 16 registers (commit e63ad08),
+  which took clock-pin slew at tt from 231 ps at 7,379 pins (r19) to
+  104 ps with none over; setup and hold are repaired on the global
+  router's estimates (+0.020 ns at global route, against -1.735 ns without
+  it on the same placement); the routed-database ECO extracts with the
+  kit's max and min rules, and its slack (-0.067 ns) now agrees with
+  sign-off's (-0.065 ns) where r19's stage read 0.2 ns too high. Removal,
+  port skew (0.273 ns), hold at ss and tt, DRC, LVS, IR drop, idle power
+  (6.7%), scan shift and the reset check pass.
+- `make signoff` builds both revisions: revision A and its checks, then
+  revision B by `make eco` on A's final database, with `signoff run
+  signoff/vdec_eco.toml` and every own check in a patched copy
+  (`make signoff-b`).
 
 Open:
 
-- Revision A is not signed off. Run r19's `signoff run` is SIGNOFF FAIL
-  with three open checks (`signoff/pending`):
-  - clock-pin slew at tt, 231 ps against 150 ps at 7,379 pins. Cause: one
-    leaf buffer drives each leaf's registers, up to 32; the fix is to part
-    a leaf's registers into groups that one buffer drives within the limit,
-    which needs a run from the tree stage;
-  - setup at ss, -0.144 ns at 2 clock-gating checks of the dequantizer,
-    and hold, at most 13 ps at 3 endpoints; the flow's extraction after its
-    ECO stage gave +0.062 / +0.001 ns, so sign-off's parasitics need a
-    margin in the routed-database ECO;
-  - 169 slew pins (worst 1.587 ns) and one capacitance pin at ss.
-  The crossings and antenna failures of r19 were configuration entries,
-  removed in commit 315485d; a whole `signoff run` with that commit has not
-  been made.
-- The mean insertion delay is 6.95 ns at ss, against the plan's 4.5 to 5 ns.
-- Revision B is not made on a routed base: the ECO has run on placed and
-  global-routed copies only (r16), and `signoff run signoff/vdec_eco.toml`
-  has not been run whole. `signoff/pending` has no `vdec_eco` rows yet, so
-  such a run fails on the same open items as revision A. Its loop reserve
-  after a real ECO is not measured.
-- The hand-off views have not been written from r19's database, and
+- Revision A is not signed off. Run r20's `signoff run` is SIGNOFF FAIL
+  (`signoff/pending`, with causes in `runs/r20_closure.rst`):
+  - setup at ss, -0.065 ns at one clock-gating check of the dequantizer's
+    leaf gate, which the ECO stage's repair could not mend;
+  - hold at ff, -0.0075 ns at one endpoint, from the `scan_in[3]` port;
+  - 48 slew pins at ss, worst the `scan_out[6]` port at 0.860 ns;
+  - 2 nets over the antenna ratio after the ECO stage's three rounds of
+    repair.
+- Own checks that fail on r20: the clock spread at ss, 0.825 ns against
+  0.7 (20 early registers of the IDCT row pass at 6.58 ns, 20 late ones at
+  7.3 to 7.4 ns, the rest between 6.7 and 7.3), and the loop reserve,
+  0.822 ns against 0.9 in engine 0, whose loop the placement left at
+  1.803 ns (2.046 ns in r19).
+- The mean insertion delay is 7.05 ns at ss, against the plan's 4.5 to 5 ns.
+REVB_OPEN_PLACEHOLDER
+- The hand-off views have not been written from r20's database, and
   `doc/integration.rst` still gives the figures of r13.
 - Release 1.0 has not been made.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
@@ -162,7 +165,7 @@ Open:
   This is an assumption, not a check miss, so it is not in
   `signoff/pending`.
 - Mutation survivors that no functional test can catch are listed in
-  `doc/verification.rst`; r19's sign-off run lists four survivors as notes
+  `doc/verification.rst`; r19's sign-off run listed four survivors as notes
   (a branch gate's enable stuck at 1, a constant bit in the IDCT output's
   free count, a codeword length bound, the column pass's low_pending
   without reset).
