@@ -38,31 +38,34 @@ the two commits differ in). Its verdict is SIGNOFF FAIL: slack and
 electrical are open, two nets break an antenna rule, and the clocks check
 failed only on its pending row, which commit 0d5e30a removes since every
 clocks item passed. Two own checks fail: the clock spread and the loop
-reserve. REVB_SUMMARY_PLACEHOLDER
+reserve. Revision B's column gives the patched RTL's
+figures (`make function-b`, commit de0b571) and the ECO trial r16
+(`runs/r16_eco_trial.rst`); revision B has no sign-off verdict on a routed
+base in these figures.
 
 | Target | Limit | Revision A, run r20 | Revision B | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | REVB_SETUP | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | REVB_HOLD | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | REVB_REMOVAL | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | REVB_SKEW | `scripts/clock_skew.tcl` |
+| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | not routed | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | not routed | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | not routed | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
 | Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | REVB_CLKSLEW | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | REVB_PORTSKEW | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | REVB_SLEW | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | REVB_LOOP | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | REVB_CELLS | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | REVB_ROUTE | flow |
-| Antenna | no violation | 2 nets over the ratio (met3 and met5) | REVB_ANTENNA | `signoff run`, antenna |
-| DRC, LVS | clean | clean | REVB_DRC | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | REVB_IR | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 145.9 mW | REVB_POWER | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | REVB_IDLE | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | REVB_TPUT | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | REVB_BENCH | `signoff run`, function |
-| Engine proof | proved | pass | REVB_ENGINE | `scripts/engine_equiv.sh` |
-| Scan shift, reset check | pass | 2,047 bits through every chain; pass | REVB_SCAN | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | REVB_SIZE | `signoff run`, size; `scripts/utilization.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | not routed | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | not routed | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | not routed | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16); 0.216 ns (r20 trial) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Cells added or moved by the ECO | at most 300 | | 195 added, 77 moved (272) on a copy of r15's global route (run r16); 197 added, 16 moved (213) on r20's placement (r20 trial) | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | not routed | flow |
+| Antenna | no violation | 2 nets over the ratio (met3 and met5) | not routed | `signoff run`, antenna |
+| DRC, LVS | clean | clean | not routed | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | not routed | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 145.9 mW | not routed | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | not routed | `scripts/idle_power.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
+| Engine proof | proved | pass | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | not routed | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | not routed | `signoff run`, size; `scripts/utilization.tcl` |
 | Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.112 mm2 of cells, 2.467 mm2 of macros, 48.9% utilization | same outline | floorplan, `scripts/utilization.tcl` |
 
 The earlier runs (r13, the last whole sign-off before the clock
@@ -155,7 +158,8 @@ Open:
   0.822 ns against 0.9 in engine 0, whose loop the placement left at
   1.803 ns (2.046 ns in r19).
 - The mean insertion delay is 7.05 ns at ss, against the plan's 4.5 to 5 ns.
-REVB_OPEN_PLACEHOLDER
+- Revision B has no `signoff run signoff/vdec_eco.toml` verdict on a routed
+  base yet, and `signoff/pending` has no `vdec_eco` rows.
 - The hand-off views have not been written from r20's database, and
   `doc/integration.rst` still gives the figures of r13.
 - Release 1.0 has not been made.
