@@ -219,8 +219,12 @@ power, and gave cases 17 to 21.
        Since run r19 each leaf gate drives one clock buffer at its
        registers, so the gate's own load is that buffer alone; on r19's
        routed, extracted database the skew script gives 0.699 ns at ss and
-       0.332 ns at ff (PASS). The leaf buffers of up to 32 registers leave
-       sign-off's clock-pin slew at tt at 231 ps against 150 ps (open).
+       0.332 ns at ff (PASS). The leaf buffers of up to 32 registers left
+       sign-off's clock-pin slew at tt at 231 ps against 150 ps. Since run
+       r20 a leaf gate drives one buffer per group of at most 16 registers:
+       sign-off's clock-pin slew at tt is 104 ps (PASS), and the skew
+       script gives 0.825 ns at ss (open: 20 early and 20 late registers
+       of the IDCT passes) and 0.344 ns at ff.
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -236,7 +240,8 @@ power, and gave cases 17 to 21.
        behind a closed branch gate (it fails in every run when the north
        branch loses the dispatcher's busy term). The idle power script on
        the tree of run r14 with placement estimates: 6.9% (5.250 of 75.821
-       mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS).
+       mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS);
+       on run r20's: 6.7% (4.715 of 70.771 mW, PASS).
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -247,7 +252,7 @@ power, and gave cases 17 to 21.
      - Sign-off slack in shift mode, and the scan shift simulation, which
        holds both resets high. Run r19: sign-off times no removal path in
        shift (both resets constant), and the scan shift simulation passes
-       on the final database.
+       on the final database; the same in run r20.
    * - 20
      - Scan steps between branches can miss hold. With 0.7 ns of skew,
        about 0.35 ns of variation on the unshared tree and 50 ps of
@@ -263,8 +268,11 @@ power, and gave cases 17 to 21.
        bits through each chain). Run r19: the scan shift simulation passes
        on the final database; sign-off hold in shift misses at ff by
        0.013 ns at one scan step, u_regs/slices[18] into the quantization
-       matrix's scan data (open), and by 0.002 ns at ss at two macro write
-       masks.
+       matrix's scan data, and by 0.002 ns at ss at two macro write
+       masks. Run r20: the scan shift simulation passes; sign-off hold in
+       both modes passes at ss and tt and misses at ff by 0.0075 ns at one
+       endpoint, from the scan_in[3] port into a coefficient buffer's sweep
+       address (open).
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'
@@ -273,4 +281,5 @@ power, and gave cases 17 to 21.
      - None. Port budgets count from the registers' mean clock arrival, so
        only the spread of the port registers matters, which sign-off's port
        skew item holds to 0.5 ns.
-     - Sign-off's port skew item: 0.406 ns at ss on run r19 (PASS).
+     - Sign-off's port skew item: 0.406 ns at ss on run r19 and 0.273 ns
+       on run r20 (PASS).
