@@ -120,10 +120,13 @@ writes them with ``ECO_DIR=build/eco``
 with revision A's ``build/flow/results/sky130hd/vdec/base/6_final.odb``.
 Both paths, and the macro views in ``build/flow/views``, are taken inside
 the copy. Ports, pins, pin order, outline, clock tree and placement must be
-unchanged, except for the cells that the ECO adds, whose names start with
-``eco_`` (under their module's path or at the top level), and its flops,
-which keep the names that synthesis of the patched RTL gives them
-(``level_rule_held`` in each engine, ``u_regs/u_control/level_rule``). At most 300 cells may
+unchanged. Cells that the ECO adds, whose names start with ``eco_`` (under
+their module's path or at the top level), change none of these, so only
+its flops are listed as exceptions, for the clock tree: they keep the names
+that synthesis of the patched RTL gives them (``level_rule_held`` in each
+engine, ``u_regs/u_control/level_rule``). Base cells that repair resizes
+inside the engines and legalization then moves count as placement changes
+(14 in run r20), and are not listed. At most 300 cells may
 be added or moved. ``make function-b`` refreshes the copy in
 ``build/revision_b/vdec``, keeping its ``build`` folder, and runs revision
 B's bench there. CI runs it too.

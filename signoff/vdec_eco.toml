@@ -12,8 +12,8 @@ gds = "build/eco/flow/results/sky130hd/vdec/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/sky130hd/vdec/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "*/eco_*", "*/level_rule_held$_DFFE_PN0P_", "u_regs/u_control/level_rule$_DFFE_PN0P_"]
-reason = "the ECO names every gate that it copies eco_N and every buffer that its repair adds eco_repair_N, under the path of the module that holds it or at the top level; its flops keep the names that synthesis of the patched RTL gives them (level_rule_held in each engine, level_rule in u_regs/u_control), so that equivalence matches them. The level rule's flops (one for CONTROL bit 0 in the core domain, one sampled copy in each engine) join existing leaf nets of the core clock, so they are new sinks of the tree"
+except = ["*/level_rule_held$_DFFE_PN0P_", "u_regs/u_control/level_rule$_DFFE_PN0P_"]
+reason = "added cells change no kept item, so the ECO's gates (eco_N) and repair buffers (eco_repair_N) need no entry (run r20: entries for them matched no change and failed the check); the ECO's flops keep the names that synthesis of the patched RTL gives them (level_rule_held in each engine, level_rule in u_regs/u_control), so that equivalence matches them. The level rule's flops (one for CONTROL bit 0 in the core domain, one sampled copy in each engine) join existing leaf nets of the core clock, so they are new sinks of the tree"
 
 [[goal]]
 figure = "eco_cells"
