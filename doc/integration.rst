@@ -17,7 +17,11 @@ The figures come from run r13 (commit 7c71058,
 ``runs/r13_clean_route.rst``), the last run with a whole sign-off, and
 where it has them from run r15 (commit 4a1df23, ``runs/r15_closure.rst``),
 the first run of the current clock tree, which has not reached sign-off.
-A figure that no run has measured yet is marked as such.
+Run r20 (commit 8893950, ``runs/r20_closure.rst``, and revision B by ECO
+on its database, ``runs/r20_revision_b.rst``) gives the insertion delay,
+the IR drop and the power columns marked r20; the pin table and the
+other sections still give r13's figures. A figure that no run has
+measured yet is marked as such.
 
 Outline and pins
 ----------------
@@ -139,6 +143,9 @@ drop of its own grid at our pins.
    * - r13
      - 0.21% (3.83 mV)
      - 0.23% (4.06 mV)
+   * - A, r20
+     - 0.226% (4.07 mV)
+     - 0.239% (4.30 mV)
    * - r15
      - not measured
      - not measured
@@ -168,6 +175,10 @@ given beside the standard cells' share of the same load.
      - not measured
      - not measured
      - not measured
+   * - A, r20
+     - 145.9 mW
+     - 70.771 mW
+     - 4.715 mW (6.7%)
    * - B
      - not measured
      - not measured
@@ -205,24 +216,31 @@ delay below.
    * - Clock, corner
      - r13 (model, min to max)
      - r15 (global route, registers)
+     - r20 (revision A's views, rising, with the derate)
    * - ``clk``, ss_100C_1v60
      - 10.04 to 11.46 ns
      - 7.08 to 9.11 ns
+     - 6.34 to 7.94 ns
    * - ``clk``, tt_025C_1v80
      - 5.58 to 6.34 ns
      - not measured
+     - 3.53 to 4.39 ns
    * - ``clk``, ff_n40C_1v95
      - 3.62 to 4.16 ns
      - 2.82 to 3.69 ns
+     - 2.33 to 2.86 ns
    * - ``reg_clk``, ss_100C_1v60
      - 1.65 to 1.77 ns
      - 2.21 to 2.42 ns
+     - 1.78 to 2.17 ns
    * - ``reg_clk``, tt_025C_1v80
      - 0.94 to 0.97 ns
      - not measured
+     - 0.99 to 1.18 ns
    * - ``reg_clk``, ff_n40C_1v95
      - 0.63 to 0.65 ns
      - 0.84 to 0.91 ns
+     - 0.65 to 0.78 ns
 
 The figures are the rising edge's clock tree paths (``min_clock_tree_path``
 and ``max_clock_tree_path``) in the timing models, which leave out the
@@ -236,7 +254,12 @@ placement estimates, so the r13 figures do not stand for r15. The r15
 column gives the registers' earliest and latest rising arrival on the
 global router's estimates, from the flow's report of that stage
 (``vdec_grt_summary.txt``), with the derate and before the tree is settled
-on those estimates, as the flow now does.
+on those estimates, as the flow now does. The r20 column is the rising
+edge's clock latency, earliest and latest sink, in ``reports/clocks_CORNER.txt``
+of revision A's views from run r20's final database (``make handoff``, one
+corner a session, extracted wires, with the SDC's derate); revision B's
+tree is revision A's with five more sinks. The core clock's spread on r20
+with ``scripts/clock_skew.tcl`` is 0.825 ns at ss and 0.344 ns at ff.
 
 Resets
 ------
