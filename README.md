@@ -198,7 +198,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | The flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-run`, `make own-NAME`), with a summary in `build/signoff_summary.txt` and logs in `build/signoff_logs`; about 4 h (run r19: 3 h 10 min to GDS on 14 threads, of which 2 h 27 min in detailed routing, then about 50 minutes for the checks on 8). Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
+| `make signoff` | Both revisions: the flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-checks`, summary in `build/signoff_summary.txt`, logs in `build/signoff_logs`); then `make signoff-b`: `make eco` on that database and `signoff run signoff/vdec_eco.toml` with every own check in the patched copy `build/revision_b/vdec` (summary in its `build/signoff_summary.txt`). Run r20: 2 h 30 min to GDS on 14 threads (1 h 22 min in detailed routing), 30 min for revision A's checks on 8, about 50 min for the ECO and 45 min for revision B's checks on 4. Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
