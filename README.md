@@ -38,34 +38,36 @@ the two commits differ in). Its verdict is SIGNOFF FAIL: slack and
 electrical are open, two nets break an antenna rule, and the clocks check
 failed only on its pending row, which commit 0d5e30a removes since every
 clocks item passed. Two own checks fail: the clock spread and the loop
-reserve. Revision B's column gives the patched RTL's
-figures (`make function-b`, commit de0b571) and the ECO trial r16
-(`runs/r16_eco_trial.rst`); revision B has no sign-off verdict on a routed
-base in these figures.
+reserve. Revision B's column comes from the same run's
+`make signoff-b` (`runs/r20_revision_b.rst`): the ECO on revision A's final
+database and `signoff run signoff/vdec_eco.toml` with every own check in a
+patched copy. Its sign-off fails on slack, electrical and frozen, and its
+last checks (drc, routing, power, mutants) had not ended when these
+figures were taken.
 
 | Target | Limit | Revision A, run r20 | Revision B | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | not routed | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | not routed | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | not routed | `signoff run`, slack |
+| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | passes | `signoff run`, slack |
 | Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
 | Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | not routed | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | not routed | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | not routed | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | 0.19 to 0.34 ns after the ECO on placement estimates (run r16); 0.216 ns (r20 trial) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | 195 added, 77 moved (272) on a copy of r15's global route (run r16); 197 added, 16 moved (213) on r20's placement (r20 trial) | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | not routed | flow |
-| Antenna | no violation | 2 nets over the ratio (met3 and met5) | not routed | `signoff run`, antenna |
-| DRC, LVS | clean | clean | not routed | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | not routed | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 145.9 mW | not routed | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | not routed | `scripts/idle_power.sh` |
+| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | passes | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place (run r20, PASS) | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | none after the ECO's route (469 nets) | flow |
+| Antenna | no violation | 2 nets over the ratio (met3 and met5) | 0 nets | `signoff run`, antenna |
+| DRC, LVS | clean | clean | LVS clean; DRC not ended when these figures were taken | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | passes | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 145.9 mW | not ended when these figures were taken | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
 | Engine proof | proved | pass | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
-| Scan shift, reset check | pass | 2,047 bits through every chain; pass | not routed | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | not routed | `signoff run`, size; `scripts/utilization.tcl` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain (new flops included); pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
 | Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.112 mm2 of cells, 2.467 mm2 of macros, 48.9% utilization | same outline | floorplan, `scripts/utilization.tcl` |
 
 The earlier runs (r13, the last whole sign-off before the clock
@@ -158,10 +160,23 @@ Open:
   0.822 ns against 0.9 in engine 0, whose loop the placement left at
   1.803 ns (2.046 ns in r19).
 - The mean insertion delay is 7.05 ns at ss, against the plan's 4.5 to 5 ns.
-- Revision B has no `signoff run signoff/vdec_eco.toml` verdict on a routed
-  base yet, and `signoff/pending` has no `vdec_eco` rows.
-- The hand-off views have not been written from r20's database, and
-  `doc/integration.rst` still gives the figures of r13.
+- Revision B is not signed off (run r20, `runs/r20_revision_b.rst`):
+  - setup at ss, -1.192 ns at 75 endpoints: the rule's logic in engine 0's
+    adaptation loop; the loop had 0.822 ns of reserve in revision A;
+  - 118 slew pins at ss, and the scan_in[3] hold miss of revision A;
+  - `[frozen]` placement: 14 base cells inside the engines that the ECO's
+    repair resized and legalization moved;
+  - the ECO writes its cells under module paths (`u_level_rule/eco_N`,
+    `u_control/eco_N`) that the timing sessions do not find in the flow's
+    SPEF, so `eco/timing.tcl` and `scripts/loop_reserve.tcl` leave their
+    wires out without saying so (-0.132 ns where sign-off reads
+    -1.192 ns), and the clock spread and idle power checks and
+    `make handoff` stop on them.
+- `make handoff` wrote revision A's views from r20's database (not
+  committed; the insertion delay table of `doc/integration.rst` takes
+  their clock reports); revision B's stopped at its SDC step. The pin
+  table and the other sections of `doc/integration.rst` still give r13's
+  figures.
 - Release 1.0 has not been made.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
