@@ -54,8 +54,9 @@ check, which extracts the layout itself, is the figure that counts.
 Sign-off and own checks
 -----------------------
 
-``signoff run signoff/vdec_eco.toml`` in the copy (4 threads), as read at
-23:15 UTC while its last checks (drc, routing, power, mutants) still ran::
+``signoff run signoff/vdec_eco.toml`` in the copy (4 threads, 50 min)::
+
+    SIGNOFF FAIL vdec_eco (not signed off): 27 passed; failed: frozen, slack, electrical; not applicable: lock, rebuilt, levels, record
 
     FAIL  frozen      placement: 14 changes: gen_engine[0].u_engine.phase[1]$_DFFE_PN0P_ (was 812.82 1898.56 R0, is 822.94 1895.84 MX), ...
                       listed: 2 frozen.except names that match no change: eco_*, */eco_*
@@ -64,7 +65,10 @@ Sign-off and own checks
                       gen_engine[0].u_engine/byte_select[6]$_DFFE_PN0P_/D; 75 of 33042 endpoints miss, by 35.2 ns in all
                       hold/func/ff_n40C_1v95: -0.008072 ns, scan_in[3] to gen_engine[2].u_coef_buffer/sweep_addr[7]$_DFFE_PN0N_/SCD (and in shift)
 
-Passed by then: design, size (101,509 cells), structure, crossings (9 of
+Passed: DRC, routing, power (146 mW at tt on the workload), mutants,
+faults, goals (throughput 144.18 Msample/s, die area, and eco_cells 211 of
+at most 300 by sign-off's own count; the project's script counts 239),
+design, size (101,509 cells), structure, crossings (9 of
 9), bench (13 of 13, the ``level_rule`` run included), coverage, equiv
 (the ECO's netlist against the patched RTL's synthesis), antenna (0 nets:
 the ECO's reroute cleared revision A's two), placement, grid, LVS, macros,

@@ -41,9 +41,8 @@ clocks item passed. Two own checks fail: the clock spread and the loop
 reserve. Revision B's column comes from the same run's
 `make signoff-b` (`runs/r20_revision_b.rst`): the ECO on revision A's final
 database and `signoff run signoff/vdec_eco.toml` with every own check in a
-patched copy. Its sign-off fails on slack, electrical and frozen, and its
-last checks (drc, routing, power, mutants) had not ended when these
-figures were taken.
+patched copy. Its verdict is SIGNOFF FAIL (27 passed; failed frozen, slack
+and electrical).
 
 | Target | Limit | Revision A, run r20 | Revision B | Source |
 |---|---|---|---|---|
@@ -56,12 +55,12 @@ figures were taken.
 | Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
 | Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
 | Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place (run r20, PASS) | `scripts/eco_cells.tcl` |
+| Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place (run r20, PASS); sign-off's eco_cells goal counts 211 | `scripts/eco_cells.tcl` |
 | Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | none after the ECO's route (469 nets) | flow |
 | Antenna | no violation | 2 nets over the ratio (met3 and met5) | 0 nets | `signoff run`, antenna |
-| DRC, LVS | clean | clean | LVS clean; DRC not ended when these figures were taken | `signoff run`, drc and lvs |
+| DRC, LVS | clean | clean | clean | `signoff run`, drc and lvs |
 | Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 145.9 mW | not ended when these figures were taken | `signoff run`, power |
+| Power on the sustained workload (tt) | | 145.9 mW | 146 mW | `signoff run`, power |
 | Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
