@@ -179,13 +179,14 @@ given beside the standard cells' share of the same load.
      - 145.9 mW
      - 70.771 mW
      - 4.715 mW (6.7%)
-   * - B
+   * - B, r20
+     - 146 mW
      - not measured
-     - not measured
-     - not measured
+     - not measured (the idle power check stopped on the ECO cells' unannotated nets)
 
-Revision B has no power figures yet, because its ECO database has not been
-built.
+Revision B's full load is sign-off's figure on run r20's ECO database
+(``runs/r20_revision_b.rst``); its standard-cell figures wait for the ECO
+to name its cells so that the extracted parasitics reach them.
 
 Clocks
 ------
