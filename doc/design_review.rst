@@ -96,8 +96,13 @@ Where the covering test is not written or not run yet, the row says so.
      - Spare flops and gates beside ``vdec_regs``, in a core chain, and
        spare buffers about every 500 um along the spine and centre
        channels.
-     - Spare placement in the floorplan stage. The ECO script and its
-       gate-level run are not written yet.
+     - Spare placement in the floorplan stage, and ``make eco`` on run
+       r20's routed database (``runs/r20_revision_b.rst``): the CONTROL flop
+       on the ungated leaf of ``u_regs/ack_level``, LEVEL_RULE through one
+       spine spare per engine (1,786 to 2,746 um), 239 cells added or moved
+       against 300 (``scripts/eco_cells.tcl`` PASS; sign-off's goal counts
+       211), and revision B's gate-level simulation in its sign-off run
+       (18 of 18, PASS).
    * - 10
      - The heaviest load sits at the spine centre, farthest from the west
        and east feeds. With met5 straps every 200 um the drop there is 2.2%
@@ -159,7 +164,14 @@ Where the covering test is not written or not run yet, the row says so.
      - The reserve stays at least 0.9 ns until the actual incremental ECO
        script has been run on a routed trial base under the 300-cell limit
        and its extracted loop delay is known.
-     - Not built yet: the ECO script and its run on a routed trial base.
+     - ``make eco`` on run r20's routed database and revision B's
+       sign-off (``runs/r20_revision_b.rst``). The base's reserve was
+       0.822 ns in engine 0 (``scripts/loop_reserve.tcl``, below 0.9, open);
+       after the ECO sign-off reads setup -1.192 ns at ss in that loop, so
+       the rule's gates and wires cost it about 2 ns and the 0.9 ns reserve
+       would not have covered them (open). ``eco/timing.tcl`` read
+       -0.132 ns there because the ECO cells' wires were missing from its
+       parasitics (listed as a weakness).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.

@@ -290,6 +290,16 @@ table.
      - clean (sign-off drc, lvs); 2 antenna nets
      - 124,911 final without taps
      - 1,111,800 cells; die 7,599,893
+   * - r20 revision B: ``make signoff-b`` on r20's final database (the first ECO on a routed base), SIGNOFF FAIL
+     - 010a845 in r20's clone
+     - ECO to GDS, ``signoff run signoff/vdec_eco.toml`` and own checks
+     - -1.192 (sign-off, engine 0's loop)
+     - -35.2 (sign-off)
+     - -0.008 (ff, sign-off)
+     - 0
+     - clean (sign-off drc, lvs); 0 antenna nets
+     - 239 added or moved (own count; 211 by sign-off's goal); 125,136 final without taps
+     - same outline
 
 Records
 -------
@@ -314,3 +324,4 @@ Records
 * ``r18_closure.rst``, the second closure run, ended before a final database
 * ``r19_closure.rst``, the third closure run (leaf buffers, commit 572c883), its sign-off verdict, and ``r19_route.png``
 * ``r20_closure.rst``, the fourth closure run (a clock buffer per group of registers, commit 8893950), its trials, its sign-off verdict, and ``r20_route.png``
+* ``r20_revision_b.rst``, revision B made by ECO on r20's routed database, its sign-off verdict and own checks

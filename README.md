@@ -39,7 +39,8 @@ electrical are open, two nets break an antenna rule, and the clocks check
 failed only on its pending row, which commit 0d5e30a removes since every
 clocks item passed. Two own checks fail: the clock spread and the loop
 reserve. Revision B's column comes from the same run's
-`make signoff-b` (`runs/r20_revision_b.rst`): the ECO on revision A's final
+`make signoff-b` at commit 010a845, which adds only that target
+(`runs/r20_revision_b.rst`): the ECO on revision A's final
 database and `signoff run signoff/vdec_eco.toml` with every own check in a
 patched copy. Its verdict is SIGNOFF FAIL (27 passed; failed frozen, slack
 and electrical).
@@ -49,8 +50,8 @@ and electrical).
 | Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
 | Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
 | Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | as revision A (tree unchanged) | `scripts/clock_skew.tcl` |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | not measured: `scripts/clock_skew.tcl` stopped on 611 drivers without parasitics (the ECO cells' SPEF names); the tree is revision A's with five more sinks | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | not measured (same stop) | `scripts/clock_skew.tcl` |
 | Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | passes | `signoff run`, clocks |
 | Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
 | Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
@@ -62,9 +63,9 @@ and electrical).
 | Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | passes | `signoff run`, ir |
 | Power on the sustained workload (tt) | | 145.9 mW | 146 mW | `signoff run`, power |
 | Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (patched RTL, commit de0b571) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13; 100% / 99.8%; 28 of 30, 19 of 20 (patched RTL, commit de0b571) | `signoff run`, function |
-| Engine proof | proved | pass | 2,530 points (patched RTL, commit de0b571) | `scripts/engine_equiv.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (run r20) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13 with `level_rule`; pass; pass (run r20) | `signoff run`, function |
+| Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain (new flops included); pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
 | Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
 | Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.112 mm2 of cells, 2.467 mm2 of macros, 48.9% utilization | same outline | floorplan, `scripts/utilization.tcl` |
