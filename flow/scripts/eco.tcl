@@ -2,13 +2,15 @@
 #
 # The tree, hold and setup repairs ran on placement parasitics, and routed
 # wires differ from them most round the macros. This stage extracts the
-# routed database, repairs setup and hold on the extracted parasitics, moves
-# only new and resized cells, and routes again only the nets whose pins
-# changed or moved. It writes 5_2_eco.odb and the reports
-# vdec_eco_before_summary.txt and vdec_eco_summary.txt.
+# routed database, repairs slew, setup and hold on the extracted
+# parasitics, moves only new and resized cells, and routes again only the
+# nets whose pins changed or moved, in two rounds. It writes 5_2_eco.odb
+# and the reports vdec_eco_before_summary.txt, vdec_eco_round2_summary.txt
+# and vdec_eco_summary.txt.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
+source [file join [file dirname [info script]] design_names.tcl]
 
 namespace eval vdec_eco {
   variable spef_index 0
@@ -67,8 +69,7 @@ namespace eval vdec_eco {
   # are those of the SDC (0.75 ns, and the cells' own capacitance limits)
   # less the flow's margins, so that the reroute of the repaired nets does
   # not leave them over the bar.
-  proc electrical_nets {} {
-    set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+  proc electrical_nets {slew_limit} {
     set_max_transition $slew_limit [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -78,15 +79,150 @@ namespace eval vdec_eco {
       if { ![string match "*VIOLATED*" $line] } {
         continue
       }
-      set pin [get_pins -quiet [lindex $line 0]]
-      if { $pin eq "" } {
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if { $pin ne "" } {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      } elseif { [set port [[ord::get_db_block] findBTerm $name]] ne "NULL" } {
+        set net [$port getNet]
+      } else {
+        utl::warn FLW 946 "ECO: no pin or port $name for a slew or capacitance miss"
         continue
       }
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
       dict set nets [$net getName] $net
     }
     set_max_transition 0.75 [current_design]
     return [dict values $nets]
+  }
+
+  proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $iterms]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+
+  proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+
+  # Loads of a net that lie nearer to the given point than to the driver,
+  # antenna diodes included, so that the driver's wire no longer reaches them
+  proc far_loads {net point} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return {}
+    }
+    set origin [centre_of [list $driver]]
+    set found {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver || [$iterm isSpecial] } {
+        continue
+      }
+      set place [centre_of [list $iterm]]
+      if { [distance $place $point] < [distance $place $origin] } {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+
+  # A buffer for the loads round a point, placed at their centre. Without
+  # a name of its own, insert_buffer crashed in the hierarchical database
+  # (odb's makeNewName); the name given gets a number appended.
+  proc split_net {net point master} {
+    set loads [far_loads $net $point]
+    set pins {}
+    foreach iterm $loads {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        utl::warn FLW 947 "ECO: no timing pin for $name"
+        return 0
+      }
+      lappend pins $pin
+    }
+    if { [llength $loads] == 0 } {
+      return 0
+    }
+    lassign [centre_of $loads] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $master -buffer_name eco_split -net_name eco_split -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    return [llength $loads]
+  }
+
+  # The farthest load of a net from its driver
+  proc farthest_load {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set origin [centre_of [list $driver]]
+    set best ""
+    set best_distance -1
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver || [$iterm isSpecial] } {
+        continue
+      }
+      set place [centre_of [list $iterm]]
+      if { [distance $place $origin] > $best_distance } {
+        set best $place
+        set best_distance [distance $place $origin]
+      }
+    }
+    return $best
+  }
+
+  # Nets over the antenna ratio in a check_antennas report
+  proc antenna_nets {report} {
+    set nets {}
+    if { ![file exists $report] } {
+      return {}
+    }
+    set handle [open $report]
+    set net ""
+    while { [gets $handle line] >= 0 } {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        set net $name
+      } elseif { $net ne "" && [string match *VIOLATED* $line] } {
+        dict set nets $net 1
+      }
+    }
+    close $handle
+    return [dict keys $nets]
+  }
+
+  # Data and clock pins of the engines' adaptation loop registers
+  proc loop_pins {} {
+    set found {}
+    foreach engine [::vdec_names::engines] {
+      if { [regexp {^(clkbuf|delaybuf|clkload|clock_delay)_} $engine] } {
+        continue
+      }
+      set pattern [::vdec_names::loop_pattern $engine]
+      foreach inst [[ord::get_db_block] getInsts] {
+        if { [regexp $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" } {
+          set name [string map {\\ {}} [$inst getName]]
+          lappend found [get_pins $name/D] [get_pins $name/CLK]
+        }
+      }
+    }
+    return $found
   }
 
   proc signal_nets {} {
@@ -113,129 +249,212 @@ set ::clock_tree_built 1
 source $::env(VDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set dbu [$block getDbUnitsPerMicron]
 
-# The repairs estimate the nets that they change from the global router's
-# routes, which the router keeps up to date as they change. The global route
-# is made anew for that, and the extracted parasitics then replace the
-# estimates of every net. Inside the router's incremental mode, repair_timing
-# stopped with RSZ-0074 after a pin swap on a routed trial (a route that
-# reached one of the net's two pins), and without a global route in the
-# session it crashed in the router's net callback.
-global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
-vdec_eco::extract
-vdec_report::write eco_before extracted
-
-# Nets and cells as routed
-array set before {}
-foreach net [vdec_eco::signal_nets] {
-  set before([$net getName]) [vdec_eco::signature $net]
-}
-set cells_before [vdec_eco::cell_state]
-
-# Clock: one balancing pass on the extracted wires, to the latest sink. It is
-# off unless VDEC_ECO_BALANCE is 1: on run r13 the 700 delay stages that it
-# placed by odb left the estimator's state behind, and repair_timing then
-# stopped with EST-0104 (inconsistent parasitics state).
-if { [info exists ::env(VDEC_ECO_BALANCE)] && $::env(VDEC_ECO_BALANCE) } {
-  foreach {port clock} {clk clk reg_clk reg_clk} {
-    vdec_balance::run $port $clock slow 0.12e-9
-  }
-  utl::info FLW 941 "ECO: $vdec_balance::added clock delay stages"
-}
-
-# Slew and capacitance on the extracted wires. Sign-off counted 169 pins
-# over the slew limit and one over its capacitance limit at ss after this
-# stage (run r19), where repair had run only on placement estimates.
-# repair_design on global-route estimates visits every net and took about
-# 600 nets a minute here, so it works only on the nets found over the
-# limits less the flow's margins, with every other net dont_touch for the
-# call.
-set electrical [vdec_eco::electrical_nets]
-set held {}
-array set wanted {}
-foreach net $electrical {
-  set wanted([$net getName]) 1
-}
-foreach net [vdec_eco::signal_nets] {
-  if { ![info exists wanted([$net getName])] && ![$net isDoNotTouch] } {
-    $net setDoNotTouch 1
-    lappend held $net
+# The fill-cell stage gets neither repair margin from the flow's settings,
+# and on run r20 this stage's repairs ran without them (its hold repair
+# stopped at +1 ps, and sign-off read -8 ps at ff)
+foreach {name value} {SETUP_SLACK_MARGIN 0.15 HOLD_SLACK_MARGIN 0.03} {
+  if { ![info exists ::env($name)] } {
+    set ::env($name) $value
   }
 }
-utl::info FLW 945 "ECO: [llength $electrical] nets over the slew or capacitance limit less the margins"
-if { [llength $electrical] > 0 } {
+set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+
+# Two rounds. The second repairs what the first one's reroute left: on run
+# r20 one round left a setup miss of 0.067 ns on a rerouted net, a hold
+# miss of 8 ps at ff, two nets over the antenna ratio and 48 pins over the
+# slew limit at ss, on a port net and on two clock nets that carry many
+# antenna diodes.
+set antenna_nets {}
+set loop_pins [vdec_eco::loop_pins]
+set loop_reserve 0.9
+for {set round 1} {$round <= 2} {incr round} {
+  # The repairs estimate the nets that they change from the global
+  # router's routes, which the router keeps up to date as they change. The
+  # global route is made anew for that, and the extracted parasitics then
+  # replace the estimates of every net. Inside the router's incremental
+  # mode, repair_timing stopped with RSZ-0074 after a pin swap on a routed
+  # trial (a route that reached one of the net's two pins), and without a
+  # global route in the session it crashed in the router's net callback.
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  vdec_eco::extract
+  if { $round == 1 } {
+    vdec_report::write eco_before extracted
+  } else {
+    vdec_report::write eco_round$round extracted
+  }
+
+  # Nets and cells as routed
+  array unset before
+  array set before {}
+  foreach net [vdec_eco::signal_nets] {
+    set before([$net getName]) [vdec_eco::signature $net]
+  }
+  set cells_before [vdec_eco::cell_state]
+
+  # Slew and capacitance on the extracted wires. repair_design on
+  # global-route estimates visits every net and took about 600 nets a
+  # minute here, so it works only on the nets found over the limits less
+  # the flow's margins, with every other net dont_touch for the call.
+  # repair_design leaves clock nets alone. A clock net over the limit
+  # itself gets a clock buffer for its far loads; with the margin, 37 clock
+  # nets were found on run r20, most of them leaf nets of a few registers.
+  set held {}
+  array unset wanted
+  array set wanted {}
+  foreach net [vdec_eco::electrical_nets $slew_limit] {
+    if { [$net getSigType] ne "CLOCK" } {
+      set wanted([$net getName]) 1
+    }
+  }
+  set clock_nets {}
+  foreach net [vdec_eco::electrical_nets 0.75] {
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend clock_nets $net
+    }
+  }
+  foreach net [vdec_eco::signal_nets] {
+    if { ![info exists wanted([$net getName])] && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::info FLW 945 "ECO round $round: [array size wanted] signal and [llength $clock_nets] clock nets over the slew or capacitance limit less the margins"
+  # repair_design also readies the legalizer, which insert_buffer needs
+  # after a global route (it stopped with SIGFPE in Opendp::legalCellPos)
   repair_design_helper
-}
-foreach net $held {
-  $net setDoNotTouch 0
-}
-
-# Setup with the flow's margin, then hold
-repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
-
-# Only new and resized cells move in legalization
-global_route -start_incremental
-set cells_after [vdec_eco::cell_state]
-set locked {}
-set moving 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] ne "PLACED" } {
-    continue
+  foreach net $held {
+    $net setDoNotTouch 0
   }
-  incr moving
-  if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach net $clock_nets {
+    set moved [vdec_eco::split_net $net [vdec_eco::farthest_load $net] sky130_fd_sc_hd__clkbuf_8]
+    utl::info FLW 948 "ECO round $round: clock net [$net getName] split, $moved far loads on a new clock buffer"
   }
-}
-set moving [expr {$moving - [llength $locked]}]
-set locked_fit [expr {![catch {detailed_placement} message]}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# Where new cells found no room among the locked ones (DPL-0036 on a dense
-# trial), the legalizer may move their neighbours too
-if { !$locked_fit } {
-  utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
-  detailed_placement
-}
-check_placement -verbose
 
-# Wires of nets whose pins changed or moved go, so the router makes them anew
-set rerouted 0
-foreach net [vdec_eco::signal_nets] {
-  set name [$net getName]
-  if { [info exists before($name)] && $before($name) eq [vdec_eco::signature $net] } {
-    continue
+  # Nets left over the antenna ratio by the last reroute. Their diodes no
+  # longer reach the ratio (44 diodes on one net of run r20), so the wire
+  # is cut by a buffer for the loads at its far end.
+  foreach name $antenna_nets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set moved [vdec_eco::split_net $net [vdec_eco::farthest_load $net] sky130_fd_sc_hd__buf_4]
+    utl::info FLW 949 "ECO round $round: antenna net $name split, $moved far loads on a new buffer"
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+
+  # Setup with the flow's margin, and with the loop reserve on the loop
+  # registers. A pin's clock uncertainty replaces the clock's own, so the
+  # clock's share is measured at one register first.
+  set loop_data [lindex $loop_pins 0]
+  set loop_clocks [lmap {data clock} $loop_pins {set clock}]
+  set slack_clock [get_property $loop_data slack_max]
+  set_clock_uncertainty -setup 0 [lindex $loop_clocks 0]
+  set clock_uncertainty [expr {[get_property $loop_data slack_max] - $slack_clock}]
+  set_clock_uncertainty -setup [expr {$clock_uncertainty + $loop_reserve - $::env(SETUP_SLACK_MARGIN)}] $loop_clocks
+  utl::info FLW 953 "ECO round $round: [llength $loop_clocks] loop registers repaired to [format %.3f $loop_reserve] ns (clock uncertainty [format %.3f $clock_uncertainty] ns)"
+  repair_timing_helper -setup -max_iterations 300
+  unset_clock_uncertainty -setup $loop_clocks
+  repair_timing_helper -setup -max_iterations 300
+  repair_timing_helper -hold
+
+  # repair_timing -hold can leave endpoints short of the margin (RSZ-0064,
+  # the scan_in[3] port's path at ff on run r20). Each gets a delay cell in
+  # front of its pin where setup has a nanosecond to spare.
+  # Path ends go stale once a pin's slack is asked for, so the endpoints
+  # are listed first.
+  set hold_ends {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      dict set hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
   }
-  incr rerouted
-}
-utl::info FLW 942 "ECO: $moving cells new or changed, $rerouted nets to route again"
+  set hold_cells 0
+  dict for {name slack} $hold_ends {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup eq "INF" || $setup < 1.0 } {
+      utl::warn FLW 950 "ECO round $round: hold at $name ($slack ns) left, setup slack $setup ns"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [vdec_eco::centre_of [list [$inst findITerm [get_property $pin lib_pin_name]]]] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -buffer_name eco_hold -net_name eco_hold -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr hold_cells
+  }
+  utl::info FLW 951 "ECO round $round: $hold_cells delay cells for hold"
 
-# In run r18 the incremental route counted met4's demand again on met5
-# (6,447 -> 71,548) and reported an overflow of 65,534 on one edge, where
-# the whole route that followed had none; that stopped the global-route
-# stage. The router's report stays in the log here, and the detailed router
-# judges the wires.
-global_route -end_incremental -allow_congestion -verbose
+  # Only new and resized cells move in legalization
+  global_route -start_incremental
+  set cells_after [vdec_eco::cell_state]
+  set locked {}
+  set moving 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    incr moving
+    if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set moving [expr {$moving - [llength $locked]}]
+  set locked_fit [expr {![catch {detailed_placement} message]}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # Where new cells found no room among the locked ones (DPL-0036 on a
+  # dense trial), the legalizer may move their neighbours too
+  if { !$locked_fit } {
+    utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
+    detailed_placement
+  }
+  check_placement -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-set antenna_rounds 0
-while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
+  # Wires of nets whose pins changed or moved go, so the router makes them anew
+  set rerouted 0
+  foreach net [vdec_eco::signal_nets] {
+    set name [$net getName]
+    if { [info exists before($name)] && $before($name) eq [vdec_eco::signature $net] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  utl::info FLW 942 "ECO round $round: $moving cells new or changed, $rerouted nets to route again"
+
+  # In run r18 the incremental route counted met4's demand again on met5
+  # (6,447 -> 71,548) and reported an overflow of 65,534 on one edge, where
+  # the whole route that followed had none; that stopped the global-route
+  # stage. The router's report stays in the log here, and the detailed
+  # router judges the wires.
+  global_route -end_incremental -allow_congestion -verbose
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
-  incr antenna_rounds
+  set antenna_rounds 0
+  while { [check_antennas] && $antenna_rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas_round$round.log
+  check_antennas -report_file $antenna_report
+  set antenna_nets [vdec_eco::antenna_nets $antenna_report]
+  utl::info FLW 952 "ECO round $round: [llength $antenna_nets] nets over the antenna ratio after $antenna_rounds repair rounds"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+file copy -force $antenna_report $::env(REPORTS_DIR)/eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 vdec_eco::extract
