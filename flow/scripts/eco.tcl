@@ -277,8 +277,17 @@ for {set round 1} {$round <= 2} {incr round} {
   # mode, repair_timing stopped with RSZ-0074 after a pin swap on a routed
   # trial (a route that reached one of the net's two pins), and without a
   # global route in the session it crashed in the router's net callback.
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
+  # In the second round, repair_design stopped with RSZ-0074 on a net whose
+  # global route, made anew after the first round's detailed route, reached
+  # 9 of its pins (trial on run r20's database). That round estimates the
+  # nets that it changes from placement, and the extraction replaces the
+  # rest.
+  if { $round == 1 } {
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   vdec_eco::extract
   if { $round == 1 } {
     vdec_report::write eco_before extracted
