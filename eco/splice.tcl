@@ -349,6 +349,60 @@ namespace eval vdec_eco {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
   }
 
+  # Module instance of a hierarchical path, made with a module of its own
+  # where the database has none
+  proc module_instance {path} {
+    set block [block]
+    set modinst [$block findModInst $path]
+    if { $modinst ne "NULL" } {
+      return $modinst
+    }
+    set slash [string last / $path]
+    if { $slash < 0 } {
+      set parent [$block getTopModule]
+    } else {
+      set parent [[module_instance [string range $path 0 $slash-1]] getMaster]
+    }
+    set name vdec_eco_[string trim [regsub -all {[^A-Za-z0-9]+} $path _] _]
+    set module [odb::dbModule_create $block $name]
+    if { $module eq "NULL" } {
+      stop "module $name exists already"
+    }
+    set modinst [odb::dbModInst_create $parent $module [string range $path $slash+1 end]]
+    if { $modinst eq "NULL" } {
+      stop "no module instance for $path in [$parent getName]"
+    }
+    note "module $name made for $path"
+    return $modinst
+  }
+
+  # The timer finds a cell by the module instances of its path, and the
+  # SPEF's names of cells and nets under a path that the database lacks
+  # were not found (STA-1648, STA-1650). New cells under such a path move
+  # into a module instance made for it and keep their names.
+  proc place_in_modules {insts} {
+    set block [block]
+    set top [$block getTopModule]
+    set missing {}
+    set moved 0
+    foreach inst $insts {
+      set name [$inst getName]
+      set slash [string last / $name]
+      if { $slash < 0 || [$inst getModule] ne $top } {
+        continue
+      }
+      set prefix [string range $name 0 $slash-1]
+      if { ![dict exists $missing $prefix] } {
+        dict set missing $prefix [expr {[$block findModInst $prefix] eq "NULL"}]
+      }
+      if { [dict get $missing $prefix] } {
+        [[module_instance $prefix] getMaster] addInst $inst
+        incr moved
+      }
+    }
+    return $moved
+  }
+
   # Copy of a netlist from eco/plan.py. Ports map to nets through the
   # ports array, other nets are made anew under the prefix. The one flop
   # that a netlist may hold becomes a scan flop of the given name.
@@ -881,6 +935,10 @@ if { $routed } {
   global_connect
   vdec_eco::note "routed in [expr {[clock seconds] - $block_start}] s"
 }
+
+# Module instances for the new paths
+set placed [vdec_eco::place_in_modules [concat $vdec_eco::added $vdec_eco::spares_used]]
+vdec_eco::note "$placed new cells placed in module instances of their paths"
 
 set handle [open $::env(VDEC_ECO_REPORT) w]
 puts $handle [join $vdec_eco::report \n]
