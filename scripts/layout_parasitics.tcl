@@ -41,6 +41,18 @@ namespace eval vdec_parasitics {
     return "extracted from the routed layout (platform RCX rules)"
   }
 
+  # A SPEF read that returns its warnings of cells, pins or nets that the
+  # database lacks (STA-16xx ... not found). Their wires go unannotated.
+  proc read_checked {spef args} {
+    utl::teeStringBegin
+    set failed [catch {read_spef {*}$args $spef} message]
+    set output [utl::teeStringEnd]
+    if { $failed } {
+      error $message
+    }
+    return [regexp -all -inline -line {^.*STA-16\d\d.* not found.*$} $output]
+  }
+
   # Drivers that have a load and no parasitics. The clock tree's dummy loads
   # (clkload*) drive nothing and have none, so they are left out.
   proc unannotated {} {
