@@ -772,11 +772,10 @@ foreach inst $vdec_eco::added {
 # Timing of the new cells
 # The copied gates come from synthesis at their smallest sizes and without
 # the arrival times of their inputs, and the loop has little slack to give.
-# Setup is repaired at ss with every net that the splice left alone, and
-# every cell off the spliced nets, dont_touch, so that repair resizes and
-# buffers round the new cells. It may still resize the base cells on the
-# spliced nets; inside the engines the count below shows them, and outside
-# them they are set back to their size.
+# Setup is repaired at ss with every base cell dont_touch, and every net
+# that the new cells do not reach, so that repair sizes and buffers only the
+# new logic. A resized base cell moved at legalization and broke sign-off's
+# frozen placement (14 cells in run r20).
 set flow_root [file normalize [file join [file dirname [info script]] .. flow]]
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(VDEC_ECO_VIEWS)/sky130_sram_*_TT_1p8V_25C.lib] {
@@ -787,27 +786,35 @@ source $flow_root/constraints/vdec_flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# Repair of slew, capacitance and setup sees every base cell and net off the
-# spliced nets as dont_touch.
-# The new flops' clock, reset and scan nets reach other units and count as
-# base nets here.
+# Repair sees every base cell, other than the spares that the ECO uses, as
+# dont_touch, and every net that does not join new cells alone. A buffer on
+# a net with a base pin would reconnect that pin, and the resizer stopped on
+# it (RSZ-3006) where the pin's cell was dont_touch; on such nets repair
+# sizes the new cells only. The new flops' clock, reset and scan nets reach
+# other units and stay dont_touch too.
 # Placement estimates serve on a routed base too: inside the router's
 # incremental mode the estimator refuses global-route parasitics (EST-0005).
 proc repair_round {margin} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  set spliced_nets {}
+  set free {}
   foreach inst [concat $vdec_eco::added $vdec_eco::spares_used] {
+    dict set free $inst 1
+  }
+  set spliced_nets {}
+  dict for {inst flag} $free {
     foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE} } {
         dict set spliced_nets [$iterm getNet] 1
       }
     }
   }
-  set free {}
   dict for {net flag} $spliced_nets {
     foreach iterm [$net getITerms] {
-      dict set free [$iterm getInst] 1
+      if { ![dict exists $free [$iterm getInst]] } {
+        dict unset spliced_nets $net
+        break
+      }
     }
   }
   set untouched {}
@@ -828,21 +835,17 @@ proc repair_round {margin} {
   foreach object $untouched {
     $object setDoNotTouch 0
   }
-  # A base cell outside the engines keeps its size, since placement there
-  # stays as it was (a wider cell would move at legalization)
+  # A used spare keeps its width, since a wider cell would push its
+  # neighbours aside at legalization
   set restored 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [string match {gen_engine*} $name] || ![info exists vdec_eco::before($name)] } {
-      continue
-    }
-    set master [lindex $vdec_eco::before($name) 0]
-    if { [[$inst getMaster] getName] ne $master } {
-      $inst swapMaster [[ord::get_db] findMaster $master]
+  foreach inst $vdec_eco::spares_used {
+    set master [[ord::get_db] findMaster [lindex $vdec_eco::before([$inst getName]) 0]]
+    if { [[$inst getMaster] getWidth] != [$master getWidth] } {
+      $inst swapMaster $master
       incr restored
     }
   }
-  vdec_eco::note "repair at a margin of $margin ns: $restored base cells outside the engines set back to their size"
+  vdec_eco::note "repair at a margin of $margin ns: $restored spares set back to their width"
   # Repair's buffers take the ECO's names, eco_repair_N under the module
   # that repair put them in
   foreach inst [$block getInsts] {
