@@ -5,9 +5,10 @@
 #   VDEC_ECO_DRC (router report) in the environment
 #
 # On a routed base the fillers go first, the nets whose pins change are
-# routed again inside the router's incremental mode, antennas are repaired
-# and the rows are filled again. On a placed base the script stops after
-# legalization.
+# routed again inside the router's incremental mode, setup of the new cells
+# is repaired once more on the extracted wires and their changed nets routed
+# again, antennas are repaired and the rows are filled again. On a placed
+# base the script stops after legalization.
 
 namespace eval vdec_eco {
   variable library sky130_fd_sc_hd__
@@ -15,6 +16,7 @@ namespace eval vdec_eco {
   variable repair_index 0
   variable spares_used {}
   variable report {}
+  variable placed 0
 
   proc note {text} {
     variable report
@@ -329,6 +331,100 @@ namespace eval vdec_eco {
     return $found
   }
 
+  # Wires of the nets whose routing depends on something that changed
+  # since the given signatures were taken go, so that the router makes
+  # them anew
+  proc unroute {signatures} {
+    set count 0
+    foreach net [signal_nets] {
+      set name [$net getName]
+      if { [dict exists $signatures $name] && [dict get $signatures $name] eq [signature $net] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+    return $count
+  }
+
+  proc routing_state {} {
+    set state {}
+    foreach net [signal_nets] {
+      dict set state [$net getName] [signature $net]
+    }
+    return $state
+  }
+
+  proc cell_state {} {
+    set state {}
+    foreach inst [[block] getInsts] {
+      dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+  }
+
+  # Routed wires of the slow corner, extracted from a saved copy of the
+  # database in a session of its own with the kit's maximum rules, as in
+  # flow/scripts/eco.tcl. Stops on a SPEF name that the database lacks.
+  proc extract {name} {
+    variable extract_dir
+    set odb $extract_dir/$name.odb
+    set spef $extract_dir/$name.spef
+    set log $extract_dir/$name.log
+    write_db $odb
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    set script $::flow_root/scripts/extract.tcl
+    set failed [catch {exec env VDEC_EXTRACT_ODB=$odb VDEC_EXTRACT_SPEF=$spef VDEC_EXTRACT_RULES=$rules RCX_RULES=$rules \
+      openroad -no_splash -exit -threads [thread_count] $script >& $log} message]
+    file delete $odb
+    if { $failed || ![file exists $spef] || [file size $spef] == 0 } {
+      error "extraction wrote no SPEF ($message); see $log"
+    }
+    set not_found [vdec_parasitics::read_checked $spef]
+    if { [llength $not_found] > 0 } {
+      error "[llength $not_found] names of $spef not found, first: [lindex $not_found 0]"
+    }
+    set unannotated [vdec_parasitics::unannotated]
+    if { [llength $unannotated] > 0 } {
+      error "[llength $unannotated] drivers with loads have no parasitics in $spef, first: [lrange $unannotated 0 4]"
+    }
+    file delete $spef
+  }
+
+  # Setup slack of each engine's loop, from the loop, phase, dc_count and
+  # held level rule registers to the loop registers (as eco/timing.tcl)
+  proc loop_slacks {} {
+    set starts {}
+    set ends {}
+    set engines [lsearch -all -inline -regexp -not [lsort -dictionary [vdec_names::engines]] {^(clkbuf|delaybuf|clkload|clock_delay)_}]
+    foreach cell [get_cells *] {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      foreach engine $engines {
+        if { [regexp [vdec_names::loop_pattern $engine] $name] } {
+          dict lappend ends $engine $cell
+          dict lappend starts $engine $cell
+        } elseif { [regexp "^[vdec_names::quote $engine]/(phase|dc_count|level_rule_held)\[^/\]*\$" $name] } {
+          dict lappend starts $engine $cell
+        }
+      }
+    }
+    set slacks {}
+    foreach engine $engines {
+      if { ![dict exists $ends $engine] } {
+        return "not reported, no loop registers in $engine"
+      }
+      set path [lindex [find_timing_paths -from [dict get $starts $engine] -to [dict get $ends $engine] -path_delay max] 0]
+      if { $path eq "" } {
+        return "not reported, no timed path through the loop of $engine"
+      }
+      lappend slacks [format "%s %.3f" [regsub -all {\\} $engine {}] [get_property $path slack]]
+    }
+    return [join $slacks ", "]
+  }
+
   proc centre {iterms} {
     set x 0
     set y 0
@@ -380,15 +476,16 @@ namespace eval vdec_eco {
   # SPEF's names of cells and nets under a path that the database lacks
   # were not found (STA-1648, STA-1650). New cells under such a path move
   # into a module instance made for it and keep their names.
-  proc place_in_modules {insts} {
+  proc place_in_modules {} {
+    variable before
+    variable placed
     set block [block]
     set top [$block getTopModule]
     set missing {}
-    set moved 0
-    foreach inst $insts {
+    foreach inst [$block getInsts] {
       set name [$inst getName]
       set slash [string last / $name]
-      if { $slash < 0 || [$inst getModule] ne $top } {
+      if { $slash < 0 || [info exists before($name)] || [$inst getModule] ne $top } {
         continue
       }
       set prefix [string range $name 0 $slash-1]
@@ -397,10 +494,9 @@ namespace eval vdec_eco {
       }
       if { [dict get $missing $prefix] } {
         [[module_instance $prefix] getMaster] addInst $inst
-        incr moved
+        incr placed
       }
     }
-    return $moved
   }
 
   # Copy of a netlist from eco/plan.py. Ports map to nets through the
@@ -513,17 +609,12 @@ if { $routed } {
   set_global_routing_layer_adjustment met3-met5 0.1
   global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
-  array set routed_before {}
-  foreach net [vdec_eco::signal_nets] {
-    set routed_before([$net getName]) [vdec_eco::signature $net]
-  }
+  set routed_before [vdec_eco::routing_state]
   vdec_eco::note "routed base: fillers removed, global route made for the incremental round"
 }
 
 # Base cells as they were, for the figures and the locking
-foreach inst [$block getInsts] {
-  set vdec_eco::before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+array set vdec_eco::before [vdec_eco::cell_state]
 
 # Register file: CONTROL with LEVEL_RULE
 # The flop sits on the clock leaf and reset of ack_level, which is always
@@ -794,9 +885,11 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # other units and stay dont_touch too.
 # Placement estimates serve on a routed base too: inside the router's
 # incremental mode the estimator refuses global-route parasitics (EST-0005).
-proc repair_round {margin} {
+proc repair_round {margin {parasitics placement}} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  if { $parasitics eq "placement" } {
+    estimate_parasitics -placement
+  }
   set free {}
   foreach inst [concat $vdec_eco::added $vdec_eco::spares_used] {
     dict set free $inst 1
@@ -830,8 +923,10 @@ proc repair_round {margin} {
       lappend untouched $inst
     }
   }
-  repair_design
-  repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  set failed [catch {
+    repair_design
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+  } message]
   foreach object $untouched {
     $object setDoNotTouch 0
   }
@@ -845,7 +940,7 @@ proc repair_round {margin} {
       incr restored
     }
   }
-  vdec_eco::note "repair at a margin of $margin ns: $restored spares set back to their width"
+  vdec_eco::note "repair at a margin of $margin ns on $parasitics parasitics: $restored spares set back to their width"
   # Repair's buffers take the ECO's names, eco_repair_N under the module
   # that repair put them in
   foreach inst [$block getInsts] {
@@ -858,14 +953,17 @@ proc repair_round {margin} {
       lappend vdec_eco::added $inst
     }
   }
+  if { $failed } {
+    error $message
+  }
 }
 
-# Legalization with every unchanged cell locked
-proc legalize {} {
+# Legalization with every cell locked that is as the state gives it
+proc legalize {state} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { ![info exists vdec_eco::before($name)] || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $vdec_eco::before($name) } {
+    if { ![dict exists $state $name] || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $state $name] } {
       continue
     }
     if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -882,10 +980,11 @@ proc legalize {} {
 # Legalization moves the new cells off the places that repair saw, so a
 # second round follows with the margin that the first kept in hand
 set_placement_padding -masters ${vdec_eco::library}conb_1 -left 1 -right 1
+set base_state [array get vdec_eco::before]
 repair_round 0.3
-legalize
+legalize $base_state
 repair_round 0.15
-legalize
+legalize $base_state
 check_placement -verbose
 
 # Figures
@@ -909,23 +1008,46 @@ vdec_eco::note "cells: [llength $vdec_eco::added] added, [llength $vdec_eco::spa
 vdec_eco::note "splice and placement took [expr {[clock seconds] - $block_start}] s"
 # Routing of the nets whose pins changed or moved
 if { $routed } {
-  set rerouted 0
-  foreach net [vdec_eco::signal_nets] {
-    set name [$net getName]
-    if { [info exists routed_before($name)] && $routed_before($name) eq [vdec_eco::signature $net] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  vdec_eco::note "$rerouted nets to route again"
+  vdec_eco::note "[vdec_eco::unroute $routed_before] nets to route again"
   # -allow_congestion: see flow/scripts/eco.tcl (run r18)
   global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   detailed_route {*}$route_args
+  vdec_eco::note "first route in [expr {[clock seconds] - $block_start}] s"
+
+  # Setup on the extracted wires
+  # Repair on placement estimates left the new cells' routed wires out: in
+  # run r20 a copied nand4b_2 drove 30 fF at a 0.59 ns slew, and sign-off
+  # read -1.192 ns in engine 0's loop. One more round repairs the new cells
+  # on the slow corner's extraction, base cells dont_touch as before, and
+  # routes the nets that it changed again. Antennas wait for that route.
+  # As in flow/scripts/eco.tcl, the global route is made anew and repair
+  # runs outside the router's incremental mode: inside it, on the routes
+  # left by the first route, repair_timing stopped with RSZ-0074 (a route
+  # that reached 3 of a new net's 4 pins).
+  set vdec_eco::extract_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
+  source [file join $flow_root .. scripts layout_parasitics.tcl]
+  set routed_before [vdec_eco::routing_state]
+  set routed_cells [vdec_eco::cell_state]
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  vdec_eco::place_in_modules
+  if { [catch {vdec_eco::extract eco_route1_slow} message] } {
+    vdec_eco::note "repair on extracted wires left out: $message"
+  } else {
+    vdec_eco::note "loop slack on the first route, slow corner extracted: [vdec_eco::loop_slacks]"
+    if { [catch {repair_round 0.1 extracted} message] } {
+      vdec_eco::note "repair on extracted wires stopped: $message"
+    }
+    vdec_eco::note "loop slack after repair, changed nets estimated: [vdec_eco::loop_slacks]"
+    global_route -start_incremental
+    legalize $routed_cells
+    check_placement -verbose
+    vdec_eco::note "[vdec_eco::unroute $routed_before] nets to route again after the repair on extracted wires"
+    global_route -end_incremental -allow_congestion -verbose
+    detailed_route {*}$route_args
+  }
+
   set rounds 0
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas
@@ -934,14 +1056,20 @@ if { $routed } {
   }
   set antennas [check_antennas]
   vdec_eco::note "antenna repair rounds: $rounds, nets still over the ratio: $antennas"
+  vdec_eco::place_in_modules
+  if { [catch {vdec_eco::extract eco_route2_slow} message] } {
+    vdec_eco::note "final route not extracted: $message"
+  } else {
+    vdec_eco::note "loop slack on the final route, slow corner extracted: [vdec_eco::loop_slacks]"
+  }
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
   vdec_eco::note "routed in [expr {[clock seconds] - $block_start}] s"
 }
 
 # Module instances for the new paths
-set placed [vdec_eco::place_in_modules [concat $vdec_eco::added $vdec_eco::spares_used]]
-vdec_eco::note "$placed new cells placed in module instances of their paths"
+vdec_eco::place_in_modules
+vdec_eco::note "$vdec_eco::placed new cells moved into module instances made for their paths"
 
 set handle [open $::env(VDEC_ECO_REPORT) w]
 puts $handle [join $vdec_eco::report \n]
