@@ -88,24 +88,43 @@ these:
    always clocked, and each new flop goes in front of its neighbour in that
    neighbour's scan chain. ``LEVEL_RULE`` crosses the core through a spare
    buffer beside the register file and one spine spare for each engine.
-#. Slew, capacitance and then setup are repaired at ss on the spliced nets,
-   with every other cell and net ``dont_touch``, in two rounds with margins
-   of 0.3 and 0.15 ns, and the rows are legalized after each round with
-   every unchanged cell locked. A base cell on a spliced net outside the
-   engines that repair resized gets its own size back before legalization,
-   so that placement outside the engines stays as it was. Repair's buffers
+#. Slew, capacitance and then setup are repaired at ss on placement
+   estimates, in two rounds with margins of 0.3 and 0.15 ns, and the rows
+   are legalized after each round with every unchanged cell locked. Every
+   base cell is ``dont_touch`` except the spares that the ECO uses, and so
+   is every net with a pin on a base cell, since a buffer there would
+   reconnect that pin. Repair therefore sizes the new cells and buffers
+   only nets between them, and no base cell changes size or place. A used
+   spare that repair made wider gets its own size back. Repair's buffers
    are renamed ``eco_repair_N`` under the module that holds them (or at the
    top level).
 #. On a routed base the fillers are taken out first and the global route
    made again for the router's incremental mode. After legalization the
    nets whose pins changed or moved lose their wires and are routed again,
-   antennas are repaired (at most three rounds) and the rows filled. The
-   flow's own last steps (``do-6_report do-gds``) then write
-   ``6_final.odb``, DEF, netlist, SPEF and GDS in ``ECO_DIR/flow``.
+   and antennas are repaired (at most three rounds). The route is then
+   extracted at the slow corner with the kit's maximum rules in a child
+   session (``flow/scripts/extract.tcl``), as sign-off extracts it, and
+   ``eco_splice.txt`` gives each engine's loop slack on those wires. The
+   rows are filled, and the flow's own last steps (``do-6_report do-gds``)
+   write ``6_final.odb``, DEF, netlist, SPEF and GDS in ``ECO_DIR/flow``.
+#. Setup is not repaired again on the extracted wires. A round that did so
+   after the first route was tried and left out, because it stopped twice: inside the router's incremental mode
+   repair_timing failed on the first route's global routes (RSZ-0074), and
+   with the global route made anew the second detailed route found no
+   access point on two of repair's new buffers (DRT-1231).
+#. New cells whose path names a module instance that the base database
+   lacks (``gen_engine[N].u_engine/u_level_rule``, ``u_regs/u_control``)
+   move into a module instance made for that path, before each write of
+   the database, and keep their names. The timer looks a SPEF name up
+   through the module instances of its path, so without them the names of
+   those cells and nets were not found (STA-1648, STA-1650) and their
+   wires went unannotated in every check that reads the SPEF.
 #. ``scripts/eco_cells.tcl`` counts the cells added, moved, resized and
    removed against the base, and ``eco/timing.tcl`` reports each loop's
    setup slack at ss with OCV, from the loop, ``phase``, ``dc_count`` and
-   ``level_rule_held`` registers.
+   ``level_rule_held`` registers. It fails when the SPEF holds a name that
+   the database lacks or a driver with loads has no parasitics, as
+   ``scripts/loop_reserve.tcl`` does.
 
 On a base that is only placed the target stops after legalization and the
 checks, and fails, because there is nothing to route or stream.
@@ -124,9 +143,8 @@ unchanged. Cells that the ECO adds, whose names start with ``eco_`` (under
 their module's path or at the top level), change none of these, so only
 its flops are listed as exceptions, for the clock tree: they keep the names
 that synthesis of the patched RTL gives them (``level_rule_held`` in each
-engine, ``u_regs/u_control/level_rule``). Base cells that repair resizes
-inside the engines and legalization then moves count as placement changes
-(14 in run r20), and are not listed. At most 300 cells may
-be added or moved. ``make function-b`` refreshes the copy in
-``build/revision_b/vdec``, keeping its ``build`` folder, and runs revision
-B's bench there. CI runs it too.
+engine, ``u_regs/u_control/level_rule``). Repair leaves base cells alone,
+so none moves (run r20 moved 14 that repair had resized, against the
+placement check). At most 300 cells may be added or moved. ``make
+function-b`` refreshes the copy in ``build/revision_b/vdec``, keeping its
+``build`` folder, and runs revision B's bench there. CI runs it too.

@@ -5,10 +5,9 @@
 #   VDEC_ECO_DRC (router report) in the environment
 #
 # On a routed base the fillers go first, the nets whose pins change are
-# routed again inside the router's incremental mode, setup of the new cells
-# is repaired once more on the extracted wires and their changed nets routed
-# again, antennas are repaired and the rows are filled again. On a placed
-# base the script stops after legalization.
+# routed again inside the router's incremental mode, antennas are repaired,
+# the loops' slack is read on the extracted wires and the rows are filled
+# again. On a placed base the script stops after legalization.
 
 namespace eval vdec_eco {
   variable library sky130_fd_sc_hd__
@@ -885,11 +884,9 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # other units and stay dont_touch too.
 # Placement estimates serve on a routed base too: inside the router's
 # incremental mode the estimator refuses global-route parasitics (EST-0005).
-proc repair_round {margin {parasitics placement}} {
+proc repair_round {margin} {
   set block [ord::get_db_block]
-  if { $parasitics eq "placement" } {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   set free {}
   foreach inst [concat $vdec_eco::added $vdec_eco::spares_used] {
     dict set free $inst 1
@@ -940,7 +937,7 @@ proc repair_round {margin {parasitics placement}} {
       incr restored
     }
   }
-  vdec_eco::note "repair at a margin of $margin ns on $parasitics parasitics: $restored spares set back to their width"
+  vdec_eco::note "repair at a margin of $margin ns: $restored spares set back to their width"
   # Repair's buffers take the ECO's names, eco_repair_N under the module
   # that repair put them in
   foreach inst [$block getInsts] {
@@ -1013,41 +1010,6 @@ if { $routed } {
   global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   detailed_route {*}$route_args
-  vdec_eco::note "first route in [expr {[clock seconds] - $block_start}] s"
-
-  # Setup on the extracted wires
-  # Repair on placement estimates left the new cells' routed wires out: in
-  # run r20 a copied nand4b_2 drove 30 fF at a 0.59 ns slew, and sign-off
-  # read -1.192 ns in engine 0's loop. One more round repairs the new cells
-  # on the slow corner's extraction, base cells dont_touch as before, and
-  # routes the nets that it changed again. Antennas wait for that route.
-  # As in flow/scripts/eco.tcl, the global route is made anew and repair
-  # runs outside the router's incremental mode: inside it, on the routes
-  # left by the first route, repair_timing stopped with RSZ-0074 (a route
-  # that reached 3 of a new net's 4 pins).
-  set vdec_eco::extract_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
-  source [file join $flow_root .. scripts layout_parasitics.tcl]
-  set routed_before [vdec_eco::routing_state]
-  set routed_cells [vdec_eco::cell_state]
-  global_route -congestion_iterations 30 -allow_congestion
-  estimate_parasitics -global_routing
-  vdec_eco::place_in_modules
-  if { [catch {vdec_eco::extract eco_route1_slow} message] } {
-    vdec_eco::note "repair on extracted wires left out: $message"
-  } else {
-    vdec_eco::note "loop slack on the first route, slow corner extracted: [vdec_eco::loop_slacks]"
-    if { [catch {repair_round 0.1 extracted} message] } {
-      vdec_eco::note "repair on extracted wires stopped: $message"
-    }
-    vdec_eco::note "loop slack after repair, changed nets estimated: [vdec_eco::loop_slacks]"
-    global_route -start_incremental
-    legalize $routed_cells
-    check_placement -verbose
-    vdec_eco::note "[vdec_eco::unroute $routed_before] nets to route again after the repair on extracted wires"
-    global_route -end_incremental -allow_congestion -verbose
-    detailed_route {*}$route_args
-  }
-
   set rounds 0
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas
@@ -1056,11 +1018,16 @@ if { $routed } {
   }
   set antennas [check_antennas]
   vdec_eco::note "antenna repair rounds: $rounds, nets still over the ratio: $antennas"
+  # Loop slack on the routed wires, slow corner
+  # The figures only: a repair round on these wires stopped the router
+  # (DRT-1231 on repair's new buffers), see eco/README.rst
+  set vdec_eco::extract_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
+  source [file join $flow_root .. scripts layout_parasitics.tcl]
   vdec_eco::place_in_modules
-  if { [catch {vdec_eco::extract eco_route2_slow} message] } {
-    vdec_eco::note "final route not extracted: $message"
+  if { [catch {vdec_eco::extract eco_route_slow} message] } {
+    vdec_eco::note "route not extracted: $message"
   } else {
-    vdec_eco::note "loop slack on the final route, slow corner extracted: [vdec_eco::loop_slacks]"
+    vdec_eco::note "loop slack on the route, slow corner extracted: [vdec_eco::loop_slacks]"
   }
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
