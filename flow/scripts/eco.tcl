@@ -261,15 +261,16 @@ foreach {name value} {SETUP_SLACK_MARGIN 0.15 HOLD_SLACK_MARGIN 0.03} {
 }
 set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 
-# Two rounds. The second repairs what the first one's reroute left: on run
-# r20 one round left a setup miss of 0.067 ns on a rerouted net, a hold
-# miss of 8 ps at ff, two nets over the antenna ratio and 48 pins over the
-# slew limit at ss, on a port net and on two clock nets that carry many
-# antenna diodes.
+# One round. A second one, which estimated its changes from placement,
+# left 12 nets that its repairs had made without wires in run r21: the
+# router's incremental mode, started after those repairs, never saw them.
+# With the global route made anew for it, repair_design stopped with
+# RSZ-0074 (trial on run r20's database).
 set antenna_nets {}
 set loop_pins [vdec_eco::loop_pins]
 set loop_reserve 0.9
-for {set round 1} {$round <= 2} {incr round} {
+set rounds 1
+for {set round 1} {$round <= $rounds} {incr round} {
   # The repairs estimate the nets that they change from the global
   # router's routes, which the router keeps up to date as they change. The
   # global route is made anew for that, and the extracted parasitics then
@@ -277,17 +278,8 @@ for {set round 1} {$round <= 2} {incr round} {
   # mode, repair_timing stopped with RSZ-0074 after a pin swap on a routed
   # trial (a route that reached one of the net's two pins), and without a
   # global route in the session it crashed in the router's net callback.
-  # In the second round, repair_design stopped with RSZ-0074 on a net whose
-  # global route, made anew after the first round's detailed route, reached
-  # 9 of its pins (trial on run r20's database). That round estimates the
-  # nets that it changes from placement, and the extraction replaces the
-  # rest.
-  if { $round == 1 } {
-    global_route -congestion_iterations 30 -allow_congestion
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
   vdec_eco::extract
   if { $round == 1 } {
     vdec_report::write eco_before extracted
