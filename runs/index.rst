@@ -300,6 +300,26 @@ table.
      - clean (sign-off drc, lvs); 0 antenna nets
      - 239 added or moved (own count; 211 by sign-off's goal); 125,136 final without taps
      - same outline
+   * - r21 trial, the two-round ECO stage on r20's routed database
+     - 6eee615, separate folder
+     - ECO stage, round 1 (round 2 stopped with RSZ-0074)
+     - +0.132 (ECO extraction)
+     - 0
+     - -0.015 (ff, ECO extraction)
+     - 
+     - 0 antenna nets
+     - 
+     - 
+   * - r21 ``make signoff`` on a fresh clone (closure run 5, one-round ECO stage with margins, loop reserve and antenna cuts), SIGNOFF FAIL
+     - 1b6341d to the detailed route, 1466215 from the ECO stage
+     - sign-off
+     - +0.070
+     - 0
+     - -0.026 (tt), -0.021 (ff)
+     - 0
+     - clean (sign-off drc, lvs); 0 antenna nets
+     - 101,239 netlist; 125,954 placed
+     - die 7,599,893
 
 Records
 -------
@@ -325,3 +345,4 @@ Records
 * ``r19_closure.rst``, the third closure run (leaf buffers, commit 572c883), its sign-off verdict, and ``r19_route.png``
 * ``r20_closure.rst``, the fourth closure run (a clock buffer per group of registers, commit 8893950), its trials, its sign-off verdict, and ``r20_route.png``
 * ``r20_revision_b.rst``, revision B made by ECO on r20's routed database, its sign-off verdict and own checks
+* ``r21_closure.rst``, the fifth closure run (the routed-database ECO stage with margins, loop reserve and antenna cuts, commit 1466215), its trial, its sign-off verdict, and ``r21_route.png``
