@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r20](runs/r20_route.png)
+![routed layout, run r21](runs/r21_route.png)
 
-The picture is the routed design of run r20: cells, and the wires on met3
+The picture is the routed design of run r21: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -29,50 +29,51 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, and every open item is listed below and in
 `signoff/pending`.
 
-Revision A's figures come from run r20 (`runs/r20_closure.rst`): one whole
+Revision A's figures come from run r21 (`runs/r21_closure.rst`): one whole
 `make signoff` on a fresh clone, from an empty build folder, through GDS,
 `signoff run signoff/vdec.toml` and all eight own checks on the final
-database, on the content of commit 8893950 (the clone was made at e63ad08
-and brought to 8893950 before its global-route stage, the only stage that
-the two commits differ in). Its verdict is SIGNOFF FAIL: slack and
-electrical are open, two nets break an antenna rule, and the clocks check
-failed only on its pending row, which commit 0d5e30a removes since every
-clocks item passed. Two own checks fail: the clock spread and the loop
-reserve. Revision B's column comes from the same run's
-`make signoff-b` at commit 010a845, which adds only that target
-(`runs/r20_revision_b.rst`): the ECO on revision A's final
-database and `signoff run signoff/vdec_eco.toml` with every own check in a
-patched copy. Its verdict is SIGNOFF FAIL (27 passed; failed frozen, slack
-and electrical).
+database. Its stages up to the detailed route ran on the content of commit
+1b6341d and its routed-database ECO stage and everything after it on
+commit 1466215 (the clone was brought forward twice during the run, and the
+record says when and why). Its verdict is SIGNOFF FAIL: hold at tt and ff,
+slew at ss and port skew are open. Setup at every corner, the antenna
+rule, DRC and LVS now pass, and so does the loop reserve (1.248 ns). The
+clock spread fails at 1.042 ns, worse than run r20's 0.825 ns, because the
+ECO stage's new clock buffers on the always-enabled branch made its latest
+registers later; the same buffers cause the port skew, the worst slew
+pins and, most likely, the hold misses, and they are the next thing to
+take out. Revision B's column still gives run r20's `make signoff-b`
+(`runs/r20_revision_b.rst`), made before the ECO's names and repair were
+changed (below).
 
-| Target | Limit | Revision A, run r20 | Revision B | Source |
+| Target | Limit | Revision A, run r21 | Revision B, run r20 | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | -0.065 ns (1 of 33,032 endpoints, a clock-gating check of the dequantizer's leaf gate from an engine's `phase`); tt +3.486, ff +4.373; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | +0.053 / +0.010 / -0.0075 ns (1 endpoint, from the `scan_in[3]` port), both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | +0.719 / +0.331 / +0.187 ns; recovery +5.622 ns at ss | passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.825 / 0.344 ns (SRAM clock pins included) | not measured: `scripts/clock_skew.tcl` stopped on 611 drivers without parasitics (the ECO cells' SPEF names); the tree is revision A's with five more sinks | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.050 / 2.736 ns | not measured (same stop) | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 104 ps (0 of 15,426 pins over) | passes | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.273 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | 48 pins over, worst the `scan_out[6]` port at 0.860 ns; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 0.822 ns (engine 0; engines 1 to 3 from 1.046 ns) | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Setup slack, func, ss | at least 0 ns | +0.070 ns; tt +3.472, ff +4.361; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | +0.143 / -0.026 (2 endpoints) / -0.021 ns (13 endpoints), u_dequant/u_quant_matrix/words[655] to u_regs/slices[18] SCD, both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | passes at every corner | passes | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 1.042 / 0.515 ns (SRAM clock pins included) | not measured: `scripts/clock_skew.tcl` stopped on 611 drivers without parasitics (the ECO cells' SPEF names); the tree is revision A's with five more sinks | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.573 / 2.919 ns | not measured (same stop) | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 107 ps | passes | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.792 ns at u_dispatch/slice_start (1 of 226 port registers over) | passes | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 58 pins over, worst 1.005 ns at the ECO stage's clock buffer eco_split33807 and its net's diodes; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.248 ns (PASS; the ECO stage repairs the loop registers to the reserve) | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
 | Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place (run r20, PASS); sign-off's eco_cells goal counts 211 | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after 17 passes; none after the ECO stage's route | none after the ECO's route (469 nets) | flow |
-| Antenna | no violation | 2 nets over the ratio (met3 and met5) | 0 nets | `signoff run`, antenna |
+| Detailed routing | no violation | none after the flow's route; none after the ECO stage's route (1,872 nets) | none after the ECO's route (469 nets) | flow |
+| Antenna | no violation | 0 nets | 0 nets | `signoff run`, antenna |
 | DRC, LVS | clean | clean | clean | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | 0.226% VDD, 0.239% VSS | passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 145.9 mW | 146 mW | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | 6.7% (4.715 of 70.771 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
+| Static IR drop per rail | at most 2% | 0.233% | passes | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 147.8 mW | 146 mW | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 6.7% (4.871 of 72.656 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (run r20) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13 with `level_rule`; pass; pass (run r20) | `signoff run`, function |
 | Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain (new flops included); pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 111,803 placed and 124,911 final without taps | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.112 mm2 of cells, 2.467 mm2 of macros, 48.9% utilization | same outline | floorplan, `scripts/utilization.tcl` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 125,954 placed | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.119 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
 
-The earlier runs (r13, the last whole sign-off before the clock
-restructure, r19, with one clock buffer per leaf gate, and r15 and r18,
-which did not finish) are in `runs/index.rst`.
+The earlier runs (r20, the run before this one, r13, the last whole
+sign-off before the clock restructure, r19, and r15 and r18, which did not
+finish) are in `runs/index.rst`.
 
 ## RTL freeze
 
@@ -139,6 +140,19 @@ Closed:
   sign-off's (-0.065 ns) where r19's stage read 0.2 ns too high. Removal,
   port skew (0.273 ns), hold at ss and tt, DRC, LVS, IR drop, idle power
   (6.7%), scan shift and the reset check pass.
+- Run r21 (`runs/r21_closure.rst`): the routed-database ECO stage now
+  repairs with the flow's margins (the stage had run without them),
+  repairs port nets over the slew limit, holds the loop registers to the
+  0.9 ns reserve, and cuts nets left over the antenna ratio. Setup passes
+  at every corner (+0.070 ns at ss), no net breaks the antenna rule, the
+  loop reserve passes at 1.248 ns (0.822 ns on r20), and DRC, LVS, IR
+  drop, idle power (6.7%), scan shift and the reset check pass.
+- The ECO names its new cells under module instances that it makes for
+  their paths, so the flow's SPEF of revision B reads without a name not
+  found; `eco/timing.tcl` and `scripts/loop_reserve.tcl` fail on any
+  unannotated wire (they caught 12 unrouted nets of a two-round ECO stage
+  in run r21); and the ECO's repair leaves every base cell alone, so no
+  base cell moves (on r20's base: 209 added, 0 moved).
 - `make signoff` builds both revisions: revision A and its checks, then
   revision B by `make eco` on A's final database, with `signoff run
   signoff/vdec_eco.toml` and every own check in a patched copy
@@ -146,32 +160,41 @@ Closed:
 
 Open:
 
-- Revision A is not signed off. Run r20's `signoff run` is SIGNOFF FAIL
-  (`signoff/pending`, with causes in `runs/r20_closure.rst`):
-  - setup at ss, -0.065 ns at one clock-gating check of the dequantizer's
-    leaf gate, which the ECO stage's repair could not mend;
-  - hold at ff, -0.0075 ns at one endpoint, from the `scan_in[3]` port;
-  - 48 slew pins at ss, worst the `scan_out[6]` port at 0.860 ns;
-  - 2 nets over the antenna ratio after the ECO stage's three rounds of
-    repair.
-- Own checks that fail on r20: the clock spread at ss, 0.825 ns against
-  0.7 (20 early registers of the IDCT row pass at 6.58 ns, 20 late ones at
-  7.3 to 7.4 ns, the rest between 6.7 and 7.3), and the loop reserve,
-  0.822 ns against 0.9 in engine 0, whose loop the placement left at
-  1.803 ns (2.046 ns in r19).
-- The mean insertion delay is 7.05 ns at ss, against the plan's 4.5 to 5 ns.
-- Revision B is not signed off (run r20, `runs/r20_revision_b.rst`):
+- Revision A is not signed off. Run r21's `signoff run` is SIGNOFF FAIL
+  (`signoff/pending`, with causes in `runs/r21_closure.rst`):
+  - hold at tt, -0.026 ns at 2 endpoints, and at ff, -0.021 ns at 13,
+    into `u_regs/slices[18]` and its neighbours on the scan path;
+  - 58 slew pins at ss, worst 1.005 ns at the input of the clock buffer
+    that the ECO stage put on a clock net of the always-enabled branch;
+  - port skew 0.792 ns at `u_dispatch/slice_start`, behind the same kind
+    of buffer.
+  The ECO stage's split of clock nets over the slew limit (commit 6eee615)
+  is the cause found for the slew, port skew and clock spread misses, and
+  most likely for the hold misses: it made the branch's latest registers
+  0.9 ns later on the flow's estimate. It should be taken out, and the
+  always-enabled branch's level-2 clock nets (a clkbuf_16 whose loads
+  spread over 770 x 770 um, with 31 antenna diodes on run r20) shortened
+  in the tree stage.
+- Own check that fails on r21: the clock spread at ss, 1.042 ns against
+  0.7 (7.180 to 8.222 ns); run r20 had 0.825 ns before the clock-net split.
+- The mean insertion delay is 7.57 ns at ss, against the plan's 4.5 to 5 ns.
+- The flow does not repeat itself between two clones at the same thread
+  count: run r21's global placement already differs from run r20's on the
+  same inputs (HPWL 2.901e6 against 2.916e6 um).
+- Revision B is not signed off. Its last sign-off is run r20's
+  (`runs/r20_revision_b.rst`), made before the ECO's changes above:
   - setup at ss, -1.192 ns at 75 endpoints: the rule's logic in engine 0's
-    adaptation loop; the loop had 0.822 ns of reserve in revision A;
+    adaptation loop;
   - 118 slew pins at ss, and the scan_in[3] hold miss of revision A;
-  - `[frozen]` placement: 14 base cells inside the engines that the ECO's
-    repair resized and legalization moved;
-  - the ECO writes its cells under module paths (`u_level_rule/eco_N`,
-    `u_control/eco_N`) that the timing sessions do not find in the flow's
-    SPEF, so `eco/timing.tcl` and `scripts/loop_reserve.tcl` leave their
-    wires out without saying so (-0.132 ns where sign-off reads
-    -1.192 ns), and the clock spread and idle power checks and
-    `make handoff` stop on them.
+  - `[frozen]` placement: 14 base cells that the ECO's repair resized and
+    legalization moved; with every base cell left alone (commit 7c459c8)
+    none moves, but the loops then miss by more, -0.999 to -1.248 ns on
+    the flow's SPEF of an ECO on r20's base, since repair can no longer
+    upsize the base cells that drive the rule's gates. The rule's gates and
+    wires cost the loop about 2 ns, more than any engine's base reserve.
+  - A repair round on the extracted wires after the ECO's first route was
+    tried and left out: it stopped with RSZ-0074 and then DRT-1231.
+  Revision B on run r21's base is being made by the same `make signoff`.
 - `make handoff` wrote revision A's views from r20's database (not
   committed; the insertion delay table of `doc/integration.rst` takes
   their clock reports); revision B's stopped at its SDC step. The pin
