@@ -299,9 +299,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # global-route estimates visits every net and took about 600 nets a
   # minute here, so it works only on the nets found over the limits less
   # the flow's margins, with every other net dont_touch for the call.
-  # repair_design leaves clock nets alone. A clock net over the limit
-  # itself gets a clock buffer for its far loads; with the margin, 37 clock
-  # nets were found on run r20, most of them leaf nets of a few registers.
+  # repair_design leaves clock nets alone. A clock buffer for a clock net's
+  # far loads made the always-enabled branch's latest registers 0.5 ns
+  # later in run r21, which broke port skew and the clock spread and left
+  # the new buffer's own input at 1.005 ns, so clock nets are left to the
+  # tree stage.
   set held {}
   array unset wanted
   array set wanted {}
@@ -310,28 +312,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set wanted([$net getName]) 1
     }
   }
-  set clock_nets {}
-  foreach net [vdec_eco::electrical_nets 0.75] {
-    if { [$net getSigType] eq "CLOCK" } {
-      lappend clock_nets $net
-    }
-  }
   foreach net [vdec_eco::signal_nets] {
     if { ![info exists wanted([$net getName])] && ![$net isDoNotTouch] } {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
-  utl::info FLW 945 "ECO round $round: [array size wanted] signal and [llength $clock_nets] clock nets over the slew or capacitance limit less the margins"
+  utl::info FLW 945 "ECO round $round: [array size wanted] signal nets over the slew or capacitance limit less the margins"
   # repair_design also readies the legalizer, which insert_buffer needs
   # after a global route (it stopped with SIGFPE in Opendp::legalCellPos)
   repair_design_helper
   foreach net $held {
     $net setDoNotTouch 0
-  }
-  foreach net $clock_nets {
-    set moved [vdec_eco::split_net $net [vdec_eco::farthest_load $net] sky130_fd_sc_hd__clkbuf_8]
-    utl::info FLW 948 "ECO round $round: clock net [$net getName] split, $moved far loads on a new clock buffer"
   }
 
   # Nets left over the antenna ratio by the last reroute. Their diodes no
