@@ -171,7 +171,11 @@ Where the covering test is not written or not run yet, the row says so.
        the rule's gates and wires cost it about 2 ns and the 0.9 ns reserve
        would not have covered them (open). ``eco/timing.tcl`` read
        -0.132 ns there because the ECO cells' wires were missing from its
-       parasitics (listed as a weakness).
+       parasitics; it now fails on any unannotated wire. With every base
+       cell left alone by the ECO's repair, the same ECO on r20's base
+       reads -0.999 to -1.248 ns in the four loops on the flow's SPEF, so
+       the rule costs the loops about 1.8 to 2.7 ns. Run r21's base keeps
+       1.248 ns (PASS against 0.9), still short of that cost (open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.
