@@ -173,8 +173,8 @@ Where the covering test is not written or not run yet, the row says so.
        -0.132 ns there because the ECO cells' wires were missing from its
        parasitics; it now fails on any unannotated wire. With every base
        cell left alone by the ECO's repair, the same ECO on r20's base
-       reads -0.999 to -1.248 ns in the four loops on the flow's SPEF, so
-       the rule costs the loops about 1.8 to 2.7 ns. Run r21's base keeps
+       reads -0.374 to -1.248 ns in the four loops on the flow's SPEF, so
+       the rule costs the loops about 1.8 to 2.3 ns. Run r21's base keeps
        1.248 ns (PASS against 0.9), still short of that cost (open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,

@@ -188,10 +188,10 @@ Open:
   - 118 slew pins at ss, and the scan_in[3] hold miss of revision A;
   - `[frozen]` placement: 14 base cells that the ECO's repair resized and
     legalization moved; with every base cell left alone (commit 7c459c8)
-    none moves, but the loops then miss by more, -0.999 to -1.248 ns on
+    none moves, but the loops then miss by more, -0.374 to -1.248 ns on
     the flow's SPEF of an ECO on r20's base, since repair can no longer
     upsize the base cells that drive the rule's gates. The rule's gates and
-    wires cost the loop about 2 ns, more than any engine's base reserve.
+    wires cost the loops 1.8 to 2.3 ns, more than any engine's base reserve.
   - A repair round on the extracted wires after the ECO's first route was
     tried and left out: it stopped with RSZ-0074 and then DRT-1231.
   Revision B on run r21's base is being made by the same `make signoff`.
