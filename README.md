@@ -171,10 +171,11 @@ Open:
   The ECO stage's split of clock nets over the slew limit (commit 6eee615)
   is the cause found for the slew, port skew and clock spread misses, and
   most likely for the hold misses: it made the branch's latest registers
-  0.9 ns later on the flow's estimate. It should be taken out, and the
-  always-enabled branch's level-2 clock nets (a clkbuf_16 whose loads
-  spread over 770 x 770 um, with 31 antenna diodes on run r20) shortened
-  in the tree stage.
+  0.9 ns later on the flow's estimate. Commit 26ad9ed takes it out; no
+  whole run has been made with that commit. The always-enabled branch's
+  level-2 clock nets (a clkbuf_16 whose loads spread over 770 x 770 um,
+  with 31 antenna diodes on run r20) then stay over the slew limit, as in
+  run r20, until the tree stage shortens them.
 - Own check that fails on r21: the clock spread at ss, 1.042 ns against
   0.7 (7.180 to 8.222 ns); run r20 had 0.825 ns before the clock-net split.
 - The mean insertion delay is 7.57 ns at ss, against the plan's 4.5 to 5 ns.
