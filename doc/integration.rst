@@ -218,30 +218,37 @@ delay below.
      - r13 (model, min to max)
      - r15 (global route, registers)
      - r20 (revision A's views, rising, with the derate)
+     - r21 (the same)
    * - ``clk``, ss_100C_1v60
      - 10.04 to 11.46 ns
      - 7.08 to 9.11 ns
      - 6.34 to 7.94 ns
+     - 6.94 to 9.00 ns
    * - ``clk``, tt_025C_1v80
      - 5.58 to 6.34 ns
      - not measured
      - 3.53 to 4.39 ns
+     - 3.83 to 4.99 ns
    * - ``clk``, ff_n40C_1v95
      - 3.62 to 4.16 ns
      - 2.82 to 3.69 ns
      - 2.33 to 2.86 ns
+     - 2.52 to 3.23 ns
    * - ``reg_clk``, ss_100C_1v60
      - 1.65 to 1.77 ns
      - 2.21 to 2.42 ns
      - 1.78 to 2.17 ns
+     - 1.85 to 2.25 ns
    * - ``reg_clk``, tt_025C_1v80
      - 0.94 to 0.97 ns
      - not measured
      - 0.99 to 1.18 ns
+     - 1.02 to 1.23 ns
    * - ``reg_clk``, ff_n40C_1v95
      - 0.63 to 0.65 ns
      - 0.84 to 0.91 ns
      - 0.65 to 0.78 ns
+     - 0.67 to 0.83 ns
 
 The figures are the rising edge's clock tree paths (``min_clock_tree_path``
 and ``max_clock_tree_path``) in the timing models, which leave out the
@@ -260,7 +267,13 @@ edge's clock latency, earliest and latest sink, in ``reports/clocks_CORNER.txt``
 of revision A's views from run r20's final database (``make handoff``, one
 corner a session, extracted wires, with the SDC's derate); revision B's
 tree is revision A's with five more sinks. The core clock's spread on r20
-with ``scripts/clock_skew.tcl`` is 0.825 ns at ss and 0.344 ns at ff.
+with ``scripts/clock_skew.tcl`` is 0.825 ns at ss and 0.344 ns at ff. The
+r21 column comes the same way from run r21's final database (``make
+handoff`` in that run's clone, not committed); its latest sink at ss is an
+SRAM clock pin of engine 0's coefficient buffer at 9.00 ns. The spread with
+``scripts/clock_skew.tcl`` is 1.042 ns at ss on r21, where the ECO stage's
+clock buffers on the always-enabled branch made those registers later; a
+later commit takes them out.
 
 Resets
 ------
