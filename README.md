@@ -196,11 +196,13 @@ Open:
   - A repair round on the extracted wires after the ECO's first route was
     tried and left out: it stopped with RSZ-0074 and then DRT-1231.
   Revision B on run r21's base is being made by the same `make signoff`.
-- `make handoff` wrote revision A's views from r20's database (not
-  committed; the insertion delay table of `doc/integration.rst` takes
-  their clock reports); revision B's stopped at its SDC step. The pin
-  table and the other sections of `doc/integration.rst` still give r13's
-  figures.
+- `make handoff` wrote revision A's views from run r21's database in that
+  run's clone (not committed; every driver of the netlist read back with
+  the typical SPEF has parasitics, and the insertion delay table of
+  `doc/integration.rst` takes their clock reports). Revision B's views
+  have not been written since run r20, where they stopped at the SDC step.
+  The pin table and the other sections of `doc/integration.rst` still give
+  r13's figures.
 - Release 1.0 has not been made.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
