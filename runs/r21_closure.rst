@@ -198,3 +198,29 @@ later; ``u_dispatch/slice_start`` and the worst slew pin are behind them,
 and the hold misses end at registers of the same branch (``u_regs``). The
 next run takes the clock-net split out and shortens those level-2 clock
 nets in the tree stage, where their length comes from.
+
+Revision B
+----------
+
+``make signoff-b`` then ran in the same clone (commit 1466215, which
+carries the ECO's module instances for new paths, the repair that leaves
+base cells alone, and the loop checks that fail on unannotated wires).
+The splice found every point, added 179 cells, used 22 spares and moved no
+base cell (``eco_splice.txt``), and the incremental global route of its
+375 nets ended with an overflow of 1 on met3. The detailed route then
+stopped::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    [ERROR DRT-0352] Input route guides are congested.
+
+So ``make eco`` wrote no final database, and ``signoff run
+signoff/vdec_eco.toml`` and the own checks in the patched copy failed for
+want of it (SIGNOFF FAIL, 5 passed: lock, design, bench and others that
+need no layout; the bench gave 144.18 Msample/s again). The same ECO script
+on run r20's base, made while this run went on, routed without overflow
+and gave 209 cells added and 0 moved, every wire annotated in the flow's
+SPEF, and loop slack of -0.999, -1.248, -0.374 and -0.861 ns in engines 0
+to 3 (``eco/timing.tcl``). Revision B therefore has no sign-off from this
+run. The ECO's incremental global route needs to clear its overflow (more
+congestion iterations, or a retry with the overflowing net's guides
+widened) before its detailed route starts.

@@ -44,7 +44,8 @@ registers later; the same buffers cause the port skew, the worst slew
 pins and, most likely, the hold misses, and they are the next thing to
 take out. Revision B's column still gives run r20's `make signoff-b`
 (`runs/r20_revision_b.rst`), made before the ECO's names and repair were
-changed (below).
+changed (below); run r21's ECO on its own base stopped in its detailed
+route, so that run gives revision B no figures.
 
 | Target | Limit | Revision A, run r21 | Revision B, run r20 | Source |
 |---|---|---|---|---|
@@ -195,7 +196,10 @@ Open:
     wires cost the loops 1.8 to 2.3 ns, more than any engine's base reserve.
   - A repair round on the extracted wires after the ECO's first route was
     tried and left out: it stopped with RSZ-0074 and then DRT-1231.
-  Revision B on run r21's base is being made by the same `make signoff`.
+  Revision B on run r21's base stopped in the ECO's detailed route
+  (DRT-0352, congested guides after an incremental global route with an
+  overflow of 1 on met3), so that run has no revision B database or
+  sign-off (`runs/r21_closure.rst`).
 - `make handoff` wrote revision A's views from run r21's database in that
   run's clone (not committed; every driver of the netlist read back with
   the typical SPEF has parasitics, and the insertion delay table of
