@@ -320,6 +320,16 @@ table.
      - clean (sign-off drc, lvs); 0 antenna nets
      - 101,239 netlist; 125,954 placed
      - die 7,599,893
+   * - r21 revision B: ``make signoff-b`` on r21's final database, stopped in the ECO's detailed route (DRT-0352)
+     - 1466215
+     - ECO splice and incremental global route (overflow 1)
+     - 
+     - 
+     - 
+     - 1 (met3, incremental route)
+     - not routed
+     - 179 added, 22 spares, 0 moved
+     - 
 
 Records
 -------
