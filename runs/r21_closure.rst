@@ -224,3 +224,43 @@ to 3 (``eco/timing.tcl``). Revision B therefore has no sign-off from this
 run. The ECO's incremental global route needs to clear its overflow (more
 congestion iterations, or a retry with the overflowing net's guides
 widened) before its detailed route starts.
+
+Trial without the clock-net split
+---------------------------------
+
+Commit 26ad9ed takes the clock-net split out of the ECO stage. Its stage
+alone was run in a separate folder on this run's ``5_2_route.odb``
+(6 threads, 63 min), with the stage's own extraction (max RC at ss, min RC
+at ff, flow SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21 (with the split)
+     - Trial (without it)
+   * - Setup at ss (ns)
+     - +0.076
+     - +0.078
+   * - Hold at ss (ns)
+     - +0.146
+     - -0.020 (2 endpoints)
+   * - Hold at ff (ns)
+     - -0.019 (13)
+     - +0.019
+   * - Clock clk at ss, arrival (ns)
+     - 6.866 to 8.565
+     - 6.819 to 8.114
+   * - Loop slack, engine 0 (ns)
+     - 1.011
+     - 1.023
+   * - Nets over the antenna ratio
+     - 0
+     - 0
+
+The latest arrival falls back by 0.45 ns and hold at ff is met, which
+bears out the split as the cause of r21's hold, port skew and spread
+misses. Two hold endpoints at ss now miss on the stage's estimate. No
+sign-off was run on the trial, so its slew and port skew are not known,
+and the always-enabled branch's long clock nets are expected over the
+slew limit again, as in run r20.
