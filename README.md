@@ -173,7 +173,10 @@ Open:
   is the cause found for the slew, port skew and clock spread misses, and
   most likely for the hold misses: it made the branch's latest registers
   0.9 ns later on the flow's estimate. Commit 26ad9ed takes it out; no
-  whole run has been made with that commit. The always-enabled branch's
+  whole run has been made with that commit. Its ECO stage alone, tried on
+  r21's routed database, met hold at ff and brought the latest arrival
+  back by 0.45 ns, but left two hold endpoints at ss at -0.020 ns on the
+  stage's estimate (`runs/r21_closure.rst`). The always-enabled branch's
   level-2 clock nets (a clkbuf_16 whose loads spread over 770 x 770 um,
   with 31 antenna diodes on run r20) then stay over the slew limit, as in
   run r20, until the tree stage shortens them.
