@@ -260,7 +260,10 @@ at ff, flow SDC):
 
 The latest arrival falls back by 0.45 ns and hold at ff is met, which
 bears out the split as the cause of r21's hold, port skew and spread
-misses. Two hold endpoints at ss now miss on the stage's estimate. No
+misses. ``scripts/clock_skew.tcl`` on the trial's ``5_2_eco.odb`` (before
+the fill cells, which carry no clock) gives a spread of 0.664 ns at ss
+(7.187 to 7.851 ns, mean 7.573) and 0.386 ns at ff, within the 0.7 ns
+target. Two hold endpoints at ss now miss on the stage's estimate. No
 sign-off was run on the trial, so its slew and port skew are not known,
 and the always-enabled branch's long clock nets are expected over the
 slew limit again, as in run r20.

@@ -175,7 +175,8 @@ Open:
   0.9 ns later on the flow's estimate. Commit 26ad9ed takes it out; no
   whole run has been made with that commit. Its ECO stage alone, tried on
   r21's routed database, met hold at ff and brought the latest arrival
-  back by 0.45 ns, but left two hold endpoints at ss at -0.020 ns on the
+  back by 0.45 ns (`scripts/clock_skew.tcl` reads 0.664 ns at ss on its
+  database, within 0.7), but left two hold endpoints at ss at -0.020 ns on the
   stage's estimate (`runs/r21_closure.rst`). The always-enabled branch's
   level-2 clock nets (a clkbuf_16 whose loads spread over 770 x 770 um,
   with 31 antenna diodes on run r20) then stay over the slew limit, as in
