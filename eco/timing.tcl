@@ -28,21 +28,7 @@ if { [info exists ::env(VDEC_SPEF)] && $::env(VDEC_SPEF) ne "" } {
     exit 1
   }
   source $root/scripts/layout_parasitics.tcl
-  if { [catch {
-    set not_found [vdec_parasitics::read_checked $::env(VDEC_SPEF)]
-    set unannotated [vdec_parasitics::unannotated]
-  } message] } {
-    puts "FAIL loop timing: parasitics not read ($message)"
-    exit 1
-  }
-  # Slack that leaves out unannotated wires is no figure for the loop
-  if { [llength $not_found] > 0 } {
-    puts "FAIL loop timing: [llength $not_found] SPEF names not found in the database (STA-16xx), first: [lindex $not_found 0]"
-  }
-  if { [llength $unannotated] > 0 } {
-    puts "FAIL loop timing: [llength $unannotated] drivers with loads have no parasitics, first: [lrange $unannotated 0 4]"
-  }
-  if { [llength $not_found] > 0 || [llength $unannotated] > 0 } {
+  if { ![vdec_parasitics::read_complete $::env(VDEC_SPEF) "loop timing"] } {
     exit 1
   }
   set wires "extracted"

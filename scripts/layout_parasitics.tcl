@@ -53,6 +53,26 @@ namespace eval vdec_parasitics {
     return [regexp -all -inline -line {^.*STA-16\d\d.* not found.*$} $output]
   }
 
+  # A SPEF read for a check: prints each fault with the check's label and
+  # returns 0 when a name is not found or a driven wire is left without
+  # parasitics, since a slack without those wires is no figure
+  proc read_complete {spef label} {
+    if { [catch {
+      set not_found [read_checked $spef]
+      set unannotated [unannotated]
+    } message] } {
+      puts "FAIL $label: parasitics not read ($message)"
+      return 0
+    }
+    if { [llength $not_found] > 0 } {
+      puts "FAIL $label: [llength $not_found] SPEF names not found in the database (STA-16xx), first: [lindex $not_found 0]"
+    }
+    if { [llength $unannotated] > 0 } {
+      puts "FAIL $label: [llength $unannotated] drivers with loads have no parasitics, first: [lrange $unannotated 0 4]"
+    }
+    return [expr {[llength $not_found] == 0 && [llength $unannotated] == 0}]
+  }
+
   # Drivers that have a load and no parasitics. The clock tree's dummy loads
   # (clkload*) drive nothing and have none, so they are left out.
   proc unannotated {} {

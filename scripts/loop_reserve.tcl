@@ -29,20 +29,7 @@ source $root/flow/scripts/design_names.tcl
 
 # Parasitics of every driven wire
 source $root/scripts/layout_parasitics.tcl
-if { [catch {
-  set not_found [vdec_parasitics::read_checked $::env(VDEC_SPEF)]
-  set unannotated [vdec_parasitics::unannotated]
-} message] } {
-  puts "FAIL loop reserve: parasitics not read ($message)"
-  exit 1
-}
-if { [llength $not_found] > 0 } {
-  puts "FAIL loop reserve: [llength $not_found] SPEF names not found in the database (STA-16xx), first: [lindex $not_found 0]"
-}
-if { [llength $unannotated] > 0 } {
-  puts "FAIL loop reserve: [llength $unannotated] drivers with loads have no parasitics, first: [lrange $unannotated 0 4]"
-}
-if { [llength $not_found] > 0 || [llength $unannotated] > 0 } {
+if { ![vdec_parasitics::read_complete $::env(VDEC_SPEF) "loop reserve"] } {
   exit 1
 }
 
