@@ -240,7 +240,10 @@ power, and gave cases 17 to 21.
        r20 a leaf gate drives one buffer per group of at most 16 registers:
        sign-off's clock-pin slew at tt is 104 ps (PASS), and the skew
        script gives 0.825 ns at ss (open: 20 early and 20 late registers
-       of the IDCT passes) and 0.344 ns at ff.
+       of the IDCT passes) and 0.344 ns at ff. Run r21: 1.042 ns at ss
+       (open), after the routed-database ECO stage's clock buffers on the
+       always-enabled branch; without them (commit 26ad9ed, the stage alone
+       on r21's routed database) 0.664 ns at ss and 0.386 ns at ff.
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -298,4 +301,6 @@ power, and gave cases 17 to 21.
        only the spread of the port registers matters, which sign-off's port
        skew item holds to 0.5 ns.
      - Sign-off's port skew item: 0.406 ns at ss on run r19 and 0.273 ns
-       on run r20 (PASS).
+       on run r20 (PASS); 0.792 ns on run r21 at one port register behind
+       the ECO stage's clock buffer (open; commit 26ad9ed takes that buffer
+       out).

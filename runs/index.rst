@@ -330,6 +330,16 @@ table.
      - not routed
      - 179 added, 22 spares, 0 moved
      - 
+   * - r21 trial, the ECO stage without the clock-net split (commit 26ad9ed) on r21's routed database
+     - 26ad9ed, separate folder
+     - ECO stage (no fill, no sign-off)
+     - +0.078 (ECO extraction)
+     - 0
+     - -0.020 (ss), +0.019 (ff), ECO extraction
+     - 
+     - 0 antenna nets
+     - 
+     - 
 
 Records
 -------

@@ -43,7 +43,7 @@ ECO stage's new clock buffers on the always-enabled branch made its latest
 registers later; the same buffers cause the port skew, the worst slew
 pins and, most likely, the hold misses, and they are the next thing to
 take out. Revision B's column still gives run r20's `make signoff-b`
-(`runs/r20_revision_b.rst`), made before the ECO's names and repair were
+at commit 010a845 (`runs/r20_revision_b.rst`), made before the ECO's names and repair were
 changed (below); run r21's ECO on its own base stopped in its detailed
 route, so that run gives revision B no figures.
 
