@@ -268,6 +268,127 @@ namespace eval vdec_balance {
     utl::info FLW 922 [format "Clock tree: %d of %d buffers moved to their loads' median, %.0f um in all" $moved [llength $order] $distance]
   }
 
+  # The tree builder ends a branch once it holds at most 15 sinks, however
+  # far apart they lie. The always-enabled branch west of the spine serves
+  # 49 leaf gates spread over the die's height, and its last nets spanned
+  # up to 2,400 um (half-perimeter of their pins) behind one clkbuf_16: at
+  # ss on the extracted routed wires their loads saw edges of up to 1.41 ns
+  # (the trial of the ECO stage on run r21's routed database), against 0.75. Such a
+  # net is parted once, by median bisection, into groups that span at most
+  # a smaller extent, each behind a new clkbuf_16 at the group's median.
+  # Every load of a parted net gains the same one stage, so the branch
+  # stays balanced within itself, and the balancing follows. Parting each
+  # half again until every net was short (17 nets, 70 buffers) made the
+  # latest sink 0.8 ns later at the balancing on placement estimates.
+  variable split_count 0
+
+  proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  proc span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [pin_point $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  }
+
+  proc split_net {net limit group_extent boxes} {
+    variable split_count
+    set block [ord::get_db_block]
+    set net_loads [loads $net]
+    if { [llength $net_loads] < 8 } {
+      return 0
+    }
+    set points $net_loads
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend points $iterm
+      }
+    }
+    lassign [span $points] width height
+    if { $width + $height <= $limit } {
+      return 0
+    }
+    set groups [groups_of $net_loads $group_extent]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach part $groups {
+      set name "clkbuf_split_$split_count"
+      while { [$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL" } {
+        incr split_count
+        set name "clkbuf_split_$split_count"
+      }
+      incr split_count
+      set buffer [odb::dbInst_create $block $master $name]
+      set part_net [odb::dbNet_create $block "${name}_net"]
+      $part_net setSigType CLOCK
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $part_net
+      set xs [lmap iterm $part {lindex [pin_point $iterm] 0}]
+      set ys [lmap iterm $part {lindex [pin_point $iterm] 1}]
+      lassign [off_macros [median $xs] [median $ys] $boxes [expr {round(8.0 * $dbu)}]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    return [llength $groups]
+  }
+
+  # Median bisection across the longer side into groups whose pins span at
+  # most extent (width and height together)
+  proc groups_of {iterms extent} {
+    if { [llength $iterms] <= 1 } {
+      return [list $iterms]
+    }
+    lassign [span $iterms] width height
+    if { $width + $height <= $extent } {
+      return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index $axis [lmap iterm $iterms {concat [list $iterm] [pin_point $iterm]}]] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [groups_of [lrange $sorted 0 [expr {$half - 1}]] $extent] \
+      [groups_of [lrange $sorted $half end] $extent]]
+  }
+
+  # Nets driven by the tree builder's buffers with at least 8 loads and
+  # spanning more than limit um, driver included, each parted once into
+  # groups spanning at most group_extent um
+  proc split_long {limit_um group_extent_um} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set limit [expr {round($limit_um * $dbu)}]
+    set group_extent [expr {round($group_extent_um * $dbu)}]
+    set boxes [macro_boxes]
+    set nets {}
+    foreach inst [tree_buffers] {
+      set output [output_of $inst]
+      if { $output ne "" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+    set parted 0
+    set made 0
+    foreach net $nets {
+      set count [split_net $net $limit $group_extent $boxes]
+      if { $count > 0 } {
+        incr parted
+        incr made $count
+        utl::info FLW 968 "Clock tree: [$net getName] parted into $count groups"
+      }
+    }
+    utl::info FLW 967 "Clock tree: $parted nets longer than $limit_um um parted by $made new clock buffers"
+  }
+
   # A clock buffer beside the port, which otherwise drives the wire to the
   # tree's root across half the die with a 1.5 ns edge
   proc drive_port {port_name} {
@@ -328,6 +449,7 @@ namespace eval vdec_balance {
     array unset latest
     array unset earliest
     set pins [dict get [::clock_arrival::latencies {}] $clock]
+    variable latest_name
     set latest_sink ""
     dict for {pin corners} $pins {
       set value [dict get $corners $scene]
@@ -347,6 +469,7 @@ namespace eval vdec_balance {
       set arrival([key [sta::sta_to_db_pin $pin]]) $value
       if { $latest_sink eq "" || $value > $latest_sink } {
         set latest_sink $value
+        set latest_name [get_full_name $pin]
       }
     }
     return [list [dict size $pins] $latest_sink]
@@ -361,7 +484,8 @@ namespace eval vdec_balance {
     }
     set net [[[ord::get_db_block] findBTerm $port_name] getNet]
     set padded [pad $net 0.0 $target $threshold]
-    utl::info FLW 920 "Clock $clock: $count sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns, target [format %.3f [expr {$target * 1e9}]] ns, $padded branches delayed"
+    variable latest_name
+    utl::info FLW 920 "Clock $clock: $count sinks, latest at [format %.3f [expr {$latest_sink * 1e9}]] ns ($latest_name), target [format %.3f [expr {$target * 1e9}]] ns, $padded branches delayed"
     return $target
   }
 
