@@ -75,6 +75,37 @@ namespace eval vdec_report {
       lappend lines "SRAM clock pins at $scene: [llength $rising] rising [ns [tcl::mathfunc::min {*}$rising]] to [ns [tcl::mathfunc::max {*}$rising]] ns, falling (less half a period) [ns [tcl::mathfunc::min {*}$falling]] to [ns [tcl::mathfunc::max {*}$falling]] ns"
     }
 
+    # Edges at the clock nets' loads, antenna diodes included
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if { $pin eq "" } {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if { $slew eq "" } {
+          continue
+        }
+        if { $slew > 0.75 } {
+          incr over
+        }
+        if { $slew > $worst } {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    lappend lines "Clock net slew: worst [format %.3f $worst] ns at $worst_pin, $over load pins over 0.75 ns"
+
     # Tree buffers are named after their nets, which can look like an engine path
     foreach engine [lsort -dictionary [::vdec_names::engines]] {
       if { [regexp {^(clkbuf|delaybuf|clkload)_} $engine] } {
