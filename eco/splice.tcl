@@ -1011,8 +1011,12 @@ if { $routed } {
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
+  # -allow_congestion: without it, the antenna repair's reroute of 25
+  # nets on run r21's base marked its guides congested, and the detailed
+  # route that followed stopped with DRT-0352 (the routes before it were
+  # made with -allow_congestion, as here)
   while { [check_antennas] && $rounds < 3 } {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
   }

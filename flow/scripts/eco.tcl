@@ -253,12 +253,18 @@ set dbu [$block getDbUnitsPerMicron]
 
 # The fill-cell stage gets neither repair margin from the flow's settings,
 # and on run r20 this stage's repairs ran without them (its hold repair
-# stopped at +1 ps, and sign-off read -8 ps at ff)
-foreach {name value} {SETUP_SLACK_MARGIN 0.15 HOLD_SLACK_MARGIN 0.03} {
+# stopped at +1 ps, and sign-off read -8 ps at ff). The hold margin here is
+# wider than the flow's 0.03 ns: the route after this stage's repairs moved
+# two scan endpoints of the register file at ss from at least +0.03 ns to
+# -0.020 ns (the trial of this stage on run r21's routed database), and
+# sign-off read hold at tt -0.026 ns where this stage, which times ss and
+# ff only, saw none.
+foreach {name value} {SETUP_SLACK_MARGIN 0.15} {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
   }
 }
+set ::env(HOLD_SLACK_MARGIN) 0.08
 set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 
 # One round. A second one, which estimated its changes from placement,
@@ -437,8 +443,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
   set antenna_rounds 0
+  # -allow_congestion as in revision B's ECO (eco/splice.tcl), where the
+  # repair's reroute without it stopped the detailed route with DRT-0352
   while { [check_antennas] && $antenna_rounds < 3 } {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr antenna_rounds
   }
