@@ -274,12 +274,12 @@ namespace eval vdec_balance {
   # up to 2,400 um (half-perimeter of their pins) behind one clkbuf_16: at
   # ss on the extracted routed wires their loads saw edges of up to 1.41 ns
   # (the trial of the ECO stage on run r21's routed database), against 0.75. Such a
-  # net is parted once, by median bisection, into groups that span at most
-  # a smaller extent, each behind a new clkbuf_16 at the group's median.
-  # Every load of a parted net gains the same one stage, so the branch
-  # stays balanced within itself, and the balancing follows. Parting each
-  # half again until every net was short (17 nets, 70 buffers) made the
-  # latest sink 0.8 ns later at the balancing on placement estimates.
+  # net is halved at the median across its longer side, each half behind a
+  # new clkbuf_16 at its median, and a half is halved again while it spans
+  # more than the limit. Parting such a net once into groups of 800 um left
+  # the driver's own net at 2,130 um with nine loads, 0.954 ns at global
+  # route, and halving down to 900 um made the latest sink 0.8 ns later.
+  # The balancing follows.
   variable split_count 0
 
   proc pin_point {iterm} {
@@ -299,91 +299,78 @@ namespace eval vdec_balance {
       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
   }
 
-  proc split_net {net limit group_extent boxes} {
+  proc new_buffer {net iterms boxes} {
     variable split_count
     set block [ord::get_db_block]
+    set name "clkbuf_split_$split_count"
+    while { [$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL" } {
+      incr split_count
+      set name "clkbuf_split_$split_count"
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    set part_net [odb::dbNet_create $block "${name}_net"]
+    $part_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part_net
+    set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [off_macros [median $xs] [median $ys] $boxes [expr {round(8.0 * $dbu)}]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $part_net
+  }
+
+  # Halves at the median across the longer side, each behind a buffer at its
+  # median, and each half parted again while it spans more than limit
+  proc split_net {net limit boxes} {
     set net_loads [loads $net]
-    if { [llength $net_loads] < 8 } {
+    if { [llength $net_loads] < 2 } {
       return 0
     }
-    set points $net_loads
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        lappend points $iterm
-      }
-    }
-    lassign [span $points] width height
+    lassign [span $net_loads] width height
     if { $width + $height <= $limit } {
       return 0
     }
-    set groups [groups_of $net_loads $group_extent]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    foreach part $groups {
-      set name "clkbuf_split_$split_count"
-      while { [$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL" } {
-        incr split_count
-        set name "clkbuf_split_$split_count"
-      }
-      incr split_count
-      set buffer [odb::dbInst_create $block $master $name]
-      set part_net [odb::dbNet_create $block "${name}_net"]
-      $part_net setSigType CLOCK
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $part_net
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $part_net
-      set xs [lmap iterm $part {lindex [pin_point $iterm] 0}]
-      set ys [lmap iterm $part {lindex [pin_point $iterm] 1}]
-      lassign [off_macros [median $xs] [median $ys] $boxes [expr {round(8.0 * $dbu)}]] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
-    return [llength $groups]
-  }
-
-  # Median bisection across the longer side into groups whose pins span at
-  # most extent (width and height together)
-  proc groups_of {iterms extent} {
-    if { [llength $iterms] <= 1 } {
-      return [list $iterms]
-    }
-    lassign [span $iterms] width height
-    if { $width + $height <= $extent } {
-      return [list $iterms]
-    }
     set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lmap entry [lsort -integer -index $axis [lmap iterm $iterms {concat [list $iterm] [pin_point $iterm]}]] {lindex $entry 0}]
+    set sorted [lmap entry [lsort -integer -index $axis [lmap iterm $net_loads {concat [list $iterm] [pin_point $iterm]}]] {lindex $entry 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [groups_of [lrange $sorted 0 [expr {$half - 1}]] $extent] \
-      [groups_of [lrange $sorted $half end] $extent]]
+    set made 0
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set part_net [new_buffer $net $part $boxes]
+      incr made [expr {1 + [split_net $part_net $limit $boxes]}]
+    }
+    return $made
   }
 
-  # Nets driven by the tree builder's buffers with at least 8 loads and
-  # spanning more than limit um, driver included, each parted once into
-  # groups spanning at most group_extent um
-  proc split_long {limit_um group_extent_um} {
+  # Nets driven by the tree builder's buffers with at least 6 loads that
+  # span more than limit um. The east always-enabled branch's net with
+  # seven loads over 1,856 um read 0.707 ns at global route and 0.728 ns
+  # extracted, so the bound is below that.
+  proc split_long {limit_um} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set limit [expr {round($limit_um * $dbu)}]
-    set group_extent [expr {round($group_extent_um * $dbu)}]
     set boxes [macro_boxes]
     set nets {}
     foreach inst [tree_buffers] {
       set output [output_of $inst]
-      if { $output ne "" && [$output getNet] ne "NULL" } {
+      if { $output ne "" && [$output getNet] ne "NULL" && [llength [loads [$output getNet]]] >= 6 } {
         lappend nets [$output getNet]
       }
     }
     set parted 0
     set made 0
     foreach net $nets {
-      set count [split_net $net $limit $group_extent $boxes]
+      set count [split_net $net $limit $boxes]
       if { $count > 0 } {
         incr parted
         incr made $count
-        utl::info FLW 968 "Clock tree: [$net getName] parted into $count groups"
+        utl::info FLW 968 "Clock tree: [$net getName] parted by $count buffers"
       }
     }
     utl::info FLW 967 "Clock tree: $parted nets longer than $limit_um um parted by $made new clock buffers"

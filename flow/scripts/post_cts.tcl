@@ -14,7 +14,7 @@ source $::env(VDEC_SDC_FILE)
 # Tree buffers beside their loads, then the register clock's port (the core
 # clock's trunk was built before the tree)
 vdec_balance::relocate
-vdec_balance::split_long 1400 800
+vdec_balance::split_long 1300
 vdec_balance::drive_port reg_clk
 estimate_parasitics -placement
 
