@@ -1,0 +1,98 @@
+Run r22: the sixth closure run, with the long clock nets halved at the tree stage
+================================================================================
+
+``make signoff FLOW_CORES=14 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` on a
+fresh clone of commit f021e11, from an empty build folder, started at 07:15
+UTC. Its global route read 0.870 ns at the clock nets (below), so the run
+was stopped there at 07:50, brought to commit 3a3478e, its outputs from the
+tree stage on deleted, and started again with the same command; make went
+on from ``3_place.odb``. The two commits differ only in
+``flow/scripts/clock_balance.tcl`` and ``flow/scripts/post_cts.tcl``,
+which only the tree stage reads, so synthesis, floorplan and placement ran
+on the content of 3a3478e as well as f021e11, and every stage from the
+tree on ran on 3a3478e.
+
+Against run r21 it changes four things:
+
+- The tree stage halves the tree builder's long clock nets (below).
+- The routed-database ECO stage no longer splits clock nets (26ad9ed).
+- That stage repairs hold to 0.08 ns instead of 0.03 ns.
+- Antenna repair in that stage and in revision B's ECO passes
+  ``-allow_congestion``.
+
+The long clock nets
+-------------------
+
+A trial of the ECO stage without its clock-net split, on run r21's routed
+database (record of run r21), left 51 clock load pins over 0.75 ns at ss
+on the extracted wires, the worst at 1.414 ns::
+
+    clock_delay_2912/A                      0.75    1.41   -0.66 (VIOLATED)
+    clkload2/A                              0.75    1.10   -0.35 (VIOLATED)
+    clkbuf_2_0_0_clk_trunk_u_branch_always_u_gate_tree/X    0.75    0.88   -0.13 (VIOLATED)
+
+They are the last nets of the always-enabled branch's tree. That branch
+has 49 leaf gates west of the spine (38 east) spread over the die's
+height, and the tree builder stops at 15 sinks a net, so
+``clknet_2_2_0_clk_trunk_u_branch_always_u_gate_tree`` drove 23 loads over
+x 51 to 1,631 um and y 1,226 to 1,787 um from one clkbuf_16. The stage
+reports now give the worst edge at the clock nets' loads, so the tree can
+be judged at global route.
+
+Three ways of parting those nets were tried at the tree stage and global
+route on run r21's placement (8 to 14 threads, separate folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parting (tree stage)
+     - Buffers
+     - Balancing target at ss (ns)
+     - Setup at ss, global route (ns)
+     - Worst clock edge, global route (ns)
+   * - none (run r21)
+     - 0
+     - 7.984
+     - -0.039
+     - not reported
+   * - halves down to 900 um, every net
+     - 70 on 17 nets
+     - 8.792
+     - stopped at the tree
+     -
+   * - once, into groups of at most 800 um, nets of 8 loads over 1400 um
+     - 29 on 6 nets
+     - 8.285
+     - +0.173
+     - 0.954 (5 pins over 0.75)
+   * - halves down to 1300 um, nets of 8 loads
+     - 18 on 6 nets
+     - 8.347
+     - +0.040
+     - 0.707 (none over)
+
+Halving every net to 900 um put up to three more stages in front of the
+branch's spare registers, and the balancing delayed the whole clock to
+them. The one-level parting left the driver's own net as long as before,
+with nine loads. Commit 3a3478e takes the halving at 1300 um and lowers
+the bound to 6 loads, since the 0.707 ns net (the east branch's
+``clknet_2_3_0``) has seven.
+
+Revision B on run r21's base
+----------------------------
+
+With ``repair_antennas -allow_congestion``, ``make eco`` on run r21's
+final database (5 threads, separate folder, commit f021e11's content)
+routed to GDS. The detailed route after the first antenna round, which
+stopped run r21's revision B with DRT-0352, went through, and three rounds
+left no net over the ratio::
+
+    cells: 179 added, 22 spares used, 0 moved, 1 resized in place, 0 removed
+    antenna repair rounds: 3, nets still over the ratio: 0
+    PASS eco cells: 274 added, 0 moved, 0 removed (274 of at most 300), 1 resized in place
+    FAIL loop timing: worst loop slack -0.707 ns
+
+The loops read -0.446, -0.045, -0.707 and -0.370 ns (engines 0 to 3) on
+the ECO's extracted SPEF, against 1.248, 1.558, 1.446 and 1.644 ns in run
+r21's loop reserve check on the base, so the rule costs them 1.6 to 2.2 ns
+here. The route took 64 minutes.
