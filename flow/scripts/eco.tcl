@@ -415,7 +415,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
     detailed_placement
   }
-  check_placement -verbose
+  # A locked tie cell's padding is not kept free by the legalizer, and in
+  # run r22 a new cell abutted branch_always_always35_tie (DPL-0011), so on
+  # a failed check the placement is legalized again with every cell free
+  if { [catch {check_placement -verbose} message] } {
+    utl::warn FLW 941 "ECO: placement check failed with unchanged cells locked ($message); legalizing with all cells free"
+    detailed_placement
+    check_placement -verbose
+  }
 
   # Wires of nets whose pins changed or moved go, so the router makes them anew
   set rerouted 0
