@@ -12,6 +12,14 @@ which only the tree stage reads, so synthesis, floorplan and placement ran
 on the content of 3a3478e as well as f021e11, and every stage from the
 tree on ran on 3a3478e.
 
+The routed-database ECO stage then stopped in its placement check
+(DPL-0033): after the legalization with unchanged cells locked, a new cell
+abutted the locked tie cell ``branch_always_always35_tie`` inside its
+padding (DPL-0011). Commit 7cca4d8 legalizes again with every cell free
+when that check fails. The clone was brought to it and the same command
+started again at 11:36; make went on from ``5_2_route.odb``, and the ECO
+stage and everything after it ran on 7cca4d8.
+
 Against run r21 it changes four things:
 
 - The tree stage halves the tree builder's long clock nets (below).

@@ -154,6 +154,21 @@ Closed:
   unannotated wire (they caught 12 unrouted nets of a two-round ECO stage
   in run r21); and the ECO's repair leaves every base cell alone, so no
   base cell moves (on r20's base: 209 added, 0 moved).
+- The tree stage halves the tree builder's long clock nets (commit
+  3a3478e). The always-enabled branch's last nets spanned up to 2,400 um
+  behind one clkbuf_16, and their loads saw edges of up to 1.41 ns at ss on
+  the extracted route. In run r22 the worst clock edge is 0.793 ns at
+  global route and 0.738 ns on the extracted route before the ECO stage,
+  with no clock pin over 0.75 ns (`runs/r22_closure.rst`). The stage
+  reports now give the worst edge at the clock nets' loads.
+- Revision B's ECO routes to GDS on run r21's base. Its antenna repair
+  passes `-allow_congestion`, because without it the repair's reroute
+  marked its guides congested and the detailed route stopped (DRT-0352).
+  On r21's base the ECO adds 274 cells (at most 300), moves none and
+  leaves no antenna net, but the loops miss by -0.045 to -0.707 ns.
+- The routed-database ECO stage repairs hold to 0.08 ns, and legalizes
+  again with every cell free when the check fails after the locked
+  legalization (a tie cell's padding stopped run r22's first try).
 - `make signoff` builds both revisions: revision A and its checks, then
   revision B by `make eco` on A's final database, with `signoff run
   signoff/vdec_eco.toml` and every own check in a patched copy
@@ -161,6 +176,21 @@ Closed:
 
 Open:
 
+- Run r22 (`runs/r22_closure.rst`), one whole `make signoff` on commit
+  3a3478e from the tree stage on and 7cca4d8 from the ECO stage on, is
+  still running. The table above still gives run r21's figures.
+- The level rule costs each engine's adaptation loop 1.6 to 2.2 ns on run
+  r21's base (loops 1.248 to 1.644 ns before the ECO, -0.045 to -0.707 ns
+  after it). Most of the cost is logic, not wire. The E8 pointer was
+  rebuilt from the loop's late pointer bits through a borrow chain, and
+  the rule's compare and codebook select load the phase decode. Branch
+  `eco-pointer-select` takes the E8 pointer from `bit_pointer + 4` behind
+  one select. Its engine proof (2,530 points), the SAT check of the
+  hand-mapped cone and revision B's bench (13 of 13) pass, and on r21's
+  base its loops read -0.095 to -0.438 ns with 294 cells added. It is not
+  on main, because engines 0 and 1 gain nothing and the cell count comes
+  close to 300. The loop reserve bar of 0.9 ns is below the cost that the
+  ECO measured, so passing it does not make revision B meet setup.
 - Revision A is not signed off. Run r21's `signoff run` is SIGNOFF FAIL
   (`signoff/pending`, with causes in `runs/r21_closure.rst`):
   - hold at tt, -0.026 ns at 2 endpoints, and at ff, -0.021 ns at 13,
