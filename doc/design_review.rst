@@ -175,7 +175,15 @@ Where the covering test is not written or not run yet, the row says so.
        cell left alone by the ECO's repair, the same ECO on r20's base
        reads -0.374 to -1.248 ns in the four loops on the flow's SPEF, so
        the rule costs the loops about 1.8 to 2.3 ns. Run r21's base keeps
-       1.248 ns (PASS against 0.9), still short of that cost (open).
+       1.248 ns (PASS against 0.9), still short of that cost (open). The
+       ECO routed on run r21's base (``runs/r22_closure.rst``): loops of
+       1.248, 1.558, 1.446 and 1.644 ns before it and -0.446, -0.045,
+       -0.707 and -0.370 ns after it on the extracted route, a cost of 1.6
+       to 2.2 ns, mostly in the rule's gates (the E8 pointer rebuilt from
+       the loop's late pointer bits, and the compare and codebook select
+       behind the phase decode). A cone that takes the E8 pointer from the
+       bit pointer register (branch ``eco-pointer-select``) reads -0.095 to
+       -0.438 ns on the same base (open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.
