@@ -340,6 +340,36 @@ table.
      - 0 antenna nets
      - 
      - 
+   * - r22 trial, long clock nets parted once into 800 um groups, on r21's placement
+     - c429f24, separate folder
+     - global route
+     - +0.173 (global route)
+     - 0
+     - -0.023 (ff)
+     - 0
+     - not routed; worst clock edge 0.954 ns (5 pins over)
+     - 
+     - 
+   * - r22 trial, long clock nets halved down to 1300 um (8 loads), on r21's placement
+     - 3a3478e's parting with an 8-load bound, separate folder
+     - global route
+     - +0.040 (global route)
+     - 0
+     - -0.037 (ff)
+     - 0
+     - not routed; worst clock edge 0.707 ns (none over)
+     - 
+     - 
+   * - r22 trial, revision B with antenna repair allowing congestion, on r21's final database
+     - f021e11, separate folder
+     - ECO to GDS, cell count and loop checks
+     - -0.707 (loop, ECO extraction)
+     - 
+     - 
+     - 
+     - 0 antenna nets
+     - 274 added, 0 moved
+     - same outline
 
 Records
 -------
@@ -366,3 +396,4 @@ Records
 * ``r20_closure.rst``, the fourth closure run (a clock buffer per group of registers, commit 8893950), its trials, its sign-off verdict, and ``r20_route.png``
 * ``r20_revision_b.rst``, revision B made by ECO on r20's routed database, its sign-off verdict and own checks
 * ``r21_closure.rst``, the fifth closure run (the routed-database ECO stage with margins, loop reserve and antenna cuts, commit 1466215), its trial, its sign-off verdict, and ``r21_route.png``
+* ``r22_closure.rst``, the sixth closure run (long clock nets halved at the tree stage, commit 3a3478e), its trials, and revision B on r21's base
