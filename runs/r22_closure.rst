@@ -104,3 +104,54 @@ The loops read -0.446, -0.045, -0.707 and -0.370 ns (engines 0 to 3) on
 the ECO's extracted SPEF, against 1.248, 1.558, 1.446 and 1.644 ns in run
 r21's loop reserve check on the base, so the rule costs them 1.6 to 2.2 ns
 here. The route took 64 minutes.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at ss (ns)
+     - Hold (ns)
+     - Clock and loops
+   * - Tree (placement estimates)
+     - +0.271
+     - +0.094 ss, +0.031 ff
+     - 6 nets halved by 20 buffers; balancing target 7.982 ns; mean 7.999 ns; loops 1.515 / 2.071 / 2.049 / 1.683
+   * - Global route
+     - +0.038
+     - -0.027 ss (1), -0.078 ff (23)
+     - worst clock edge 0.793 ns (2 pins over); mean 7.857 ns; loops 0.607 / 1.220 / 1.250 / 0.879
+   * - Routed, extracted (max / min rules), before the ECO stage
+     - -0.263 (4)
+     - -0.309 ss (22), -0.073 ff (25)
+     - worst clock edge 0.738 ns (none over); mean 7.807 ns; loops 0.583 / 1.484 / 1.464 / 1.075
+   * - After the routed-database ECO stage
+     - -0.174 (2)
+     - +0.089 ss, +0.062 ff
+     - worst clock edge 0.738 ns (none over); loops 0.988 / 1.516 / 1.353 / 1.156
+
+The first tree stage, on f021e11 (one-level parting), read setup -0.039 ns
+and a worst clock edge of 0.870 ns (6 pins over) at global route, which is
+why the run was restarted there.
+
+The detailed route took 1 h 39 min on 14 threads and ended with one short
+on met2 between two nets of engine 1's codeword unit, which the ECO stage's
+route cleared. The ECO stage repaired 657 nets over the slew or
+capacitance limit less the margins (535 cells resized, 149 buffers), 27
+setup endpoints (9 buffers, 7 resized) and hold with 31 buffers, moved or
+changed 955 cells, routed 2,290 nets again with no violation, and left no
+net over the antenna ratio after three rounds (47 min in all).
+
+Two clock-gating checks of the dequantizer's leaf gate ``_2107_`` miss by
+0.174 ns at ss after the ECO stage's route, where the stage's repair had
+met them before it. The path runs from engine 3's ``phase[0]`` across the
+die through 20 buffers and the dequantizer's read select into the gate's
+enable, and the leaf gate is clocked 1.2 ns before the registers (6.91
+against 8.10 ns)::
+
+    gen_engine[3].u_engine/phase[0]$_DFFE_PN0P_/Q   8.95
+    u_dequant/u_reader/_176_/Y                      14.24
+    rebuffer33801/X (sky130_fd_sc_hd__buf_4)        18.19
+    u_dequant__2107__split2/GATE                    19.09   required 18.92, slack -0.17
