@@ -34,7 +34,7 @@ and south edges (0.14 x 0.485 um) and on met3 on the west edge
 pins follow the bit order, lowest bit first, from south to north on the
 west edge and from west to east on the others.
 
-.. list-table:: Pin groups, run r13 (run r15's global-route database gives the same table)
+.. list-table:: Pin groups, run r13 (run r15's global-route database and the final databases of runs r21 and r22 give the same table)
    :header-rows: 1
    :widths: 10 40 10 20 20
 
@@ -103,7 +103,7 @@ ends of the met5 straps on the west and east edges. Each strap end is a pin
 of ``VDD`` or ``VSS`` (USE POWER and GROUND in the abstract), so the parent
 runs its met5 straps up to the edges at the same heights.
 
-.. list-table:: Supply pins, run r13
+.. list-table:: Supply pins, run r13 (the same in runs r21 and r22)
    :header-rows: 1
 
    * - Net
