@@ -19,8 +19,11 @@ where it has them from run r15 (commit 4a1df23, ``runs/r15_closure.rst``),
 the first run of the current clock tree, which has not reached sign-off.
 Run r20 (commit 8893950, ``runs/r20_closure.rst``, and revision B by ECO
 on its database, ``runs/r20_revision_b.rst``) gives the insertion delay,
-the IR drop and the power columns marked r20; the pin table and the
-other sections still give r13's figures. A figure that no run has
+the IR drop and the power columns marked r20. Runs r21 and r22 (commit
+3a3478e from the tree stage, ``runs/r22_closure.rst``) give the insertion
+delay columns marked with their names, and their final databases give the
+same pin and supply pin tables as r13. The other sections still give
+r13's figures. A figure that no run has
 measured yet is marked as such.
 
 Outline and pins
@@ -219,36 +222,43 @@ delay below.
      - r15 (global route, registers)
      - r20 (revision A's views, rising, with the derate)
      - r21 (the same)
+     - r22 (the same)
    * - ``clk``, ss_100C_1v60
      - 10.04 to 11.46 ns
      - 7.08 to 9.11 ns
      - 6.34 to 7.94 ns
      - 6.94 to 9.00 ns
+     - 6.85 to 8.59 ns
    * - ``clk``, tt_025C_1v80
      - 5.58 to 6.34 ns
      - not measured
      - 3.53 to 4.39 ns
      - 3.83 to 4.99 ns
+     - 3.82 to 4.76 ns
    * - ``clk``, ff_n40C_1v95
      - 3.62 to 4.16 ns
      - 2.82 to 3.69 ns
      - 2.33 to 2.86 ns
      - 2.52 to 3.23 ns
+     - 2.50 to 3.11 ns
    * - ``reg_clk``, ss_100C_1v60
      - 1.65 to 1.77 ns
      - 2.21 to 2.42 ns
      - 1.78 to 2.17 ns
      - 1.85 to 2.25 ns
+     - 1.79 to 2.18 ns
    * - ``reg_clk``, tt_025C_1v80
      - 0.94 to 0.97 ns
      - not measured
      - 0.99 to 1.18 ns
      - 1.02 to 1.23 ns
+     - 1.00 to 1.19 ns
    * - ``reg_clk``, ff_n40C_1v95
      - 0.63 to 0.65 ns
      - 0.84 to 0.91 ns
      - 0.65 to 0.78 ns
      - 0.67 to 0.83 ns
+     - 0.65 to 0.79 ns
 
 The figures are the rising edge's clock tree paths (``min_clock_tree_path``
 and ``max_clock_tree_path``) in the timing models, which leave out the
@@ -273,7 +283,13 @@ handoff`` in that run's clone, not committed); its latest sink at ss is an
 SRAM clock pin of engine 0's coefficient buffer at 9.00 ns. The spread with
 ``scripts/clock_skew.tcl`` is 1.042 ns at ss on r21, where the ECO stage's
 clock buffers on the always-enabled branch made those registers later; a
-later commit takes them out.
+later commit takes them out. The r22 column comes the same way from run
+r22's final database, whose tree stage halves the always-enabled branch's
+long nets; its latest sink at ss is an SRAM clock pin of engine 2's
+coefficient buffer at 8.59 ns, and ``scripts/clock_skew.tcl`` reads a
+spread of 0.903 ns at ss and 0.348 ns at ff. Reading its views back found
+every driver annotated, with a worst slack at tt of 3.230 ns for setup and
+0.091 ns for hold.
 
 Resets
 ------
