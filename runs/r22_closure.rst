@@ -155,3 +155,73 @@ against 8.10 ns)::
     u_dequant/u_reader/_176_/Y                      14.24
     rebuffer33801/X (sky130_fd_sc_hd__buf_4)        18.19
     u_dequant__2107__split2/GATE                    19.09   required 18.92, slack -0.17
+
+Sign-off
+--------
+
+The flow reached GDS at 12:26 UTC (ECO stage 47 min, fill and finish
+4 min). ``signoff run signoff/vdec.toml`` on the final database::
+
+    SIGNOFF FAIL vdec (not signed off): 27 passed; failed: clocks; open: slack, electrical
+    FAIL  clocks     16 of 17 items passed; pending/*: nothing fails under the pending row vdec:clocks: remove the row
+    OPEN  slack      setup/func/ss_100C_1v60: -0.1743 ns, gen_engine[3].u_engine/phase[0]$_DFFE_PN0P_/Q to u_dequant__2107__split2/GATE; 2 of 33032 endpoints miss
+    OPEN  electrical slew/func/ss_100C_1v60: 6 pins over; worst fanout15_leaf_18/A 0.9439 ns (at most 0.75), ANTENNA_2548/DIODE 0.9438 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r21
+     - Run r22
+   * - Setup at ss / tt / ff (ns)
+     - +0.070 / +3.472 / +4.361
+     - -0.174 (2) / +3.220 / +4.209
+   * - Hold at ss / tt / ff (ns)
+     - +0.143 / -0.026 (2) / -0.021 (13)
+     - +0.087 / +0.090 / +0.063
+   * - Removal at ss / tt / ff (ns)
+     - passes
+     - +0.635 / +0.250 / +0.123
+   * - Port skew at ss (ns)
+     - 0.792 (1 over)
+     - 0.367
+   * - Clock-pin slew at tt (ps)
+     - 107
+     - 104
+   * - Slew pins over 0.75 ns at ss
+     - 58, worst 1.005 ns (clock)
+     - 6, worst 0.944 ns (signal; clock worst 0.738)
+   * - Own clock spread at ss / ff (ns)
+     - 1.042 / 0.515
+     - 0.903 / 0.348
+   * - Loop reserve (ns)
+     - 1.248
+     - 1.165
+   * - Idle power
+     - 6.7%
+     - 7.4% (5.327 of 72.315 mW)
+   * - Power, IR drop
+     - 147.8 mW, 0.233%
+     - 147.4 mW, 0.227% VDD / 0.240% VSS
+
+Antenna, DRC, LVS, routing, IR, power, bench (144.18 Msample/s),
+coverage, mutants, equivalence, gate-level simulation and crossings pass.
+The own checks pass except the clock spread: reset check, scan shift
+(2,047 bits per chain), engine and IDCT pass proofs, loop reserve,
+utilization and idle power. The clocks failure is the pending row itself,
+which is removed. ``make handoff`` wrote revision A's views in the clone,
+and their read-back found every driver annotated (worst slack at tt
++3.230 ns setup, +0.091 ns hold).
+
+The spread at ss runs from 7.046 ns at the transpose macro's ``clk0`` and
+7.11 ns at the IDCT row pass's even sums to 7.949 ns at engine 2's
+coefficient buffer ``clk1`` and 7.84 to 7.86 ns at the dispatcher's far
+registers, which sit on the always-enabled branch that the tree stage
+halved. The six slew pins are on ``fanout15_trunk1_3_net``, a buf_16
+driving three leaf buffers and a buffer over about 1,000 um, which gained
+two antenna diodes in the ECO stage's antenna rounds, after that stage's
+slew repair.
+
+Revision B (``make signoff-b``) started on the final database at 13:13
+and was stopped during its ECO at the end of the session, so this run
+gives revision B no figures.

@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r21](runs/r21_route.png)
+![routed layout, run r22](runs/r22_route.png)
 
-The picture is the routed design of run r21: cells, and the wires on met3
+The picture is the routed design of run r22: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -29,50 +29,49 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, and every open item is listed below and in
 `signoff/pending`.
 
-Revision A's figures come from run r21 (`runs/r21_closure.rst`): one whole
+Revision A's figures come from run r22 (`runs/r22_closure.rst`): one whole
 `make signoff` on a fresh clone, from an empty build folder, through GDS,
 `signoff run signoff/vdec.toml` and all eight own checks on the final
-database. Its stages up to the detailed route ran on the content of commit
-1b6341d and its routed-database ECO stage and everything after it on
-commit 1466215 (the clone was brought forward twice during the run, and the
-record says when and why). Its verdict is SIGNOFF FAIL: hold at tt and ff,
-slew at ss and port skew are open. Setup at every corner, the antenna
-rule, DRC and LVS now pass, and so does the loop reserve (1.248 ns). The
-clock spread fails at 1.042 ns, worse than run r20's 0.825 ns, because the
-ECO stage's new clock buffers on the always-enabled branch made its latest
-registers later; the same buffers cause the port skew, the worst slew
-pins and, most likely, the hold misses, and they are the next thing to
-take out. Revision B's column still gives run r20's `make signoff-b`
-at commit 010a845 (`runs/r20_revision_b.rst`), made before the ECO's names and repair were
-changed (below); run r21's ECO on its own base stopped in its detailed
-route, so that run gives revision B no figures.
+database. Synthesis and placement ran on commit f021e11, the tree stage to
+the detailed route on 3a3478e, and the routed-database ECO stage and
+everything after it on 7cca4d8 (the clone was brought forward twice, at a
+stage boundary each time, and the record says why). Its verdict is SIGNOFF
+FAIL, on the clocks row of `signoff/pending`, which no longer fails and is
+now removed; the open items are setup at ss (-0.174 ns at two clock-gating
+checks) and six slew pins at ss. Hold, removal, port skew and clock-pin
+slew now pass at every corner, with setup at tt and ff, the antenna rule,
+DRC, LVS, IR drop and power. The own clock spread check fails at 0.903 ns.
+Revision B's column still gives run r20's `make signoff-b` at commit
+010a845 (`runs/r20_revision_b.rst`); run r22's revision B was stopped
+before its sign-off, and the ECO routed on run r21's base gives the loop
+figures below.
 
-| Target | Limit | Revision A, run r21 | Revision B, run r20 | Source |
+| Target | Limit | Revision A, run r22 | Revision B, run r20 | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | +0.070 ns; tt +3.472, ff +4.361; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | +0.143 / -0.026 (2 endpoints) / -0.021 ns (13 endpoints), u_dequant/u_quant_matrix/words[655] to u_regs/slices[18] SCD, both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | passes at every corner | passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | 1.042 / 0.515 ns (SRAM clock pins included) | not measured: `scripts/clock_skew.tcl` stopped on 611 drivers without parasitics (the ECO cells' SPEF names); the tree is revision A's with five more sinks | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.573 / 2.919 ns | not measured (same stop) | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 107 ps | passes | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.792 ns at u_dispatch/slice_start (1 of 226 port registers over) | passes | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | 58 pins over, worst 1.005 ns at the ECO stage's clock buffer eco_split33807 and its net's diodes; capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.248 ns (PASS; the ECO stage repairs the loop registers to the reserve) | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Setup slack, func, ss | at least 0 ns | -0.174 ns (2 of 33,032 endpoints, clock-gating checks of the dequantizer's leaf gate `_2107_` from engine 3's `phase[0]`); tt +3.220, ff +4.209; shift passes | -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | +0.087 / +0.090 / +0.063 ns, both modes | -0.008 ns at ff (1 endpoint, the `scan_in[3]` port, as in A); passes at ss and tt | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | +0.635 / +0.250 / +0.123 ns | passes | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | 0.903 / 0.348 ns (SRAM clock pins included; 7.046 ns at the transpose macro's clk0 to 7.949 ns at an engine buffer's clk1) | not measured: `scripts/clock_skew.tcl` stopped on 611 drivers without parasitics (the ECO cells' SPEF names); the tree is revision A's with five more sinks | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | 7.568 / 2.931 ns | not measured (same stop) | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 104 ps | passes | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.367 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | 6 pins over, worst 0.944 ns at `fanout15_leaf_18/A` on a buffer tree's net that the ECO stage's antenna rounds gave two diodes after its slew repair; no clock pin over (worst 0.738 ns); capacitance passes | 118 pins over, worst 0.981 ns at a spare's input in engine 2 | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.165 ns (PASS; the ECO stage repairs the loop registers to the reserve), below the 1.6 to 2.2 ns that the ECO costs the loops | -0.132 ns in engine 0 after the ECO on r20 (0.373 to 0.730 in engines 1 to 3), without the wires at the ECO's cells; sign-off's setup -1.192 ns is the figure that counts | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
 | Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place (run r20, PASS); sign-off's eco_cells goal counts 211 | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after the flow's route; none after the ECO stage's route (1,872 nets) | none after the ECO's route (469 nets) | flow |
+| Detailed routing | no violation | one short after the flow's route, none after the ECO stage's route (2,290 nets) | none after the ECO's route (469 nets) | flow |
 | Antenna | no violation | 0 nets | 0 nets | `signoff run`, antenna |
 | DRC, LVS | clean | clean | clean | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | 0.233% | passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | 147.8 mW | 146 mW | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | 6.7% (4.871 of 72.656 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
+| Static IR drop per rail | at most 2% | 0.227% VDD, 0.240% VSS | passes | `signoff run`, ir |
+| Power on the sustained workload (tt) | | 147.4 mW | 146 mW | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | 7.4% (5.327 of 72.315 mW) | check stopped: 611 drivers without parasitics (the ECO cells' SPEF names) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (run r20) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass | 13 of 13 with `level_rule`; pass; pass (run r20) | `signoff run`, function |
 | Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain (new flops included); pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 125,954 placed | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.119 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 125,631 placed | 101,509 in the netlist (sign-off's count); 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.117 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
 
-The earlier runs (r20, the run before this one, r13, the last whole
+The earlier runs (r21, the run before this one, r20, r13, the last whole
 sign-off before the clock restructure, r19, and r15 and r18, which did not
 finish) are in `runs/index.rst`.
 
@@ -176,9 +175,6 @@ Closed:
 
 Open:
 
-- Run r22 (`runs/r22_closure.rst`), one whole `make signoff` on commit
-  3a3478e from the tree stage on and 7cca4d8 from the ECO stage on, is
-  still running. The table above still gives run r21's figures.
 - The level rule costs each engine's adaptation loop 1.6 to 2.2 ns on run
   r21's base (loops 1.248 to 1.644 ns before the ECO, -0.045 to -0.707 ns
   after it). Most of the cost is logic, not wire. The E8 pointer was
@@ -191,32 +187,26 @@ Open:
   on main, because engines 0 and 1 gain nothing and the cell count comes
   close to 300. The loop reserve bar of 0.9 ns is below the cost that the
   ECO measured, so passing it does not make revision B meet setup.
-- Revision A is not signed off. Run r21's `signoff run` is SIGNOFF FAIL
-  (`signoff/pending`, with causes in `runs/r21_closure.rst`):
-  - hold at tt, -0.026 ns at 2 endpoints, and at ff, -0.021 ns at 13,
-    into `u_regs/slices[18]` and its neighbours on the scan path;
-  - 58 slew pins at ss, worst 1.005 ns at the input of the clock buffer
-    that the ECO stage put on a clock net of the always-enabled branch;
-  - port skew 0.792 ns at `u_dispatch/slice_start`, behind the same kind
-    of buffer.
-  The ECO stage's split of clock nets over the slew limit (commit 6eee615)
-  is the cause found for the slew, port skew and clock spread misses, and
-  most likely for the hold misses: it made the branch's latest registers
-  0.9 ns later on the flow's estimate. Commit 26ad9ed takes it out; no
-  whole run has been made with that commit. Its ECO stage alone, tried on
-  r21's routed database, met hold at ff and brought the latest arrival
-  back by 0.45 ns (`scripts/clock_skew.tcl` reads 0.664 ns at ss on its
-  database, within 0.7), but left two hold endpoints at ss at -0.020 ns on the
-  stage's estimate (`runs/r21_closure.rst`). The always-enabled branch's
-  level-2 clock nets (a clkbuf_16 whose loads spread over 770 x 770 um,
-  with 31 antenna diodes on run r20) then stay over the slew limit, as in
-  run r20, until the tree stage shortens them.
-- Own check that fails on r21: the clock spread at ss, 1.042 ns against
-  0.7 (7.180 to 8.222 ns); run r20 had 0.825 ns before the clock-net split.
+- Revision A is not signed off. Run r22's `signoff run` is SIGNOFF FAIL
+  (`signoff/pending`, with causes in `runs/r22_closure.rst`). It failed on
+  the clocks row of the pending list, since every clocks item now passes,
+  and that row is removed. Open:
+  - setup at ss, -0.174 ns at two clock-gating checks of the dequantizer's
+    leaf gate `_2107_`, from engine 3's `phase[0]` across the die through
+    20 buffers; the ECO stage's repair met them before its route;
+  - 6 slew pins at ss, worst 0.944 ns, on the buffer tree net
+    `fanout15_trunk1_3_net`, which gained two antenna diodes in the ECO
+    stage's antenna rounds after its slew repair.
+- Own check that fails on r22: the clock spread at ss, 0.903 ns against
+  0.7 (7.046 to 7.949 ns, both ends SRAM clock pins; registers 7.11 to
+  7.86 ns). Halving the always-enabled branch's long nets made the
+  dispatcher's far registers on that branch among the latest sinks.
 - The mean insertion delay is 7.57 ns at ss, against the plan's 4.5 to 5 ns.
 - The flow does not repeat itself between two clones at the same thread
   count: run r21's global placement already differs from run r20's on the
-  same inputs (HPWL 2.901e6 against 2.916e6 um).
+  same inputs (HPWL 2.901e6 against 2.916e6 um), and run r22's tree stage
+  gave a mean insertion of 7.999 ns where the same commit's tree stage on
+  r21's placement gave 8.349 ns.
 - Revision B is not signed off. Its last sign-off is run r20's
   (`runs/r20_revision_b.rst`), made before the ECO's changes above:
   - setup at ss, -1.192 ns at 75 endpoints: the rule's logic in engine 0's
@@ -230,18 +220,21 @@ Open:
     wires cost the loops 1.8 to 2.3 ns, more than any engine's base reserve.
   - A repair round on the extracted wires after the ECO's first route was
     tried and left out: it stopped with RSZ-0074 and then DRT-1231.
-  Revision B on run r21's base stopped in the ECO's detailed route
-  (DRT-0352, congested guides after an incremental global route with an
-  overflow of 1 on met3), so that run has no revision B database or
-  sign-off (`runs/r21_closure.rst`).
-- `make handoff` wrote revision A's views from run r21's database in that
-  run's clone (not committed; every driver of the netlist read back with
-  the typical SPEF has parasitics, and the insertion delay table of
-  `doc/integration.rst` takes their clock reports). Revision B's views
-  have not been written since run r20, where they stopped at the SDC step.
-  The pin table and the other sections of `doc/integration.rst` still give
-  r13's figures.
-- Release 1.0 has not been made.
+  Revision B on run r21's base stopped in run r21 in the ECO's detailed
+  route (DRT-0352); with antenna repair allowing congestion it routes to
+  GDS on that base (274 cells added, loops -0.045 to -0.707 ns). Run r22's
+  revision B was stopped during its ECO, before any figure, so run r22
+  gives revision B no sign-off.
+- `make handoff` wrote revision A's views from run r22's final database in
+  that run's clone (not committed). The read-back found every driver
+  annotated, with worst slack at tt of +3.230 ns for setup and +0.091 ns
+  for hold, and `doc/integration.rst` has their insertion delays. Its pin
+  and supply pin tables equal r13's; its power, scan and reset sections
+  still give r13's or r20's figures. Revision B's views have not been
+  written since run r20, where they stopped at the SDC step.
+- Release 1.0 has not been made: neither revision has a finished sign-off
+  from one whole run of the same commit, and `signoff run --release` has
+  not been run.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
   customer's parameters and sample codewords arrive (`doc/interface.rst`).
