@@ -370,6 +370,16 @@ table.
      - 0 antenna nets
      - 274 added, 0 moved
      - same outline
+   * - r22 ``make signoff`` on a fresh clone (closure run 6, long clock nets halved at the tree stage, ECO stage without the clock-net split), SIGNOFF FAIL
+     - f021e11 to placement, 3a3478e to the detailed route, 7cca4d8 from the ECO stage
+     - sign-off (revision B stopped in its ECO)
+     - -0.174
+     - -0.340
+     - +0.087 (ss), +0.090 (tt), +0.063 (ff)
+     - 0
+     - clean (sign-off drc, lvs); 0 antenna nets
+     - 101,239 netlist; 125,631 placed
+     - die 7,599,893
 
 Records
 -------
