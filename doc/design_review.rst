@@ -251,7 +251,11 @@ power, and gave cases 17 to 21.
        of the IDCT passes) and 0.344 ns at ff. Run r21: 1.042 ns at ss
        (open), after the routed-database ECO stage's clock buffers on the
        always-enabled branch; without them (commit 26ad9ed, the stage alone
-       on r21's routed database) 0.664 ns at ss and 0.386 ns at ff.
+       on r21's routed database) 0.664 ns at ss and 0.386 ns at ff. Run
+       r22, whose tree stage halves the always-enabled branch's long nets:
+       0.903 ns at ss (open; 7.046 ns at the transpose macro's clk0 to
+       7.949 ns at an engine buffer's clk1) and 0.348 ns at ff; clock-pin
+       slew at tt 104 ps (PASS).
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -268,7 +272,8 @@ power, and gave cases 17 to 21.
        branch loses the dispatcher's busy term). The idle power script on
        the tree of run r14 with placement estimates: 6.9% (5.250 of 75.821
        mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS);
-       on run r20's: 6.7% (4.715 of 70.771 mW, PASS).
+       on run r20's: 6.7% (4.715 of 70.771 mW, PASS); on run r22's: 7.4%
+       (5.327 of 72.315 mW, PASS).
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -279,7 +284,8 @@ power, and gave cases 17 to 21.
      - Sign-off slack in shift mode, and the scan shift simulation, which
        holds both resets high. Run r19: sign-off times no removal path in
        shift (both resets constant), and the scan shift simulation passes
-       on the final database; the same in run r20.
+       on the final database; the same in runs r20 and r22 (removal in
+       func passes at every corner in r22, +0.123 ns at ff).
    * - 20
      - Scan steps between branches can miss hold. With 0.7 ns of skew,
        about 0.35 ns of variation on the unshared tree and 50 ps of
@@ -299,7 +305,9 @@ power, and gave cases 17 to 21.
        masks. Run r20: the scan shift simulation passes; sign-off hold in
        both modes passes at ss and tt and misses at ff by 0.0075 ns at one
        endpoint, from the scan_in[3] port into a coefficient buffer's sweep
-       address (open).
+       address (open). Run r22: sign-off hold in both modes passes at
+       every corner (+0.087 / +0.090 / +0.063 ns at ss / tt / ff) and the
+       scan shift simulation passes with 2,047 bits per chain.
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'
@@ -311,4 +319,4 @@ power, and gave cases 17 to 21.
      - Sign-off's port skew item: 0.406 ns at ss on run r19 and 0.273 ns
        on run r20 (PASS); 0.792 ns on run r21 at one port register behind
        the ECO stage's clock buffer (open; commit 26ad9ed takes that buffer
-       out).
+       out); 0.367 ns on run r22 (PASS).
