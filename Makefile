@@ -2,13 +2,15 @@
 
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+# Revision B's ECO runs beside revision A's checks
+REVB_CORES ?= 5
 OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv idct_equiv loop_reserve
 
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco.mk
 
-.PHONY: test model-test cases function function-b early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run signoff-checks signoff-b $(addprefix own-,$(OWN_CHECKS))
+.PHONY: test model-test cases function function-b early engine-equiv idct-equiv scan-shift reset-x signoff signoff-run signoff-checks signoff-b signoff-b-eco signoff-b-checks $(addprefix own-,$(OWN_CHECKS))
 
 # CI: model tests, sign-off's function checks, the flow through global
 # placement, and the checks of the placed design
@@ -114,9 +116,15 @@ REVB_RESULTS = $(abspath $(BUILD_DIR))/eco/flow/results/sky130hd/vdec/eco
 REVB_SUMMARY = $(REVB)/build/signoff_summary.txt
 
 signoff-b:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-b-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-b-checks
+
+signoff-b-eco:
 	@mkdir -p $(BUILD_DIR)
 	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco BASE_ODB=$(FINAL_ODB) ECO_DIR=$(BUILD_DIR)/eco \
-	  ECO_CORES=$(FLOW_CORES) > $(BUILD_DIR)/eco.log 2>&1 || status=$$?; echo "make eco (exit $$status)" > $(BUILD_DIR)/eco_status.txt
+	  ECO_CORES=$(REVB_CORES) > $(BUILD_DIR)/eco.log 2>&1 || status=$$?; echo "make eco (exit $$status)" > $(BUILD_DIR)/eco_status.txt
+
+signoff-b-checks:
 	bash scripts/revision_b_copy.sh $(REVB_ROOT)
 	mkdir -p $(REVB)/build
 	ln -sfn $(abspath $(BUILD_DIR))/flow $(REVB)/build/flow
@@ -130,12 +138,12 @@ signoff-b:
 	  echo "$$verdict $$check ($$(cat $(BUILD_DIR)/eco_status.txt)): $${line:-no result line}" | tee -a $(REVB_SUMMARY); \
 	done
 
-# Both revisions: revision A's layout to GDS and its checks, then revision
-# B by ECO on it and its checks. make fails at the end if an own check of
-# either revision failed.
+# Both revisions: revision A's layout to GDS, then its checks side by side
+# with revision B's ECO on it, then revision B's checks. make fails at the
+# end if an own check of either revision failed.
 signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) finish
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-checks
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-b
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 2 signoff-checks signoff-b-eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) signoff-b-checks
 	@echo "== revision A"; cat $(SIGNOFF_SUMMARY); echo "== revision B"; cat $(REVB_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY) $(REVB_SUMMARY) || { echo "make signoff: an own check failed, see $(SIGNOFF_SUMMARY) and $(REVB_SUMMARY)"; exit 1; }

@@ -57,66 +57,25 @@ if { [llength $unannotated] > 0 } {
   fail "[llength $unannotated] drivers with loads have no parasitics"
 }
 
-# Sinks
-# Register clock pins without the clock gates, whose latches are no sinks
-# of the tree. The SRAM clock pins (clk0, clk1) belong to clk.
-set macro_pins {}
+# Sinks and their arrivals (flow/scripts/clock_arrivals.tcl)
+source flow/scripts/clock_arrivals.tcl
 set macro_count 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     incr macro_count
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if { [regexp {^clk\d$} [get_property $pin lib_pin_name]] } {
-        dict set macro_pins [get_full_name $pin] $pin
-      }
-    }
   }
 }
-set macro_pins [dict values $macro_pins]
+set macro_pins [vdec_arrivals::macro_clock_pins]
 if { $macro_count == 0 || [llength $macro_pins] != 2 * $macro_count } {
   fail "found [llength $macro_pins] SRAM clock pins on $macro_count macros, expected two on each"
 }
 
-# The timer counts the SRAM clock pins among the registers too, so the
-# sinks are kept by name.
 proc sinks {clock} {
-  set found {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if { ![string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]] } {
-      dict set found [get_full_name $pin] $pin
-    }
-  }
-  if { $clock eq "clk" } {
-    foreach pin $::macro_pins {
-      dict set found [get_full_name $pin] $pin
-    }
-  }
-  return [dict values $found]
+  return [vdec_arrivals::sinks $clock $::macro_pins]
 }
 
-# Latency of the clock's rising edge at a rising pin, by corner: the midpoint
-# of the early and late arrival, where the SDC's derates cancel.
 proc arrivals {clock pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set bounds {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { ![regexp {(\S+) \^(?:min|max) (\S+) \^ \(clock prop\)} [$path tag] -> corner name] || $name ne $clock } {
-        continue
-      }
-      dict lappend bounds $corner [$path arrival]
-    }
-    $paths finish
-  }
-  set result {}
-  dict for {corner values} $bounds {
-    set early [tcl::mathfunc::min {*}$values]
-    set late [tcl::mathfunc::max {*}$values]
-    dict set result $corner [expr {($early + $late) / 2 * 1e9}]
-  }
-  return $result
+  return [vdec_arrivals::arrivals $clock $pin]
 }
 
 proc mean {values} {

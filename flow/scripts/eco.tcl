@@ -11,6 +11,8 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] design_names.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] eco_mend.tcl]
 
 namespace eval vdec_eco {
   variable spef_index 0
@@ -242,6 +244,84 @@ namespace eval vdec_eco {
     }
     return $state
   }
+
+  # Legalization with only new and resized cells free, removal of the wires
+  # of every net whose pins changed or moved (before: net name to
+  # signature, cells_before: cell_state), the incremental global route,
+  # the detailed route and the antenna rounds. Returns the number of
+  # antenna rounds.
+  proc place_and_route {label before cells_before} {
+    # Only new and resized cells move in legalization
+    global_route -start_incremental
+    set cells_after [vdec_eco::cell_state]
+    set locked {}
+    set moving 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if { [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      incr moving
+      if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set moving [expr {$moving - [llength $locked]}]
+    set locked_fit [expr {![catch {detailed_placement} message]}]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    # Where new cells found no room among the locked ones (DPL-0036 on a
+    # dense trial), the legalizer may move their neighbours too
+    if { !$locked_fit } {
+      utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
+      detailed_placement
+    }
+    # A locked tie cell's padding is not kept free by the legalizer, and in
+    # run r22 a new cell abutted branch_always_always35_tie (DPL-0011), so on
+    # a failed check the placement is legalized again with every cell free
+    if { [catch {check_placement -verbose} message] } {
+      utl::warn FLW 941 "ECO: placement check failed with unchanged cells locked ($message); legalizing with all cells free"
+      detailed_placement
+      check_placement -verbose
+    }
+
+    # Wires of nets whose pins changed or moved go, so the router makes them anew
+    set rerouted 0
+    foreach net [vdec_eco::signal_nets] {
+      set name [$net getName]
+      if { [dict exists $before $name] && [dict get $before $name] eq [vdec_eco::signature $net] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+    utl::info FLW 942 "ECO $label: $moving cells new or changed, $rerouted nets to route again"
+
+    # In run r18 the incremental route counted met4's demand again on met5
+    # (6,447 -> 71,548) and reported an overflow of 65,534 on one edge, where
+    # the whole route that followed had none; that stopped the global-route
+    # stage. The router's report stays in the log here, and the detailed
+    # router judges the wires.
+    global_route -end_incremental -allow_congestion -verbose
+
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+    detailed_route {*}$route_args
+    set antenna_rounds 0
+    # -allow_congestion as in revision B's ECO (eco/splice.tcl), where the
+    # repair's reroute without it stopped the detailed route with DRT-0352
+    while { [check_antennas] && $antenna_rounds < 3 } {
+      repair_antennas -allow_congestion
+      detailed_route {*}$route_args
+      incr antenna_rounds
+    }
+    return $antenna_rounds
+  }
 }
 
 set block [ord::get_db_block]
@@ -272,6 +352,9 @@ set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 # router's incremental mode, started after those repairs, never saw them.
 # With the global route made anew for it, repair_design stopped with
 # RSZ-0074 (trial on run r20's database).
+# The own check's bar is 0.7 ns; the trim aims under it by what the
+# reroute of the trimmed nets may move
+set clock_trim_width 0.6
 set antenna_nets {}
 set loop_pins [vdec_eco::loop_pins]
 set loop_reserve 0.9
@@ -332,6 +415,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $net setDoNotTouch 0
   }
 
+  # Clock trim at ss on the extracted wires (flow/scripts/clock_trim.tcl),
+  # ahead of the setup and hold repairs, which then see the trimmed clocks.
+  # It comes after repair_design, since insert_buffer needs the legalizer
+  # that repair_design readies.
+  if { $round == 1 } {
+    vdec_trim::run clk slow $clock_trim_width 3 40
+  }
+
   # Nets left over the antenna ratio by the last reroute. Their diodes no
   # longer reach the ratio (44 diodes on one net of run r20), so the wire
   # is cut by a buffer for the loads at its far end.
@@ -388,79 +479,30 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   utl::info FLW 951 "ECO round $round: $hold_cells delay cells for hold"
 
-  # Only new and resized cells move in legalization
-  global_route -start_incremental
-  set cells_after [vdec_eco::cell_state]
-  set locked {}
-  set moving 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] ne "PLACED" } {
-      continue
-    }
-    incr moving
-    if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set moving [expr {$moving - [llength $locked]}]
-  set locked_fit [expr {![catch {detailed_placement} message]}]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  # Where new cells found no room among the locked ones (DPL-0036 on a
-  # dense trial), the legalizer may move their neighbours too
-  if { !$locked_fit } {
-    utl::warn FLW 943 "ECO: legalization with unchanged cells locked failed ($message); legalizing with all cells free"
-    detailed_placement
-  }
-  # A locked tie cell's padding is not kept free by the legalizer, and in
-  # run r22 a new cell abutted branch_always_always35_tie (DPL-0011), so on
-  # a failed check the placement is legalized again with every cell free
-  if { [catch {check_placement -verbose} message] } {
-    utl::warn FLW 941 "ECO: placement check failed with unchanged cells locked ($message); legalizing with all cells free"
-    detailed_placement
-    check_placement -verbose
-  }
-
-  # Wires of nets whose pins changed or moved go, so the router makes them anew
-  set rerouted 0
-  foreach net [vdec_eco::signal_nets] {
-    set name [$net getName]
-    if { [info exists before($name)] && $before($name) eq [vdec_eco::signature $net] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  utl::info FLW 942 "ECO round $round: $moving cells new or changed, $rerouted nets to route again"
-
-  # In run r18 the incremental route counted met4's demand again on met5
-  # (6,447 -> 71,548) and reported an overflow of 65,534 on one edge, where
-  # the whole route that followed had none; that stopped the global-route
-  # stage. The router's report stays in the log here, and the detailed
-  # router judges the wires.
-  global_route -end_incremental -allow_congestion -verbose
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  detailed_route {*}$route_args
-  set antenna_rounds 0
-  # -allow_congestion as in revision B's ECO (eco/splice.tcl), where the
-  # repair's reroute without it stopped the detailed route with DRT-0352
-  while { [check_antennas] && $antenna_rounds < 3 } {
-    repair_antennas -allow_congestion
-    detailed_route {*}$route_args
-    incr antenna_rounds
-  }
+  set antenna_rounds [vdec_eco::place_and_route "round $round" [array get before] $cells_before]
   set antenna_report $::env(REPORTS_DIR)/eco_antennas_round$round.log
   check_antennas -report_file $antenna_report
   set antenna_nets [vdec_eco::antenna_nets $antenna_report]
   utl::info FLW 952 "ECO round $round: [llength $antenna_nets] nets over the antenna ratio after $antenna_rounds repair rounds"
+}
+
+# Mend on the routed wires (flow/scripts/eco_mend.tcl): setup under
+# 0.05 ns and slew over 0.72 ns at ss, read on a new extraction
+vdec_eco::extract
+vdec_report::write eco_routed extracted
+array unset before
+array set before {}
+foreach net [vdec_eco::signal_nets] {
+  set before([$net getName]) [vdec_eco::signature $net]
+}
+set cells_before [vdec_eco::cell_state]
+set mended [vdec_mend::run 0.05 0.72 slow]
+utl::info FLW 985 "ECO mend: $mended cells resized or added"
+if { $mended > 0 } {
+  set antenna_rounds [vdec_eco::place_and_route mend [array get before] $cells_before]
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas_mend.log
+  check_antennas -report_file $antenna_report
+  utl::info FLW 986 "ECO mend: [llength [vdec_eco::antenna_nets $antenna_report]] nets over the antenna ratio after $antenna_rounds repair rounds"
 }
 file copy -force $antenna_report $::env(REPORTS_DIR)/eco_antennas.log
 
