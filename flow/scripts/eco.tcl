@@ -262,6 +262,13 @@ namespace eval vdec_eco {
         continue
       }
       incr moving
+      # Tie cells stay free, so that the legalizer keeps their padding. A
+      # locked branch_always_always35_tie failed the padding check in runs
+      # r22 and r23 (DPL-0011), and the legalization with every cell free
+      # that followed left a pin without access in r23's route (DRT-1231).
+      if { [string match *conb_1 [[$inst getMaster] getName]] } {
+        continue
+      }
       if { [dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name] } {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
