@@ -455,8 +455,12 @@ set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 # With the global route made anew for it, repair_design stopped with
 # RSZ-0074 (trial on run r20's database).
 # The own check's bar is 0.7 ns; the trim aims under it by what the
-# reroute of the trimmed nets may move
+# reroute of the trimmed nets may move. It is off unless VDEC_CLOCK_TRIM
+# is 1: in run r23 the route after it stopped twice on a pin without access
+# (DRT-1231) and, routed again, stalled at 434 violations, where the same
+# stage without it routed as in run r22.
 set clock_trim_width 0.6
+set clock_trim [expr {[info exists ::env(VDEC_CLOCK_TRIM)] ? $::env(VDEC_CLOCK_TRIM) : 0}]
 set antenna_nets {}
 set loop_pins [vdec_eco::loop_pins]
 set loop_reserve 0.9
@@ -521,7 +525,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # ahead of the setup and hold repairs, which then see the trimmed clocks.
   # It comes after repair_design, since insert_buffer needs the legalizer
   # that repair_design readies.
-  if { $round == 1 } {
+  if { $round == 1 && $clock_trim } {
     vdec_trim::run clk slow $clock_trim_width 3 40
   }
 
