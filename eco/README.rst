@@ -25,7 +25,9 @@ can copy their cells between nets that revision A already has:
   where E8 differs from C70: the offset, the length and pointer without a
   leading zero, and the value up to one leading zero. It also reads
   ``window``, ``bit_pointer``, ``level_limited`` and the engine's sampled
-  bit.
+  bit. Without a leading zero the C70 row ends at ``bit_pointer + 5`` and
+  E8 at ``bit_pointer + 4``, so the E8 pointer is taken from the register
+  and a select is the only gate behind the loop's pointer.
 * ``vdec_regs_control`` holds the bit and ORs its read-back into bit 0 of
   the splice wire ``read_data``, in front of ``rdata_hold``.
 
@@ -66,7 +68,7 @@ these:
    ``eco``, and its netlist is the one for the equivalence check
    (``files.synth``).
 #. ``eco/synth_eco.tcl`` maps the new logic alone at ss. The engine's part
-   is ``eco/vdec_eco_engine.sv`` (42 cells), which computes what the two
+   is ``eco/vdec_eco_engine.sv`` (43 cells), which computes what the two
    engine modules compute with the last gate on each loop net placed by
    hand, and a SAT miter proves it equal to them
    (``eco/vdec_eco_reference.sv``). ``vdec_regs_control`` is mapped as the

@@ -32,15 +32,14 @@ module vdec_eco_engine (
   logic       e8_rice;
   logic       e8_short;
   logic [3:0] e8_value;
-  logic       borrow;
-  logic [6:0] flip;
+  logic [6:0] e8_pointer;
 
   // Early terms, from registers and the window
-  assign rule_high = level_rule_held && (level_limited[3] || &level_limited[2:0]);
-  assign use_e8    = phase_level && rule_high;
-  assign e8_rice   = use_e8 && window[31];
-  assign e8_short  = use_e8 && (window[31] || window[30]);
-  assign borrow    = e8_rice && bit_pointer[1:0] == 2'b11;
+  assign rule_high  = level_rule_held && (level_limited[3] || &level_limited[2:0]);
+  assign use_e8     = phase_level && rule_high;
+  assign e8_rice    = use_e8 && window[31];
+  assign e8_short   = use_e8 && (window[31] || window[30]);
+  assign e8_pointer = bit_pointer + 7'd4;
 
   always_comb begin
     if (window[31]) begin
@@ -63,19 +62,10 @@ module vdec_eco_engine (
     .A1 (phase_level), .A2 (rule_high), .B1 (dc_limited_high), .X (codeword_dc_limited_high)
   );
 
-  // Corrections, one gate after the loop's outputs. The pointer's bits 6:2
-  // take the borrow past the lower bits that are 0.
-  assign flip[0] = e8_rice;
-  assign flip[1] = e8_rice && bit_pointer[0];
-  assign flip[2] = borrow;
-  assign flip[3] = borrow && !loop_pointer[2];
-  assign flip[4] = borrow && !(|loop_pointer[3:2]);
-  assign flip[5] = borrow && !(|loop_pointer[4:2]);
-  assign flip[6] = borrow && !(|loop_pointer[5:2]);
-
+  // Corrections, one gate after the loop's outputs
   for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_pointer
-    sky130_fd_sc_hd__xor2_1 u_pointer (
-      .A (loop_pointer[bit_index]), .B (flip[bit_index]), .X (pointer_next[bit_index])
+    sky130_fd_sc_hd__mux2_1 u_pointer (
+      .A0 (loop_pointer[bit_index]), .A1 (e8_pointer[bit_index]), .S (e8_rice), .X (pointer_next[bit_index])
     );
   end
 
