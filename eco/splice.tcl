@@ -106,6 +106,10 @@ namespace eval vdec_eco {
     return $found
   }
 
+  proc without_diodes {iterms} {
+    return [lmap iterm $iterms {expr {[string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  }
+
   proc in_scope {iterm prefix} {
     return [string equal -length [string length $prefix] $prefix [[$iterm getInst] getName]]
   }
@@ -393,9 +397,10 @@ namespace eval vdec_eco {
     file delete $spef
   }
 
-  # Setup slack of each engine's loop, from the loop, phase, dc_count and
-  # held level rule registers to the loop registers (as eco/timing.tcl)
-  proc loop_slacks {} {
+  # Each engine's loop, from the loop, phase, dc_count and held level rule
+  # registers to the loop registers (as eco/timing.tcl): engine to a list
+  # of start cells and end cells
+  proc loop_registers {} {
     set starts {}
     set ends {}
     set engines [lsearch -all -inline -regexp -not [lsort -dictionary [vdec_names::engines]] {^(clkbuf|delaybuf|clkload|clock_delay)_}]
@@ -410,12 +415,26 @@ namespace eval vdec_eco {
         }
       }
     }
-    set slacks {}
+    set loops {}
     foreach engine $engines {
-      if { ![dict exists $ends $engine] } {
+      if { [dict exists $ends $engine] } {
+        dict set loops $engine [list [dict get $starts $engine] [dict get $ends $engine]]
+      } else {
+        dict set loops $engine {}
+      }
+    }
+    return $loops
+  }
+
+  proc loop_slacks {} {
+    set loops [loop_registers]
+    set slacks {}
+    dict for {engine loop} $loops {
+      if { $loop eq "" } {
         return "not reported, no loop registers in $engine"
       }
-      set path [lindex [find_timing_paths -from [dict get $starts $engine] -to [dict get $ends $engine] -path_delay max] 0]
+      lassign $loop starts ends
+      set path [lindex [find_timing_paths -from $starts -to $ends -path_delay max] 0]
       if { $path eq "" } {
         return "not reported, no timed path through the loop of $engine"
       }
@@ -700,9 +719,12 @@ foreach engine $vdec_eco::engines {
     }
     lappend moves $port $pins
   }
+  # Antenna diodes stay on the base net, whose wire they guard; the base
+  # netlist does not have them
   foreach signal $loop_outputs {
     set net $ports(loop_$signal)
     set pins [lmap iterm [vdec_eco::leaves $net] {expr {[string equal -length [string length $loop_prefix] $loop_prefix [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    set pins [vdec_eco::without_diodes $pins]
     if { [llength $sharing($net)] > 1 } {
       set claims {}
       foreach other $sharing($net) {
@@ -726,7 +748,7 @@ foreach engine $vdec_eco::engines {
       vdec_eco::note "$engine $signal shares [$net getName] with [lsearch -all -inline -not -exact $sharing($net) $signal], [llength $own] of [llength $pins] loads are its own"
       set pins $own
     } else {
-      set pins [vdec_eco::split_loads $net $loop_prefix 0]
+      set pins [vdec_eco::without_diodes [vdec_eco::split_loads $net $loop_prefix 0]]
     }
     if { [llength $pins] == 0 } {
       vdec_eco::stop "$engine $signal reaches no pin outside the loop"
@@ -758,6 +780,22 @@ foreach engine $vdec_eco::engines {
       $iterm connect $ports($port)
     }
   }
+
+  # phase_level's new loads behind a buffer
+  # The base decode is a nor3 with one load, and the rule's five gates on
+  # its net slowed its edge by 0.4 to 0.9 ns at the loop's codebook inputs.
+  # A buffer at the decode takes their load and drives their wire.
+  set phase_level_loads [lmap iterm [$ports(phase_level) getITerms] {expr {[lsearch -exact $cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  set phase_level_buffer [vdec_eco::new_cell ${vdec_eco::library}buf_4 $engine/u_level_rule/eco_phase_level {}]
+  set phase_level_net [vdec_eco::new_net $engine/u_level_rule/phase_level]
+  vdec_eco::connect $phase_level_buffer A $ports(phase_level)
+  vdec_eco::connect $phase_level_buffer X $phase_level_net
+  foreach iterm $phase_level_loads {
+    $iterm disconnect
+    $iterm connect $phase_level_net
+  }
+  lappend cells $phase_level_buffer
+
   set neighbour [lindex $descriptor 0]
   set held [vdec_eco::new_cell ${vdec_eco::library}sdfrtp_1 "$engine/level_rule_held\$_DFFE_PN0P_" {}]
   set level_rule [vdec_eco::new_net $engine/level_rule]
@@ -1010,6 +1048,53 @@ if { $routed } {
   global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   detailed_route {*}$route_args
+
+  # Sizing on the extracted route
+  # The new cells are sized up along each loop's worst path on the wires
+  # themselves (eco/loop_sizing.tcl), and only those cells move and are
+  # routed again. No buffer is added here: repair's new buffers in a round
+  # after the route found no access point (DRT-1231). Used spares keep their
+  # width, since base cells may not move. Antennas wait for this second
+  # route, so that no diode lands on a wire that is made again.
+  set vdec_eco::extract_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
+  source [file join $flow_root .. scripts layout_parasitics.tcl]
+  source [file join $flow_root .. eco loop_sizing.tcl]
+  vdec_eco::place_in_modules
+  if { [catch {vdec_eco::extract eco_route_first} message] } {
+    vdec_eco::note "first route not extracted, no sizing: $message"
+  } else {
+    vdec_eco::note "loop slack on the first route, slow corner extracted: [vdec_eco::loop_slacks]"
+    global_route -start_incremental
+    set routed_first [vdec_eco::routing_state]
+    set placed_first [vdec_eco::cell_state]
+    set free {}
+    foreach inst $vdec_eco::added {
+      dict set free $inst 1
+    }
+    foreach inst $vdec_eco::spares_used {
+      dict set free $inst width
+    }
+    set sizing_margin 0.05
+    dict for {engine loop} [vdec_eco::loop_registers] {
+      lassign $loop starts ends
+      set steps [vdec_eco_sizing::upsize_loop $starts $ends $free $sizing_margin 40]
+      vdec_eco::note [format "%s: %d sizing steps, loop slack %.3f ns: %s" $engine [llength $steps] \
+        [vdec_eco_sizing::loop_slack $starts $ends] [join [lmap step $steps {lassign $step name old new; format "%s %s to %s" $name [regsub {.*__} $old {}] [regsub {.*__} $new {}]}] ", "]]
+    }
+    legalize $placed_first
+    check_placement -verbose
+    set placed_sized [vdec_eco::cell_state]
+    set resized_cells 0
+    dict for {name state} $placed_first {
+      if { [lindex [dict get $placed_sized $name] 0] ne [lindex $state 0] } {
+        incr resized_cells
+      }
+    }
+    vdec_eco::note "$resized_cells cells resized, [vdec_eco::unroute $routed_first] nets to route again"
+    global_route -end_incremental -allow_congestion -verbose
+    detailed_route {*}$route_args
+  }
+
   set rounds 0
   # -allow_congestion: without it, the antenna repair's reroute of 25
   # nets on run r21's base marked its guides congested, and the detailed
@@ -1023,10 +1108,6 @@ if { $routed } {
   set antennas [check_antennas]
   vdec_eco::note "antenna repair rounds: $rounds, nets still over the ratio: $antennas"
   # Loop slack on the routed wires, slow corner
-  # The figures only: a repair round on these wires stopped the router
-  # (DRT-1231 on repair's new buffers), see eco/README.rst
-  set vdec_eco::extract_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
-  source [file join $flow_root .. scripts layout_parasitics.tcl]
   vdec_eco::place_in_modules
   if { [catch {vdec_eco::extract eco_route_slow} message] } {
     vdec_eco::note "route not extracted: $message"
