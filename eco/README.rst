@@ -90,6 +90,10 @@ these:
    always clocked, and each new flop goes in front of its neighbour in that
    neighbour's scan chain. ``LEVEL_RULE`` crosses the core through a spare
    buffer beside the register file and one spine spare for each engine.
+   The new gates on ``phase_level`` hang on a ``buf_4`` of their own, since
+   the base's decode of that phase is a ``nor3`` with one load, whose edge
+   the five new loads slowed by 0.4 to 0.9 ns. Antenna diodes on a loop
+   output stay on the base net.
 #. Slew, capacitance and then setup are repaired at ss on placement
    estimates, in two rounds with margins of 0.3 and 0.15 ns, and the rows
    are legalized after each round with every unchanged cell locked. Every
@@ -102,18 +106,26 @@ these:
    top level).
 #. On a routed base the fillers are taken out first and the global route
    made again for the router's incremental mode. After legalization the
-   nets whose pins changed or moved lose their wires and are routed again,
-   and antennas are repaired (at most three rounds). The route is then
+   nets whose pins changed or moved lose their wires and are routed again.
+#. That first route is extracted as below, and the new cells on each
+   loop's worst path are sized up on those wires (``eco/loop_sizing.tcl``).
+   Of the new cells on the path, the one whose next drive strength gains
+   most goes up a size, one step at a time, until the loop has 0.05 ns or
+   no step gains. Resizing keeps the wires, so every step is timed on the
+   extracted parasitics. A used spare keeps its width. The resized cells
+   are legalized with every other cell locked, and their nets are routed
+   again. Antennas are repaired after this second route (at most three
+   rounds), so that no diode goes on a wire that is made again. The route is then
    extracted at the slow corner with the kit's maximum rules in a child
    session (``flow/scripts/extract.tcl``), as sign-off extracts it, and
    ``eco_splice.txt`` gives each engine's loop slack on those wires. The
    rows are filled, and the flow's own last steps (``do-6_report do-gds``)
    write ``6_final.odb``, DEF, netlist, SPEF and GDS in ``ECO_DIR/flow``.
-#. Setup is not repaired again on the extracted wires. A round that did so
-   after the first route was tried and left out, because it stopped twice: inside the router's incremental mode
-   repair_timing failed on the first route's global routes (RSZ-0074), and
-   with the global route made anew the second detailed route found no
-   access point on two of repair's new buffers (DRT-1231).
+#. The sizing on the route adds no buffer. A repair_timing round after the
+   first route was tried and left out, because it stopped twice: inside the
+   router's incremental mode it failed on the first route's global routes
+   (RSZ-0074), and with the global route made anew the second detailed
+   route found no access point on two of repair's new buffers (DRT-1231).
 #. New cells whose path names a module instance that the base database
    lacks (``gen_engine[N].u_engine/u_level_rule``, ``u_regs/u_control``)
    move into a module instance made for that path, before each write of

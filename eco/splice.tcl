@@ -994,7 +994,13 @@ proc repair_round {margin} {
 }
 
 # Legalization with every cell locked that is as the state gives it
+# New cells keep a site free on each side. On run r22's base a new cell
+# abutted u_regs/in_flight[0], and the router found no access point on
+# that flop's RESET_B (DRT-1231).
 proc legalize {state} {
+  foreach inst $vdec_eco::added {
+    dpl::set_padding_inst $inst 1 1
+  }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
