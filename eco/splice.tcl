@@ -994,9 +994,8 @@ proc repair_round {margin} {
 }
 
 # Legalization with every cell locked that is as the state gives it
-# New cells keep a site free on each side. On run r22's base a new cell
-# abutted u_regs/in_flight[0], and the router found no access point on
-# that flop's RESET_B (DRT-1231).
+# New cells keep a site free on each side, so that they take no access
+# point from the pins of the base cells beside them
 proc legalize {state} {
   foreach inst $vdec_eco::added {
     dpl::set_padding_inst $inst 1 1
