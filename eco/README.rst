@@ -126,6 +126,14 @@ these:
    router's incremental mode it failed on the first route's global routes
    (RSZ-0074), and with the global route made anew the second detailed
    route found no access point on two of repair's new buffers (DRT-1231).
+#. Each detailed route of the ECO runs again, up to three times, when it
+   stops with DRT-1231 (a pin without an access point): the wires of every
+   net of the cells that the log names are taken off and laid anew, or,
+   where the log names none, those of the cells that abut new or moved
+   ones (``eco/route_retry.tcl``). On run r22's base the splice's first
+   route stopped at ``u_regs/in_flight[0]``'s ``RESET_B``, a pin of an
+   unchanged register with no new cell beside it; the retry is untried
+   on a base so far.
 #. New cells whose path names a module instance that the base database
    lacks (``gen_engine[N].u_engine/u_level_rule``, ``u_regs/u_control``)
    move into a module instance made for that path, before each write of

@@ -59,11 +59,11 @@ $(ECO_WORK)/splice_data.tcl: $(ECO_CELLS)/vdec_eco_engine.json $(BASE_NETLIST) e
 	  --out $@
 
 # Splice, legalization and, on a routed base, the incremental route
-$(ECO_WORK)/eco.odb: $(ECO_WORK)/splice_data.tcl $(BASE_ODB) $(ECO_VIEWS)/done eco/splice.tcl eco/loop_sizing.tcl
+$(ECO_WORK)/eco.odb: $(ECO_WORK)/splice_data.tcl $(BASE_ODB) $(ECO_VIEWS)/done eco/splice.tcl eco/loop_sizing.tcl eco/route_retry.tcl
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	VDEC_ECO_BASE_ODB=$(abspath $(BASE_ODB)) VDEC_ECO_DATA=$< VDEC_ECO_VIEWS=$(ECO_VIEWS) \
 	  VDEC_ECO_ODB=$@.partial VDEC_ECO_REPORT=$(ECO_REPORTS)/eco_splice.txt \
-	  VDEC_ECO_DRC=$(ECO_REPORTS)/eco_drc.rpt \
+	  VDEC_ECO_DRC=$(ECO_REPORTS)/eco_drc.rpt VDEC_ECO_LOG=$(ECO_LOGS)/eco_splice.log \
 	  openroad -no_splash -exit -threads $(ECO_CORES) eco/splice.tcl > $(ECO_LOGS)/eco_splice.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(ECO_LOGS)/eco_splice.log | tail -5; exit 1; }
 	mv $@.partial $@
