@@ -380,6 +380,16 @@ table.
      - clean (sign-off drc, lvs); 0 antenna nets
      - 101,239 netlist; 125,631 placed
      - die 7,599,893
+   * - r23 routed-database ECO stage alone, with the clock trim and the mend, on r22's routed database
+     - 0206ff3 to 0442c26, separate folder
+     - ECO stage's detailed route, stopped (stalled at 434 violations after DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - not finished; spread 0.961 to 0.776 ns on the stage's extraction with the trim
+     - 
+     - 
 
 Records
 -------
@@ -407,3 +417,4 @@ Records
 * ``r20_revision_b.rst``, revision B made by ECO on r20's routed database, its sign-off verdict and own checks
 * ``r21_closure.rst``, the fifth closure run (the routed-database ECO stage with margins, loop reserve and antenna cuts, commit 1466215), its trial, its sign-off verdict, and ``r21_route.png``
 * ``r22_closure.rst``, the sixth closure run (long clock nets halved at the tree stage, commit 3a3478e), its trials, and revision B on r21's base
+* ``r23_eco_stage.rst``, the routed-database ECO stage with a clock trim and a mend, run alone on r22's routed database
