@@ -177,16 +177,19 @@ Open:
 
 - The level rule costs each engine's adaptation loop 1.6 to 2.2 ns on run
   r21's base (loops 1.248 to 1.644 ns before the ECO, -0.045 to -0.707 ns
-  after it). Most of the cost is logic, not wire. The E8 pointer was
-  rebuilt from the loop's late pointer bits through a borrow chain, and
-  the rule's compare and codebook select load the phase decode. Branch
-  `eco-pointer-select` takes the E8 pointer from `bit_pointer + 4` behind
-  one select. Its engine proof (2,530 points), the SAT check of the
-  hand-mapped cone and revision B's bench (13 of 13) pass, and on r21's
-  base its loops read -0.095 to -0.438 ns with 294 cells added. It is not
-  on main, because engines 0 and 1 gain nothing and the cell count comes
-  close to 300. The loop reserve bar of 0.9 ns is below the cost that the
-  ECO measured, so passing it does not make revision B meet setup.
+  after it). Most of the cost is logic, not wire. The ECO on main now
+  takes the E8 pointer from `bit_pointer + 4` behind one select (engine
+  proof with 2,530 points, the SAT check of the hand-mapped cone and
+  revision B's bench, 13 of 13, pass), sizes the new cells on each loop's
+  worst path up on the extracted first route (`eco/loop_sizing.tcl`),
+  puts phase_level's new loads behind a buf_4, and runs each detailed
+  route again after DRT-1231 (`eco/route_retry.tcl`). On run r21's base
+  the loops read -0.217, +0.218, +0.008 and -0.024 ns on the first
+  route's extraction; on run r22's base the first route stopped with
+  DRT-1231 at `u_regs/in_flight[0]`'s `RESET_B`, before the retry
+  existed, so no whole ECO with these changes has run yet. The loop
+  reserve bar of 0.9 ns is below the cost that the ECO measured, so
+  passing it does not make revision B meet setup.
 - Revision A is not signed off. Run r22's `signoff run` is SIGNOFF FAIL
   (`signoff/pending`, with causes in `runs/r22_closure.rst`). It failed on
   the clocks row of the pending list, since every clocks item now passes,
@@ -197,6 +200,13 @@ Open:
   - 6 slew pins at ss, worst 0.944 ns, on the buffer tree net
     `fanout15_trunk1_3_net`, which gained two antenna diodes in the ECO
     stage's antenna rounds after its slew repair.
+  The ECO stage now ends with a mend on the routed, extracted wires
+  (commit 0206ff3). In a scratch session on run r22's database it took
+  `_2107_`'s checks to +0.173 ns and put a buffer halfway on both slew
+  nets; it has not yet run inside a whole run. Run r23 tried the stage
+  with a clock trim as well, on run r22's routed database; the trim's
+  route stalled after DRT-1231, so the trim is off by default
+  (`runs/r23_eco_stage.rst`).
 - Own check that fails on r22: the clock spread at ss, 0.903 ns against
   0.7 (7.046 to 7.949 ns, both ends SRAM clock pins; registers 7.11 to
   7.86 ns). Halving the always-enabled branch's long nets made the
