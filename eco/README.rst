@@ -130,7 +130,8 @@ these:
    stops with DRT-1231 (a pin without an access point): the wires of every
    net of the cells that the log names are taken off and laid anew, or,
    where the log names none, those of the cells that abut new or moved
-   ones (``eco/route_retry.tcl``). On run r22's base the splice's first
+   ones (``flow/scripts/route_retry.tcl``, shared with the
+   routed-database ECO stage). On run r22's base the splice's first
    route stopped at ``u_regs/in_flight[0]``'s ``RESET_B``, a pin of an
    unchanged register with no new cell beside it; the retry is untried
    on a base so far.

@@ -59,7 +59,7 @@ $(ECO_WORK)/splice_data.tcl: $(ECO_CELLS)/vdec_eco_engine.json $(BASE_NETLIST) e
 	  --out $@
 
 # Splice, legalization and, on a routed base, the incremental route
-$(ECO_WORK)/eco.odb: $(ECO_WORK)/splice_data.tcl $(BASE_ODB) $(ECO_VIEWS)/done eco/splice.tcl eco/loop_sizing.tcl eco/route_retry.tcl
+$(ECO_WORK)/eco.odb: $(ECO_WORK)/splice_data.tcl $(BASE_ODB) $(ECO_VIEWS)/done eco/splice.tcl eco/loop_sizing.tcl flow/scripts/route_retry.tcl
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	VDEC_ECO_BASE_ODB=$(abspath $(BASE_ODB)) VDEC_ECO_DATA=$< VDEC_ECO_VIEWS=$(ECO_VIEWS) \
 	  VDEC_ECO_ODB=$@.partial VDEC_ECO_REPORT=$(ECO_REPORTS)/eco_splice.txt \

@@ -1053,11 +1053,11 @@ if { $routed } {
   global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
   # After DRT-1231 the route runs again with the named cells' wires taken
-  # off (eco/route_retry.tcl)
-  source [file join $flow_root .. eco route_retry.tcl]
+  # off (flow/scripts/route_retry.tcl)
+  source [file join $flow_root scripts route_retry.tcl]
   set route_log [expr {[info exists ::env(VDEC_ECO_LOG)] ? $::env(VDEC_ECO_LOG) : ""}]
   set cells_spliced [vdec_eco::cell_state]
-  vdec_route_retry::run $route_args $route_log [array get vdec_eco::before]
+  vdec_route_retry::run $route_args [list $route_log] [array get vdec_eco::before]
 
   # Sizing on the extracted route
   # The new cells are sized up along each loop's worst path on the wires
@@ -1102,7 +1102,7 @@ if { $routed } {
     }
     vdec_eco::note "$resized_cells cells resized, [vdec_eco::unroute $routed_first] nets to route again"
     global_route -end_incremental -allow_congestion -verbose
-    vdec_route_retry::run $route_args $route_log $placed_first
+    vdec_route_retry::run $route_args [list $route_log] $placed_first
   }
 
   set rounds 0
@@ -1112,7 +1112,7 @@ if { $routed } {
   # made with -allow_congestion, as here)
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas -allow_congestion
-    vdec_route_retry::run $route_args $route_log $cells_spliced
+    vdec_route_retry::run $route_args [list $route_log] $cells_spliced
     incr rounds
   }
   set antennas [check_antennas]

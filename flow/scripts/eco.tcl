@@ -13,6 +13,7 @@ source [file join [file dirname [info script]] report_stage.tcl]
 source [file join [file dirname [info script]] design_names.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] eco_mend.tcl]
+source [file join [file dirname [info script]] route_retry.tcl]
 
 namespace eval vdec_eco {
   variable spef_index 0
@@ -246,100 +247,6 @@ namespace eval vdec_eco {
   }
 
 
-  # Pins named by the router's DRT-1231 lines in this stage's log
-  proc access_failures {} {
-    set found {}
-    foreach log [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] {
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-          dict set found $pin 1
-        }
-      }
-      close $handle
-    }
-    return [dict keys $found]
-  }
-
-  # Unchanged cells that abut a new or changed one, found through a grid
-  # of 10 um bins on each row
-  proc neighbours {cells_before} {
-    set bins {}
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set box [$inst getBBox]
-      for {set x [expr {[$box xMin] / 10000}]} {$x <= [$box xMax] / 10000} {incr x} {
-        dict lappend bins "[$box yMin],$x" $inst
-      }
-      set name [$inst getName]
-      if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-        lappend changed $inst
-      }
-    }
-    set found {}
-    foreach inst $changed {
-      set box [$inst getBBox]
-      for {set x [expr {[$box xMin] / 10000 - 1}]} {$x <= [$box xMax] / 10000 + 1} {incr x} {
-        if { ![dict exists $bins "[$box yMin],$x"] } {
-          continue
-        }
-        foreach other [dict get $bins "[$box yMin],$x"] {
-          set near [$other getBBox]
-          if { $other ne $inst && [$near xMax] >= [$box xMin] - 1000 && [$near xMin] <= [$box xMax] + 1000 } {
-            dict set found $other 1
-          }
-        }
-      }
-    }
-    return [dict keys $found]
-  }
-
-  # The detailed route, once more after DRT-1231. That error stops the
-  # router on a pin of an unchanged cell that has lost its access points
-  # next to a new cell (twice in run r23, at a quant_matrix register's
-  # RESET_B). The wires of every net of that cell are taken off, or, where
-  # the log names no pin, those of the cells that abut new or changed
-  # ones, and the route runs again.
-  proc detailed_route_again {route_args cells_before} {
-    set tried {}
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-      if { ![catch {detailed_route {*}$route_args} message] } {
-        return
-      }
-      if { ![string match *DRT-1231* $message] } {
-        error $message
-      }
-      set block [ord::get_db_block]
-      set cells {}
-      foreach pin [access_failures] {
-        if { [dict exists $tried $pin] } {
-          continue
-        }
-        dict set tried $pin 1
-        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-        if { $inst ne "NULL" } {
-          lappend cells $inst
-        }
-      }
-      if { [llength $cells] == 0 } {
-        set cells [neighbours $cells_before]
-      }
-      set nets {}
-      foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-            dict set nets $net 1
-          }
-        }
-      }
-      foreach net [dict keys $nets] {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::warn FLW 987 "ECO: detailed route stopped with DRT-1231; wires of [dict size $nets] nets on [llength $cells] cells taken off, route $attempt of 3 again"
-    }
-    detailed_route {*}$route_args
-  }
   # Legalization with only new and resized cells free, removal of the wires
   # of every net whose pins changed or moved (before: net name to
   # signature, cells_before: cell_state), the incremental global route,
@@ -413,13 +320,13 @@ namespace eval vdec_eco {
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-    vdec_eco::detailed_route_again $route_args $cells_before
+    vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before
     set antenna_rounds 0
     # -allow_congestion as in revision B's ECO (eco/splice.tcl), where the
     # repair's reroute without it stopped the detailed route with DRT-0352
     while { [check_antennas] && $antenna_rounds < 3 } {
       repair_antennas -allow_congestion
-      vdec_eco::detailed_route_again $route_args $cells_before
+      vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before
       incr antenna_rounds
     }
     return $antenna_rounds

@@ -1,17 +1,20 @@
-# Detailed route of revision B's ECO, run again after DRT-1231
+# Detailed route on a routed database, run again after DRT-1231, for the
+# routed-database ECO stage (flow/scripts/eco.tcl) and revision B's ECO
+# (eco/splice.tcl)
 #
 # On a routed base the router can stop with DRT-1231 (a pin without an
-# access point) on a pin of an unchanged cell: on run r22's base the first
-# route of the splice stopped at u_regs/in_flight[0]'s RESET_B, with no new
-# cell beside it. The route then runs again, up to three times, with the
+# access point) on a pin of an unchanged cell: run r23's ECO stage stopped
+# twice at u_dequant/u_quant_matrix/words[272]'s RESET_B, and on run r22's
+# base the first route of revision B's splice stopped at
+# u_regs/in_flight[0]'s RESET_B, with no new cell beside either. The route then runs again, up to three times, with the
 # wires of every net of the cells that the log names taken off, so that
 # the router lays them anew with the new cells in place. Where the log
 # names no cell, the nets of the cells that abut new or moved ones are
 # taken off instead. A fourth stop ends the ECO with the router's error.
 #
-#   vdec_route_retry::run route_args log cells_before
+#   vdec_route_retry::run route_args logs cells_before
 #     route_args    arguments of detailed_route
-#     log           the file that the router's messages go to
+#     logs          the files that the router's messages may go to
 #     cells_before  dict: cell name -> {master location ...} before the
 #                   last placement
 
@@ -67,11 +70,14 @@ namespace eval vdec_route_retry {
     return [dict keys $found]
   }
 
-  proc run {route_args log cells_before} {
+  proc run {route_args logs cells_before} {
     flush stdout
     set tried {}
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-      set offset [expr {[file exists $log] ? [file size $log] : 0}]
+      set offsets {}
+      foreach log $logs {
+        lappend offsets [expr {[file exists $log] ? [file size $log] : 0}]
+      }
       if { ![catch {detailed_route {*}$route_args} message] } {
         return
       }
@@ -81,7 +87,10 @@ namespace eval vdec_route_retry {
       }
       set block [ord::get_db_block]
       set cells {}
-      set pins [access_failures $log $offset]
+      set pins {}
+      foreach log $logs offset $offsets {
+        lappend pins {*}[access_failures $log $offset]
+      }
       foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
         lappend pins $pin
       }
@@ -111,7 +120,7 @@ namespace eval vdec_route_retry {
       foreach net [dict keys $nets] {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "ECO: detailed route stopped with DRT-1231 ($named cells named in the log); wires of [dict size $nets] nets on [llength $cells] cells taken off, route $attempt of 3 again"
+      utl::warn FLW 987 "ECO: detailed route stopped with DRT-1231 ($named cells named in the log); wires of [dict size $nets] nets on [llength $cells] cells taken off, route $attempt of 3 again"
     }
     detailed_route {*}$route_args
   }

@@ -183,7 +183,8 @@ Open:
   revision B's bench, 13 of 13, pass), sizes the new cells on each loop's
   worst path up on the extracted first route (`eco/loop_sizing.tcl`),
   puts phase_level's new loads behind a buf_4, and runs each detailed
-  route again after DRT-1231 (`eco/route_retry.tcl`). On run r21's base
+  route again after DRT-1231 (`flow/scripts/route_retry.tcl`, shared
+  with the routed-database ECO stage). On run r21's base
   the loops read -0.217, +0.218, +0.008 and -0.024 ns on the first
   route's extraction; on run r22's base the first route stopped with
   DRT-1231 at `u_regs/in_flight[0]`'s `RESET_B`, before the retry
