@@ -1019,7 +1019,12 @@ proc legalize {state} {
 
 # Legalization moves the new cells off the places that repair saw, so a
 # second round follows with the margin that the first kept in hand
-set_placement_padding -masters ${vdec_eco::library}conb_1 -left 1 -right 1
+# Padding for the new cells only (set_padding_inst in legalize, tie cells
+# included): the base's tie cells stay locked where the base placed them,
+# and on run r24's routed database, before the flow's ECO stage,
+# branch_always_always35_tie already sat inside the tie cells' padding,
+# which failed the placement check (DPL-0011) though no cell had moved
+set_placement_padding -masters ${vdec_eco::library}conb_1 -left 0 -right 0
 set base_state [array get vdec_eco::before]
 repair_round 0.3
 legalize $base_state
