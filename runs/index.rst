@@ -390,6 +390,26 @@ table.
      - not finished; spread 0.961 to 0.776 ns on the stage's extraction with the trim
      - 
      - 
+   * - r24 ``make signoff`` on a fresh clone (closure run 7, the ECO stage with the mend and the route retry), stopped
+     - 52dcd09 (020183d from 00:47, revision B's ECO only)
+     - ECO stage's detailed route, stopped (stalled at about 11,000 violations after DRT-1231 and the retry)
+     - -0.140 (routed, before the ECO stage)
+     - -0.178
+     - -0.174 (ss), -0.075 (ff), routed, before the ECO stage
+     - 0
+     - 1 violation after the flow's route; not finished
+     - 
+     - die 7,599,893
+   * - r24 trial, revision B's ECO on r24's routed database (before the flow's ECO stage)
+     - 020183d, separate folder
+     - the ECO's first detailed route, ended with the session
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - 202 added, 22 spares used, 0 moved
+     - same outline
 
 Records
 -------
@@ -418,3 +438,4 @@ Records
 * ``r21_closure.rst``, the fifth closure run (the routed-database ECO stage with margins, loop reserve and antenna cuts, commit 1466215), its trial, its sign-off verdict, and ``r21_route.png``
 * ``r22_closure.rst``, the sixth closure run (long clock nets halved at the tree stage, commit 3a3478e), its trials, and revision B on r21's base
 * ``r23_eco_stage.rst``, the routed-database ECO stage with a clock trim and a mend, run alone on r22's routed database
+* ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, and revision B's trial on its routed database

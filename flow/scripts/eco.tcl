@@ -318,6 +318,10 @@ namespace eval vdec_eco {
     # router judges the wires.
     global_route -end_incremental -allow_congestion -verbose
 
+    # The database ahead of the route, so that a stop in it (DRT-1231 in
+    # runs r23 and r24) can be studied without the stage's repairs
+    write_db $::env(RESULTS_DIR)/5_2_eco_before_route_[string map {" " _} $label].odb
+
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before

@@ -1,0 +1,138 @@
+Run r24: the seventh closure run, stopped in the routed-database ECO stage's route
+================================================================================
+
+``make signoff FLOW_CORES=14 SIGNOFF_CORES=8 REVB_CORES=5
+SIGNOFF_ARGS="--record --release"`` on a fresh clone of commit 52dcd09,
+from an empty build folder, started at 20:06 UTC on 23 December. Against
+run r22 the flow differs only in the routed-database ECO stage
+(``flow/scripts/eco.tcl``): the mend on the routed, extracted wires after
+the stage's route (commit 0206ff3, tried alone in run r23), the tie cells
+left free in the locked legalization (17e8534), the clock trim off by
+default (b4f7210), and the detailed route run again after DRT-1231, from
+``flow/scripts/route_retry.tcl`` (0442c26, shared with revision B's ECO in
+52dcd09). At 00:47 the clone was brought to commit 020183d, which changes
+only ``eco/splice.tcl`` (revision B's ECO), before revision B had started.
+
+The run was stopped at 01:23 in the ECO stage's detailed route, which had
+stalled at about 11,000 violations (below). It reached no final database
+and no sign-off verdict, and revision B's ECO in it never started. Its
+logs were kept in the machine's cache, outside the repository.
+
+Stages
+------
+
+Synthesis, placement, the tree stage and global route gave run r22's
+figures to the last digit at 14 threads (placement and tree summaries
+equal line for line), so the flow repeats itself up to global route on the
+same inputs and thread count. The detailed route did not: run r22's read
+setup -0.263 ns and hold -0.309 ns at ss on the extracted wires, run r24's
+-0.140 ns and -0.174 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at ss (ns)
+     - Hold (ns)
+     - Clock and loops
+   * - Placement
+     - +0.962
+     - +0.053 ff (ideal clocks)
+     - loops 1.803 / 2.207 / 2.146 / 2.066
+   * - Tree (placement estimates)
+     - +0.271
+     - +0.094 ss, +0.031 ff
+     - spread 1.070 ns ss, 0.361 ns ff; mean 7.999 ns; worst clock edge 0.757 ns (2 pins over); loops 1.515 / 2.071 / 2.049 / 1.683
+   * - Global route
+     - +0.028
+     - -0.027 ss (1), -0.078 ff (23)
+     - spread 1.273 ns ss, 0.476 ns ff; mean 7.858 ns; worst clock edge 0.793 ns (2 pins over); loops 0.607 / 1.219 / 1.250 / 0.879
+   * - Routed, extracted (max / min rules), before the ECO stage
+     - -0.140 (2)
+     - -0.174 ss (22), -0.075 ff (16)
+     - spread 1.376 ns ss, 0.384 ns ff (registers); mean 7.781 ns; worst clock edge 0.711 ns (none over); loops 0.551 / 1.470 / 1.489 / 1.030
+
+The spreads in this table are the flow's stage summaries over registers,
+on the stage's own estimates; ``scripts/clock_skew.tcl`` was not run, since
+no final database was reached.
+
+The detailed route took 3 h 25 min on 14 threads (1 h 39 min in run r22)
+and ended with one violation and four nets over the antenna ratio, which
+the ECO stage is there to clear.
+
+The ECO stage's route
+---------------------
+
+The stage repaired 664 nets over the slew or capacitance limit less the
+margins (543 cells resized, 152 buffers), setup (10 buffers, 6 resized),
+the loop registers to the 0.9 ns reserve (172 registers) and hold (15
+buffers), and legalized with unchanged cells locked, without a failure:
+1,103 cells new or changed and 2,274 nets to route again. Its detailed
+route then stopped at once::
+
+    [ERROR DRT-1231] Pin u_dequant/u_quant_matrix/words\[165\]$_DFFE_PN0P_/RESET_B does not have access point
+    [WARNING FLW-0987] ECO: detailed route stopped with DRT-1231 (1 cells named in the log); wires of 6 nets on 1 cells taken off, route 1 of 3 again
+
+The retry took off the wires of the register's six nets (its D net of 18
+pins, Q, the reset net ``fanout1_leaf_17_net`` of 28 pins, the scan
+enable net ``scan_enable_leaf_45_net`` of 31 pins, the scan input and its
+leaf clock net) and ran the route again in the same session. That route
+did not converge::
+
+    iteration   0      1      2      3      4      5      6
+    violations  26965  15337  14498  11600  11127  11089  11079
+
+    Viol/Layer        mcon   met1    via   met2   met3   via3   met4   via4   met5
+    Metal Spacing        0    773      0    506    243      0     58      0      6
+    Short                1   5219      2   2577   1240      7    372     25     38
+
+and the run was stopped at its seventh pass, since at three minutes a pass
+the remaining 25 passes could not have cleared it.
+
+This is the third stop of this kind. Each names the ``RESET_B`` pin of an
+unchanged sdfrtp_1 register:
+
+- revision B's splice on run r22's base: ``u_regs/in_flight[0]``, with no
+  new cell beside it (before the retry existed);
+- run r23's ECO stage on run r22's routed database, with the clock trim:
+  ``u_dequant/u_quant_matrix/words[272]``; after the retry the route
+  stalled at 434 violations;
+- run r24's ECO stage, without the trim:
+  ``u_dequant/u_quant_matrix/words[165]``; after the retry the route
+  stalled at about 11,000.
+
+What was read and what was not: the log names the pin and the retry's net
+count; the register's six nets were read on run r24's ``5_2_route.odb``.
+The database inside the stage at the stop was not saved, so it is not
+known which new or resized cell stands beside the register, whether the
+stage's repair changed the reset net, or why taking off six nets' wires
+leaves 27,000 violations in the next route's first pass (the first
+route's failed call may leave the database's wires of the nets it was
+rerouting in another state than before it). The retry in the same session
+is therefore not a fix: two of two tries stalled. The next step is to
+save the database ahead of the stage's detailed route, so that the
+access failure can be studied on it alone, and to find which neighbour
+or change takes the pin's access points.
+
+Revision B on run r24's routed database
+---------------------------------------
+
+A trial of ``make eco`` (3 threads, separate folder, commit 020183d) on a
+copy of run r24's ``5_2_route.odb`` (before the flow's ECO stage, so
+without the stage's repairs and fill) first stopped in the placement
+check: ``branch_always_always35_tie``, a base tie cell, already sat inside
+the tie cells' padding on that database (DPL-0011, with no cell moved).
+Commit 020183d gives the padding to the ECO's new cells only. With it the
+splice placed 202 new cells and 22 spares, moved none, resized one in
+place, and started its first detailed route on 418 nets. The trial ended
+with the session, in that route, before any loop figure.
+
+What stays open
+---------------
+
+- Revision A: no final database, so nothing of run r22's sign-off (SIGNOFF
+  FAIL) is superseded; the mend has still not run inside a whole run.
+- The ECO stage's detailed route after DRT-1231 (above).
+- Revision B: no ECO on this base; the loop figures stay those of the ECO
+  on run r21's base.
+- ``signoff run --release`` did not run on either revision.

@@ -29,6 +29,14 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, and every open item is listed below and in
 `signoff/pending`.
 
+Run r24 (`runs/r24_closure.rst`), the next whole `make signoff` on a fresh
+clone of commit 52dcd09, was stopped in the routed-database ECO stage's
+detailed route: it stopped with DRT-1231 at an unchanged register's
+`RESET_B`, and the route run again after taking off that register's wires
+stalled at about 11,000 violations. It reached no final database, so the
+figures below still come from run r22, and `signoff run --release` has
+not run.
+
 Revision A's figures come from run r22 (`runs/r22_closure.rst`): one whole
 `make signoff` on a fresh clone, from an empty build folder, through GDS,
 `signoff run signoff/vdec.toml` and all eight own checks on the final
@@ -191,6 +199,16 @@ Open:
   existed, so no whole ECO with these changes has run yet. The loop
   reserve bar of 0.9 ns is below the cost that the ECO measured, so
   passing it does not make revision B meet setup.
+- The routed-database ECO stage's detailed route stops with DRT-1231 (a
+  pin without an access point) on the `RESET_B` pin of an unchanged
+  sdfrtp_1 register: in run r24 at `u_dequant/u_quant_matrix/words[165]`,
+  in run r23 at `words[272]`, and in revision B's splice on run r22's base
+  at `u_regs/in_flight[0]`. The retry of `flow/scripts/route_retry.tcl`
+  (take off the register's nets' wires, route again in the same session)
+  stalled both times it ran, at 434 violations in run r23 and at about
+  11,000 in run r24, so it is no fix; the cause of the lost access point
+  is not found (`runs/r24_closure.rst` says what was and was not read).
+  Until it is found, a whole run can stop there, as run r24 did.
 - Revision A is not signed off. Run r22's `signoff run` is SIGNOFF FAIL
   (`signoff/pending`, with causes in `runs/r22_closure.rst`). It failed on
   the clocks row of the pending list, since every clocks item now passes,
@@ -204,7 +222,8 @@ Open:
   The ECO stage now ends with a mend on the routed, extracted wires
   (commit 0206ff3). In a scratch session on run r22's database it took
   `_2107_`'s checks to +0.173 ns and put a buffer halfway on both slew
-  nets; it has not yet run inside a whole run. Run r23 tried the stage
+  nets; it has not yet run inside a whole run (run r24 stopped before
+  it). Run r23 tried the stage
   with a clock trim as well, on run r22's routed database; the trim's
   route stalled after DRT-1231, so the trim is off by default
   (`runs/r23_eco_stage.rst`).
@@ -213,11 +232,12 @@ Open:
   7.86 ns). Halving the always-enabled branch's long nets made the
   dispatcher's far registers on that branch among the latest sinks.
 - The mean insertion delay is 7.57 ns at ss, against the plan's 4.5 to 5 ns.
-- The flow does not repeat itself between two clones at the same thread
-  count: run r21's global placement already differs from run r20's on the
-  same inputs (HPWL 2.901e6 against 2.916e6 um), and run r22's tree stage
-  gave a mean insertion of 7.999 ns where the same commit's tree stage on
-  r21's placement gave 8.349 ns.
+- The flow does not always repeat itself between two clones at the same
+  thread count: run r21's global placement differs from run r20's on the
+  same inputs (HPWL 2.901e6 against 2.916e6 um). Run r24 gave run r22's
+  figures to the last digit from synthesis to global route at 14 threads,
+  but not after its detailed route (setup -0.140 ns against -0.263 ns on
+  the extracted wires, 3 h 25 min against 1 h 39 min).
 - Revision B is not signed off. Its last sign-off is run r20's
   (`runs/r20_revision_b.rst`), made before the ECO's changes above:
   - setup at ss, -1.192 ns at 75 endpoints: the rule's logic in engine 0's
@@ -245,7 +265,9 @@ Open:
   written since run r20, where they stopped at the SDC step.
 - Release 1.0 has not been made: neither revision has a finished sign-off
   from one whole run of the same commit, and `signoff run --release` has
-  not been run.
+  not been run (run r24 was to run it on both revisions and stopped
+  before either final database). Both revisions have open items, so a
+  release run would fail on them.
 - The parameters of the ECO's new codebook (E8: Rice order 2, exp-Golomb
   order 4, switch 0) are the project's stated assumption until the
   customer's parameters and sample codewords arrive (`doc/interface.rst`).
