@@ -101,18 +101,41 @@ unchanged sdfrtp_1 register:
   ``u_dequant/u_quant_matrix/words[165]``; after the retry the route
   stalled at about 11,000.
 
-What was read and what was not: the log names the pin and the retry's net
-count; the register's six nets were read on run r24's ``5_2_route.odb``.
-The database inside the stage at the stop was not saved, so it is not
-known which new or resized cell stands beside the register, whether the
-stage's repair changed the reset net, or why taking off six nets' wires
-leaves 27,000 violations in the next route's first pass (the first
-route's failed call may leave the database's wires of the nets it was
-rerouting in another state than before it). The retry in the same session
-is therefore not a fix: two of two tries stalled. The next step is to
-save the database ahead of the stage's detailed route, so that the
-access failure can be studied on it alone, and to find which neighbour
-or change takes the pin's access points.
+The retry in the same session is therefore not a fix: two of two tries
+stalled. Why taking off six nets' wires leaves 27,000 violations in the
+next route's first pass was not found.
+
+The stop, studied after the run
+-------------------------------
+
+Commit 550089a writes the stage's database ahead of each detailed route.
+Four things were then run on copies of run r24's ``5_2_route.odb``, in
+separate folders:
+
+- The ECO stage alone (commit 550089a, 14 threads) gave the same repairs
+  and counts (1,103 cells new or changed, 2,274 nets) and stopped with
+  DRT-1231 at the same pin, so the stop repeats.
+- In the database that it wrote ahead of the route, no cell within 8 um
+  across and 3 um up or down of ``words[165]`` is new, moved or resized
+  (the same 32 cells, masters, places and orientations as in
+  ``5_2_route.odb``), and all six of the register's nets keep their wires:
+  none of them is among the nets that the stage routes again.
+- Revision B's splice on the same routed database (below), whose new
+  cells lie in the engines, the register file and the spine, stopped with
+  DRT-1231 at the same pin, ``u_dequant/u_quant_matrix/words[165]``'s
+  ``RESET_B``.
+- The router's pin access alone (``pin_access``, 8 threads) on the
+  unchanged ``5_2_route.odb`` finished without DRT-1231 (71,732 groups).
+
+So the stop does not come from a new cell beside the pin or from a change
+to the register's nets: it comes with the detailed route on this routed
+database after an incremental global route, whatever the changes are and
+wherever they lie. The flow's own route of the same design, which starts
+from global routes without wires, found access for the pin. The next
+step is to run the detailed route on the saved database with no change at
+all after an empty incremental global route, to learn whether any change
+is needed for the stop, and then to read the router's access points for
+the sdfrtp_1 ``RESET_B`` pin in that session.
 
 Revision B on run r24's routed database
 ---------------------------------------
@@ -124,15 +147,21 @@ check: ``branch_always_always35_tie``, a base tie cell, already sat inside
 the tie cells' padding on that database (DPL-0011, with no cell moved).
 Commit 020183d gives the padding to the ECO's new cells only. With it the
 splice placed 202 new cells and 22 spares, moved none, resized one in
-place, and started its first detailed route on 418 nets. The trial ended
-with the session, in that route, before any loop figure.
+place, and started its first detailed route on 418 nets. That route
+stopped with DRT-1231 at ``u_dequant/u_quant_matrix/words[165]``'s
+``RESET_B``, the pin of revision A's ECO stage, far from every cell that
+the ECO adds; the retry took off that register's six nets and routed
+again. The trial ended with the session in that route, before any loop
+figure.
 
 What stays open
 ---------------
 
 - Revision A: no final database, so nothing of run r22's sign-off (SIGNOFF
   FAIL) is superseded; the mend has still not run inside a whole run.
-- The ECO stage's detailed route after DRT-1231 (above).
+- The detailed route of both ECOs on run r24's routed database stops with
+  DRT-1231 at ``words[165]``'s ``RESET_B`` (above); the cause is not
+  found, and the retry does not get past it.
 - Revision B: no ECO on this base; the loop figures stay those of the ECO
   on run r21's base.
 - ``signoff run --release`` did not run on either revision.

@@ -206,9 +206,15 @@ Open:
   at `u_regs/in_flight[0]`. The retry of `flow/scripts/route_retry.tcl`
   (take off the register's nets' wires, route again in the same session)
   stalled both times it ran, at 434 violations in run r23 and at about
-  11,000 in run r24, so it is no fix; the cause of the lost access point
-  is not found (`runs/r24_closure.rst` says what was and was not read).
-  Until it is found, a whole run can stop there, as run r24 did.
+  11,000 in run r24, so it is no fix. On copies of run r24's routed
+  database the stop repeats; no cell beside the register is new or
+  changed and its nets keep their wires; revision B's splice, whose cells
+  lie far from it, stops at the same pin; and the router's pin access
+  alone on the unchanged database passes. So it comes with the detailed
+  route on a routed database after an incremental global route, and its
+  cause is not found (`runs/r24_closure.rst`). Until it is, both the
+  routed-database ECO stage and revision B's ECO can stop there, as they
+  did on run r24's base.
 - Revision A is not signed off. Run r22's `signoff run` is SIGNOFF FAIL
   (`signoff/pending`, with causes in `runs/r22_closure.rst`). It failed on
   the clocks row of the pending list, since every clocks item now passes,
