@@ -402,7 +402,7 @@ table.
      - die 7,599,893
    * - r24 trial, revision B's ECO on r24's routed database (before the flow's ECO stage)
      - 020183d, separate folder
-     - the ECO's first detailed route, ended with the session
+     - the ECO's first detailed route, stopped with DRT-1231 at words[165]'s RESET_B (as revision A's ECO stage); its retry was running when the session ended
      - 
      - 
      - 
