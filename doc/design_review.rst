@@ -183,7 +183,14 @@ Where the covering test is not written or not run yet, the row says so.
        the loop's late pointer bits, and the compare and codebook select
        behind the phase decode). A cone that takes the E8 pointer from the
        bit pointer register (branch ``eco-pointer-select``) reads -0.095 to
-       -0.438 ns on the same base (open).
+       -0.438 ns on the same base. That cone is on main (commit 7465f21),
+       with the new cells on each loop's worst path sized up on the
+       extracted first route: -0.217, +0.218, +0.008 and -0.024 ns on that
+       route's extraction on run r21's base, not a finished ECO. On run
+       r24's routed database the ECO's first route stopped with DRT-1231
+       at a dequantizer register far from its cells
+       (``runs/r24_closure.rst``), so no whole ECO has measured the loops
+       since (open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.

@@ -410,6 +410,16 @@ table.
      - not finished
      - 202 added, 22 spares used, 0 moved
      - same outline
+   * - r24 study, the routed-database ECO stage alone and pin access alone on copies of r24's routed database
+     - 550089a, separate folder
+     - ECO stage's detailed route (stopped again with DRT-1231 at the same pin, no cell beside it changed); pin access alone passes
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - 1,103 new or changed (ECO stage)
+     - same outline
 
 Records
 -------

@@ -135,7 +135,10 @@ Closed:
   (1.803 to 2.207 ns) and worst setup (+0.962 ns) at 6 threads, as run r20
   did at 14. Later commits change the flow from the tree stage on, the
   `signoff` targets of the Makefile, signoff/pending and documents; `make
-  test` runs none of those stages and targets.
+  test` runs none of those stages and targets. CI on a clean clone of
+  commit b4f7210 (empty HOME) passed 9 of 9 in 41 minutes; later commits
+  change the ECO scripts, the flow's ECO stage, documents and
+  signoff/pending, and `make function-b` passes on the last of them.
 
 - Run r20 (`runs/r20_closure.rst`): `make signoff` from a clean clone
   reached GDS, `signoff run` and every own check. Each leaf gate now drives
