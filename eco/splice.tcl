@@ -1057,12 +1057,15 @@ if { $routed } {
   # -allow_congestion: see flow/scripts/eco.tcl (run r18)
   global_route -end_incremental -allow_congestion -verbose
   set route_args [list -output_drc $::env(VDEC_ECO_DRC) -droute_end_iter 32 -verbose 1]
-  # After DRT-1231 the route runs again with the named cells' wires taken
-  # off (flow/scripts/route_retry.tcl)
+  # A route probe ahead of each route, and a retry after DRT-1231, take
+  # off the wires of the cells whose pins have no access point
+  # (flow/scripts/route_retry.tcl)
   source [file join $flow_root scripts route_retry.tcl]
   set route_log [expr {[info exists ::env(VDEC_ECO_LOG)] ? $::env(VDEC_ECO_LOG) : ""}]
+  # The route probe's database and logs go beside the ECO's database
+  set vdec_eco::probe_dir [file dirname [file normalize $::env(VDEC_ECO_ODB)]]
   set cells_spliced [vdec_eco::cell_state]
-  vdec_route_retry::run $route_args [list $route_log] [array get vdec_eco::before]
+  vdec_route_retry::run $route_args [list $route_log] [array get vdec_eco::before] $vdec_eco::probe_dir
 
   # Sizing on the extracted route
   # The new cells are sized up along each loop's worst path on the wires
@@ -1107,7 +1110,7 @@ if { $routed } {
     }
     vdec_eco::note "$resized_cells cells resized, [vdec_eco::unroute $routed_first] nets to route again"
     global_route -end_incremental -allow_congestion -verbose
-    vdec_route_retry::run $route_args [list $route_log] $placed_first
+    vdec_route_retry::run $route_args [list $route_log] $placed_first $vdec_eco::probe_dir
   }
 
   set rounds 0
@@ -1117,7 +1120,7 @@ if { $routed } {
   # made with -allow_congestion, as here)
   while { [check_antennas] && $rounds < 3 } {
     repair_antennas -allow_congestion
-    vdec_route_retry::run $route_args [list $route_log] $cells_spliced
+    vdec_route_retry::run $route_args [list $route_log] $cells_spliced $vdec_eco::probe_dir
     incr rounds
   }
   set antennas [check_antennas]

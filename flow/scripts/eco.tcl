@@ -324,13 +324,13 @@ namespace eval vdec_eco {
 
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-    vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before
+    vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before $::env(RESULTS_DIR)
     set antenna_rounds 0
     # -allow_congestion as in revision B's ECO (eco/splice.tcl), where the
     # repair's reroute without it stopped the detailed route with DRT-0352
     while { [check_antennas] && $antenna_rounds < 3 } {
       repair_antennas -allow_congestion
-      vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before
+      vdec_route_retry::run $route_args [glob -nocomplain $::env(LOG_DIR)/*.tmp.log] $cells_before $::env(RESULTS_DIR)
       incr antenna_rounds
     }
     return $antenna_rounds
