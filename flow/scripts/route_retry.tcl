@@ -90,16 +90,11 @@ namespace eval vdec_route_retry {
     return [dict keys $found]
   }
 
-  # Wires of every net of the cells that own the given pins taken off;
-  # returns the number of nets
-  proc unroute_cells {pins} {
-    set block [ord::get_db_block]
+  # Wires of every net of the given cells taken off; returns the number
+  # of nets
+  proc unroute_insts {insts} {
     set nets {}
-    foreach pin $pins {
-      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-      if { $inst eq "NULL" } {
-        utl::error FLW 988 "ECO: the router named pin $pin, whose cell is not in the database"
-      }
+    foreach inst $insts {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -111,6 +106,11 @@ namespace eval vdec_route_retry {
       odb::dbWire_destroy [$net getWire]
     }
     return [dict size $nets]
+  }
+
+  # The cell of a pin that the router named, or NULL
+  proc pin_inst {pin} {
+    return [[ord::get_db_block] findInst [join [lrange [split $pin /] 0 end-1] /]]
   }
 
   # One iteration of the route on a copy of the database, in a session of
@@ -163,7 +163,15 @@ namespace eval vdec_route_retry {
       if { [llength $fresh] == 0 } {
         utl::error FLW 991 "ECO: route probe $attempt named again pins whose cells' wires were taken off: [join $pins {, }]"
       }
-      set nets [unroute_cells $fresh]
+      set insts {}
+      foreach pin $fresh {
+        set inst [pin_inst $pin]
+        if { $inst eq "NULL" } {
+          utl::error FLW 988 "ECO: the route probe named pin $pin, whose cell is not in the database"
+        }
+        lappend insts $inst
+      }
+      set nets [unroute_insts $insts]
       utl::warn FLW 992 "ECO: route probe $attempt stopped with DRT-1231 at [join $fresh {, }]; wires of $nets nets of those cells taken off"
       if { $attempt == 4 } {
         utl::error FLW 993 "ECO: route probe still named pins without an access point after four attempts"
@@ -182,7 +190,6 @@ namespace eval vdec_route_retry {
       if { ![string match *DRT-1231* $message] } {
         error $message
       }
-      set block [ord::get_db_block]
       set cells {}
       set pins {}
       foreach log $logs offset $offsets {
@@ -196,7 +203,7 @@ namespace eval vdec_route_retry {
           continue
         }
         dict set tried $pin 1
-        set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+        set inst [pin_inst $pin]
         if { $inst ne "NULL" } {
           lappend cells $inst
         }
@@ -205,19 +212,8 @@ namespace eval vdec_route_retry {
       if { $named == 0 } {
         set cells [neighbours $cells_before]
       }
-      set nets {}
-      foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-            dict set nets $net 1
-          }
-        }
-      }
-      foreach net [dict keys $nets] {
-        odb::dbWire_destroy [$net getWire]
-      }
-      utl::warn FLW 987 "ECO: detailed route stopped with DRT-1231 ($named cells named in the log); wires of [dict size $nets] nets on [llength $cells] cells taken off, route $attempt of 3 again"
+      set nets [unroute_insts $cells]
+      utl::warn FLW 987 "ECO: detailed route stopped with DRT-1231 ($named cells named in the log); wires of $nets nets on [llength $cells] cells taken off, route $attempt of 3 again"
     }
     detailed_route {*}$route_args
   }
