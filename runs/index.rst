@@ -420,6 +420,16 @@ table.
      - not finished
      - 1,103 new or changed (ECO stage)
      - same outline
+   * - r24 study 2, the plain detailed route on copies of r24's routed database, unchanged and with one register's wires taken off
+     - 550089a, separate folders, 4 or 7 threads
+     - detailed route of one to three iterations: DRT-1231 at words[165]'s RESET_B with nothing changed; with the register's six nets unrouted in a new session, 57 violations after the first iteration and no stop
+     - 
+     - 
+     - 
+     - 
+     - not finished
+     - none changed
+     - same outline
 
 Records
 -------

@@ -131,11 +131,60 @@ So the stop does not come from a new cell beside the pin or from a change
 to the register's nets: it comes with the detailed route on this routed
 database after an incremental global route, whatever the changes are and
 wherever they lie. The flow's own route of the same design, which starts
-from global routes without wires, found access for the pin. The next
-step is to run the detailed route on the saved database with no change at
-all after an empty incremental global route, to learn whether any change
-is needed for the stop, and then to read the router's access points for
-the sdfrtp_1 ``RESET_B`` pin in that session.
+from global routes without wires, found access for the pin.
+
+The cause, found in the next session
+------------------------------------
+
+Four more routes ran on copies of the same databases, each in an openroad
+session of its own with 4 or 7 threads and one or three iterations
+(``-droute_end_iter``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and commands
+     - Result
+   * - ``5_2_route.odb`` unchanged: ``detailed_route`` alone
+     - DRT-1231 at ``words[165]``'s ``RESET_B`` at 70% of the first
+       iteration, with no violation before it
+   * - ``5_2_route.odb`` unchanged: ``global_route``, then an empty
+       ``-start_incremental`` / ``-end_incremental``, then
+       ``detailed_route``
+     - DRT-1231 at the same pin
+   * - The ECO stage's ``5_2_eco_before_route_round_1.odb``:
+       ``detailed_route`` alone
+     - DRT-1231 at the same pin after 7,764 violations (the stage's
+       changes)
+   * - ``5_2_route.odb`` with the wires of the register's six nets taken
+       off in the new session, then ``detailed_route``
+     - passes the pin; 57 violations after the first iteration, no
+       DRT-1231 in it
+   * - The same with the wires of three more nets over the cell taken off
+       (two met2 nets and a met3 clock net)
+     - passes the pin; 81 violations after the first iteration
+
+So the routed database cannot be routed again as it stands, with no
+change at all: the stop belongs to the router on this database, not to
+any ECO. The register's reset net, ``fanout1_leaf_17_net``, reaches the
+pin only on met1, along the pin's own met1 bar (wire ends at x 238.050
+and 241.270 um on y 1130.670 um, inside the bar from 237.825 to 241.555
+um), with no via in the pin; met2 wires of two other nets cross above it.
+The likely reading is that the new route's pin access, made with those
+wires in place, leaves no access point where that wire meets the pin;
+the router's own code was not read (its source is not on this machine),
+so this stays a reading of the shapes, not a finding. Pin access on
+the routed database reports 4 standard-cell pins without an access point,
+as it did in the flow's own route, so its summary does not show this.
+
+The retry, which took off the same six nets' wires in the session of the
+stopped route, started from 26,965 violations where the new session
+started from 57, so the stopped route leaves the session in a state that
+the next route does not recover from. Commit a306054 therefore runs one
+iteration of the route as a probe in a session of its own on a written
+copy, takes off the wires of each cell that the probe names, probes
+again, and only then routes in the stage's session; the retry stays
+behind it.
 
 Revision B on run r24's routed database
 ---------------------------------------
@@ -159,9 +208,10 @@ What stays open
 
 - Revision A: no final database, so nothing of run r22's sign-off (SIGNOFF
   FAIL) is superseded; the mend has still not run inside a whole run.
-- The detailed route of both ECOs on run r24's routed database stops with
-  DRT-1231 at ``words[165]``'s ``RESET_B`` (above); the cause is not
-  found, and the retry does not get past it.
+- The detailed route of both ECOs on run r24's routed database stopped
+  with DRT-1231 at ``words[165]``'s ``RESET_B``; the cause (above) is the
+  router on the routed database itself, and the route probe of commit
+  a306054 takes off that register's wires ahead of the route.
 - Revision B: no ECO on this base; the loop figures stay those of the ECO
   on run r21's base.
 - ``signoff run --release`` did not run on either revision.
