@@ -21,9 +21,11 @@
 # openroad session of its own. For each pin that the probe names in
 # DRT-1231, the wires of every net of that pin's cell are taken off, and
 # the probe runs again, up to four times, until it names none. The route
-# itself then runs in this session. A route run again in the session of a
-# stopped one (the retry below) started from 26,965 violations in run
-# r24 and stalled, so the probe keeps the stop out of this session.
+# itself then runs in this session. The cells that a probe named have
+# their wires taken off ahead of each later route in the session too. A
+# route run again in the session of a stopped one (the retry below)
+# started from 26,965 violations in run r24 and stalled, so the probe
+# keeps the stop out of this session.
 #
 # The retry, where the route still stops with DRT-1231: the route runs
 # again, up to three times, with the wires of every net of the cells that
@@ -144,9 +146,27 @@ namespace eval vdec_route_retry {
     return $pins
   }
 
+  # Pins that a probe named earlier in this session. The router lays such
+  # a pin's net the same way again, and run r25's probe ahead of the first
+  # antenna round's route named words[165]'s RESET_B once more after the
+  # stage's own route had routed its nets anew, so their cells' wires are
+  # taken off ahead of every later probe.
+  variable named {}
+
   proc run {route_args logs cells_before workdir} {
+    variable named
     flush stdout
     set tried {}
+    if { [llength $named] > 0 } {
+      set insts {}
+      foreach pin $named {
+        set inst [pin_inst $pin]
+        if { $inst ne "NULL" } {
+          lappend insts $inst
+        }
+      }
+      utl::info FLW 994 "ECO: wires of [unroute_insts $insts] nets taken off at [llength $insts] cells that an earlier route probe named"
+    }
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
       set pins [probe $route_args $workdir $attempt]
       if { [llength $pins] == 0 } {
@@ -172,6 +192,7 @@ namespace eval vdec_route_retry {
         lappend insts $inst
       }
       set nets [unroute_insts $insts]
+      lappend named {*}$fresh
       utl::warn FLW 992 "ECO: route probe $attempt stopped with DRT-1231 at [join $fresh {, }]; wires of $nets nets of those cells taken off"
       if { $attempt == 4 } {
         utl::error FLW 993 "ECO: route probe still named pins without an access point after four attempts"
