@@ -430,6 +430,16 @@ table.
      - not finished
      - none changed
      - same outline
+   * - r25 the routed-database ECO stage with the route probe and the steps after it, on a copy of r24's routed database
+     - r24's database (52dcd09); ECO stage at a306054's scripts, later steps unchanged to c583f4d
+     - final database and GDS; signoff run passed slack (all but the pending setup row, removed) and 13 other groups, DRC and LVS unfinished at the record; own clock spread 0.914 ns (FAIL), reset check and scan shift PASS
+     - +0.120 (ECO stage's extraction, before the mend)
+     - 0
+     - +0.117 (ss), +0.062 (ff), same extraction
+     - 0
+     - 0 after the stage's route (16,053 to 0 in 30 passes), 0 antenna nets after two rounds
+     - 1,103 new or changed (ECO stage)
+     - same outline
 
 Records
 -------
@@ -458,4 +468,5 @@ Records
 * ``r21_closure.rst``, the fifth closure run (the routed-database ECO stage with margins, loop reserve and antenna cuts, commit 1466215), its trial, its sign-off verdict, and ``r21_route.png``
 * ``r22_closure.rst``, the sixth closure run (long clock nets halved at the tree stage, commit 3a3478e), its trials, and revision B on r21's base
 * ``r23_eco_stage.rst``, the routed-database ECO stage with a clock trim and a mend, run alone on r22's routed database
-* ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, and revision B's trial on its routed database
+* ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, revision B's trial on its routed database, and the cause of the stop
+* ``r25_eco_stage.rst``, the routed-database ECO stage with the route probe on r24's routed database, and the steps after it

@@ -15,10 +15,11 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r22](runs/r22_route.png)
+![routed layout, run r25](runs/r25_route.png)
 
-The picture is the routed design of run r22: cells, and the wires on met3
-to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
+The picture is the final database of run r25 (run r24's routed database
+through the routed-database ECO stage): cells, and the wires on met3 to
+met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
 two macros.
@@ -33,9 +34,23 @@ Run r24 (`runs/r24_closure.rst`), the next whole `make signoff` on a fresh
 clone of commit 52dcd09, was stopped in the routed-database ECO stage's
 detailed route: it stopped with DRT-1231 at an unchanged register's
 `RESET_B`, and the route run again after taking off that register's wires
-stalled at about 11,000 violations. It reached no final database, so the
-figures below still come from run r22, and `signoff run --release` has
-not run.
+stalled at about 11,000 violations. The cause is the router on that
+routed database itself (a plain detailed route with nothing changed
+stops at the same pin), and the route probe of commit a306054 gets past
+it. Run r25 (`runs/r25_eco_stage.rst`) ran the ECO stage with the probe
+and the steps after it on a copy of run r24's routed database: the
+stage's route ended with no violation and no antenna net, and on the
+stage's extraction setup is +0.120 ns and hold +0.117 ns at ss, +0.062 ns
+at ff. Its `signoff run` was still running when this was written (DRC and LVS
+unfinished): the slack group passed every item but the pending list's
+setup row (`vdec:slack`, now removed), and structure, bench, coverage,
+crossings, placement, equivalence, antenna, gate-level simulation,
+mutants, grid, corners, power, macros and rtl passed. The own clock spread
+check fails at 0.914 ns at ss (0.354 ns at ff); the reset check and scan
+shift (2,047 bits a chain) pass; the other own checks had not ended. Run r25 is not a whole run from a clean clone,
+so the table below keeps run r22's sign-off figures, with run r25's
+beside them where it measured them, and `signoff run --release` has not
+run.
 
 Revision A's figures come from run r22 (`runs/r22_closure.rst`): one whole
 `make signoff` on a fresh clone, from an empty build folder, through GDS,
@@ -202,22 +217,24 @@ Open:
   existed, so no whole ECO with these changes has run yet. The loop
   reserve bar of 0.9 ns is below the cost that the ECO measured, so
   passing it does not make revision B meet setup.
-- The routed-database ECO stage's detailed route stops with DRT-1231 (a
-  pin without an access point) on the `RESET_B` pin of an unchanged
-  sdfrtp_1 register: in run r24 at `u_dequant/u_quant_matrix/words[165]`,
-  in run r23 at `words[272]`, and in revision B's splice on run r22's base
-  at `u_regs/in_flight[0]`. The retry of `flow/scripts/route_retry.tcl`
-  (take off the register's nets' wires, route again in the same session)
-  stalled both times it ran, at 434 violations in run r23 and at about
-  11,000 in run r24, so it is no fix. On copies of run r24's routed
-  database the stop repeats; no cell beside the register is new or
-  changed and its nets keep their wires; revision B's splice, whose cells
-  lie far from it, stops at the same pin; and the router's pin access
-  alone on the unchanged database passes. So it comes with the detailed
-  route on a routed database after an incremental global route, and its
-  cause is not found (`runs/r24_closure.rst`). Until it is, both the
-  routed-database ECO stage and revision B's ECO can stop there, as they
-  did on run r24's base.
+- DRT-1231 (a pin without an access point) in the detailed route on a
+  routed database: the routed-database ECO stage stopped with it in runs
+  r23 and r24, and revision B's splice on runs r22's and r24's bases, each
+  time at the `RESET_B` pin of an unchanged sdfrtp_1 register. On run
+  r24's routed database the plain `detailed_route` stops at
+  `u_dequant/u_quant_matrix/words[165]`'s `RESET_B` with nothing changed
+  at all, and with that register's six nets unrouted a new session routes
+  past it (`runs/r24_closure.rst`). The register's reset net meets the pin
+  only on met1, along the pin's own met1 bar. Since commit a306054 each
+  route on a routed database (`flow/scripts/route_retry.tcl`) first runs
+  one iteration as a probe in an openroad session of its own on a written
+  copy, takes off the wires of every cell that the probe names, and only
+  then routes; the old retry in the session of a stopped route started
+  from 26,965 violations and stalled. Run r25 (below) ran the ECO stage
+  with the probe on run r24's routed database: the probe named
+  `words[165]`, and the stage's route then ended with no violation.
+  The router's own code was not read, so why the pin has no access point
+  there stays a reading of the shapes.
 - Revision A is not signed off. Run r22's `signoff run` is SIGNOFF FAIL
   (`signoff/pending`, with causes in `runs/r22_closure.rst`). It failed on
   the clocks row of the pending list, since every clocks item now passes,
