@@ -241,7 +241,8 @@ Open:
   and that row is removed. Open:
   - setup at ss, -0.174 ns at two clock-gating checks of the dequantizer's
     leaf gate `_2107_`, from engine 3's `phase[0]` across the die through
-    20 buffers; the ECO stage's repair met them before its route;
+    20 buffers; on run r25's database every slack item passes, so the row
+    is removed from `signoff/pending`;
   - 6 slew pins at ss, worst 0.944 ns, on the buffer tree net
     `fanout15_trunk1_3_net`, which gained two antenna diodes in the ECO
     stage's antenna rounds after its slew repair.
