@@ -432,7 +432,7 @@ table.
      - same outline
    * - r25 the routed-database ECO stage with the route probe and the steps after it, on a copy of r24's routed database
      - r24's database (52dcd09); ECO stage at a306054's scripts, later steps unchanged to c583f4d
-     - final database and GDS; signoff run passed slack (all but the pending setup row, removed) and 13 other groups, DRC and LVS unfinished at the record; own clock spread 0.914 ns (FAIL), reset check and scan shift PASS
+     - final database and GDS; signoff run passed slack (all but the pending setup row, removed) and 13 other groups, LVS, routing and IR drop pass, DRC and electrical unfinished at the record; own clock spread 0.914 ns (FAIL), reset check and scan shift PASS
      - +0.120 (ECO stage's extraction, before the mend)
      - 0
      - +0.117 (ss), +0.062 (ff), same extraction

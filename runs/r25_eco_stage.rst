@@ -95,8 +95,9 @@ At 08:24 UTC, when this record was written, ``signoff run`` had reported:
 - passed: lock, design, size, structure, bench (12 of 12), coverage,
   crossings, placement, equiv, antenna, gatesim, mutants, grid, corners,
   power, macros and rtl;
-- not yet reported: DRC and LVS (running), and the groups after them,
-  electrical among them, so the ``vdec:electrical`` row stays.
+- by 08:29 also passed: ir, lvs (11 of 11) and routing (6 of 6);
+- not yet reported: DRC (running) and the groups after it, electrical
+  among them, so the ``vdec:electrical`` row stays.
 
 Own checks: ``reset_x`` PASS; ``scan_shift`` PASS (2,047 bits a chain);
 ``clock_skew`` FAIL, 0.914 ns at ss (7.032 ns at the transpose macro's

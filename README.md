@@ -41,8 +41,8 @@ it. Run r25 (`runs/r25_eco_stage.rst`) ran the ECO stage with the probe
 and the steps after it on a copy of run r24's routed database: the
 stage's route ended with no violation and no antenna net, and on the
 stage's extraction setup is +0.120 ns and hold +0.117 ns at ss, +0.062 ns
-at ff. Its `signoff run` was still running when this was written (DRC and LVS
-unfinished): the slack group passed every item but the pending list's
+at ff. Its `signoff run` was still running when this was written (DRC and
+electrical unfinished; LVS, routing and IR drop passed): the slack group passed every item but the pending list's
 setup row (`vdec:slack`, now removed), and structure, bench, coverage,
 crossings, placement, equivalence, antenna, gate-level simulation,
 mutants, grid, corners, power, macros and rtl passed. The own clock spread
