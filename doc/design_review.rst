@@ -189,8 +189,10 @@ Where the covering test is not written or not run yet, the row says so.
        route's extraction on run r21's base, not a finished ECO. On run
        r24's routed database the ECO's first route stopped with DRT-1231
        at a dequantizer register far from its cells
-       (``runs/r24_closure.rst``), so no whole ECO has measured the loops
-       since (open).
+       (``runs/r24_closure.rst``); the route probe of commit a306054 gets
+       past that stop, and run r25's base holds the loops at 0.959 to
+       1.465 ns (``runs/r25_eco_stage.rst``), but no whole ECO has measured
+       the loops since (open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.
@@ -262,7 +264,8 @@ power, and gave cases 17 to 21.
        r22, whose tree stage halves the always-enabled branch's long nets:
        0.903 ns at ss (open; 7.046 ns at the transpose macro's clk0 to
        7.949 ns at an engine buffer's clk1) and 0.348 ns at ff; clock-pin
-       slew at tt 104 ps (PASS).
+       slew at tt 104 ps (PASS). Run r25 (r24's routed database through
+       the ECO stage): 0.914 ns at ss and 0.354 ns at ff (open).
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
