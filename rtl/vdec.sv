@@ -338,8 +338,6 @@ module vdec #(
   vdec_reg_bridge u_reg_bridge (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_domain_rst_n),
-    .core_rst_n (core_rst_n),
-    .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),

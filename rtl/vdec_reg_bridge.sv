@@ -1,13 +1,12 @@
 // Register port bridge on reg_clk. A request is forwarded to the core domain
-// as a level, and the held fields are taken only while both the request and
-// the synchronized acknowledge are low. The held fields have no reset, so a
-// register-domain reset in mid-crossing cannot change what the core samples.
-// The acknowledge is passed on only while the core is out of reset.
+// as a level from the start of an access until the bridge raises reg_ack, and
+// reg_ack then stays high until reg_req falls. The held fields are taken only
+// while the request level, reg_ack and the synchronized acknowledge are all
+// low. They have no reset, so a register-domain reset in mid-crossing cannot
+// change what the core samples. The core reset does not reach this domain.
 module vdec_reg_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        core_rst_n,
-  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -23,7 +22,6 @@ module vdec_reg_bridge (
 );
 
   logic ack_seen;
-  logic core_ready;
   logic start;
   logic finish;
   logic release_req;
@@ -40,19 +38,12 @@ module vdec_reg_bridge (
     .q     (ack_seen)
   );
 
-  // An acknowledge still crossing when the core reset comes would otherwise
-  // reach the port during the reset.
-  vdec_reset_sync u_core_ready (
-    .clk       (reg_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_ready)
-  );
-
   assign start = reg_req && !reg_ack && !req_level && !ack_seen;
-  assign finish = req_level && ack_seen && core_ready && !reg_ack;
+  assign finish = req_level && ack_seen;
   assign release_req = reg_ack && !reg_req;
 
+  // The request level falls with the acknowledge, so that a core reset
+  // after it cannot make the core perform the access a second time.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       req_level <= 1'b0;
@@ -60,7 +51,7 @@ module vdec_reg_bridge (
     end else begin
       if (start) begin
         req_level <= 1'b1;
-      end else if (release_req) begin
+      end else if (finish) begin
         req_level <= 1'b0;
       end
       if (finish) begin

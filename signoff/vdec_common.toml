@@ -29,24 +29,24 @@ reason = "scan flops, chains and the clock gates' test enables are added after g
 scheme = "synchroniser"
 from = ["u_reg_bridge.req_level"]
 to = ["u_regs.u_req_sync.stage1"]
-reason = "the request level stays high until the acknowledge comes back, and enters the core through the two stages of u_regs.u_req_sync"
+reason = "the request level rises when the bridge starts an access and falls when the bridge raises reg_ack, and enters the core through the two stages of u_regs.u_req_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_level"]
 to = ["u_reg_bridge.u_ack_sync.stage1"]
-reason = "the acknowledge level stays high until the request falls, and enters the register domain through the two stages of u_reg_bridge.u_ack_sync"
+reason = "the acknowledge level follows the synchronized request one core cycle later, stays high until the request level has fallen, and enters the register domain through the two stages of u_reg_bridge.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
-reason = "the held fields change only while req_level and the synchronized acknowledge are both low, and the core takes them only under access or qm_we, which follow u_regs.u_req_sync"
+reason = "the held fields change only when an access starts, while req_level, reg_ack and the synchronized acknowledge are all low, and the core takes them only under access or qm_we, which follow u_regs.u_req_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "rdata_hold is loaded on the edge at which ack_level rises and holds until the next access, and reg_rdata takes it only under finish, which follows u_reg_bridge.u_ack_sync"
+reason = "rdata_hold is loaded on the edge at which ack_level rises, has no reset and holds until the next access, which cannot start before reg_ack has fallen; reg_rdata takes it only under finish, the load of reg_ack, whose terms are req_level and the output of u_reg_bridge.u_ack_sync, both register-domain flops, so reg_ack and reg_rdata always load together"
 
 # Resets
 [[crossing]]
@@ -62,13 +62,6 @@ modes = ["func"]
 from = ["reg_rst_n"]
 to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
 reason = "the register port reset is asserted asynchronously and released through u_reg_reset_sync"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset_sync.stage2"]
-to = ["u_reg_bridge.u_core_ready.stage1", "u_reg_bridge.u_core_ready.stage2"]
-reason = "the synchronized core reset clears core_ready in the register domain at once, so that no acknowledge reaches reg_ack during a core reset, and core_ready is released through u_reg_bridge.u_core_ready"
 
 # Shift mode: with test_mode at 1 each port drives its domain's reset pins
 # directly, bypassing the synchronizers, and the tester holds both resets

@@ -529,6 +529,38 @@ module vdec_tb;
 
   // Register master
 
+  // Raises reg_req with the fields and waits for reg_ack
+  task automatic request(input logic write, input logic [7:0] address, input logic [31:0] data);
+    int waited;
+    @(reg_drive);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(reg_sample);
+      waited = waited + 1;
+    end while (!reg_ack && waited < REG_TIMEOUT);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for an access to address %02h (write %0b)", address, write));
+    end
+  endtask
+
+  // After reg_req falls: reg_ack must follow, and the port is free again
+  task automatic end_access(input logic [7:0] address);
+    int waited;
+    waited = 0;
+    while (reg_ack && waited < REG_TIMEOUT) begin
+      @(reg_sample);
+      waited = waited + 1;
+    end
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stayed high after reg_req fell, address %02h", address));
+    end
+    reg_busy = 1'b0;
+  endtask
+
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
     int waited;
     logic [31:0] noise;
@@ -544,20 +576,8 @@ module vdec_tb;
       end
     end
 
-    @(reg_drive);
-    reg_we = write;
-    reg_addr = address;
-    reg_wdata = data;
-    reg_req = 1'b1;
-    waited = 0;
-    do begin
-      @(reg_sample);
-      waited = waited + 1;
-    end while (!reg_ack && waited < REG_TIMEOUT);
+    request(write, address, data);
     read_data = reg_rdata;
-    if (!reg_ack) begin
-      fail($sformatf("no reg_ack for an access to address %02h (write %0b)", address, write));
-    end
 
     // the held fields may change once reg_req is low
     @(reg_drive);
@@ -566,15 +586,7 @@ module vdec_tb;
     reg_we = noise[0];
     reg_addr = noise[15:8];
     reg_wdata = next_random();
-    waited = 0;
-    while (reg_ack && waited < REG_TIMEOUT) begin
-      @(reg_sample);
-      waited = waited + 1;
-    end
-    if (reg_ack) begin
-      fail($sformatf("reg_ack stayed high after reg_req fell, address %02h", address));
-    end
-    reg_busy = 1'b0;
+    end_access(address);
   endtask
 
   // An access raised `quiet` register cycles after the previous reg_ack
@@ -617,15 +629,7 @@ module vdec_tb;
     end
     @(reg_drive);
     reg_req = 1'b0;
-    waited = 0;
-    while (reg_ack && waited < REG_TIMEOUT) begin
-      @(reg_sample);
-      waited = waited + 1;
-    end
-    if (reg_ack) begin
-      fail($sformatf("reg_ack stayed high after reg_req fell, address %02h", address));
-    end
-    reg_busy = 1'b0;
+    end_access(address);
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -1143,6 +1147,36 @@ module vdec_tb;
     ready_mode = READY_HIGH;
     drain("core_reset");
     expect_slices(slices_between(slice_start[sweep_first + 3 * int'(par[PAR_EXTRA + 5])], out_count), "SLICES after the reset sweep");
+
+    // writes acknowledged just before a core reset, with reg_req held
+    for (int round = 0; round < 12; round++) begin
+      held_write_reset(round);
+    end
+    check_matrices("matrices after the held writes");
+  endtask
+
+  // A matrix write whose reg_req the master keeps high after reg_ack, with
+  // a core reset 0 to 5 register cycles after reg_ack rose. The reset must
+  // leave the word at its reset value once reg_req falls.
+  task automatic held_write_reset(input int round);
+    logic [7:0] address;
+    longint release_cycle;
+
+    address = ADDR_LUMA_QM + 8'(round);
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    request(1'b1, address, 32'h9234_5678 ^ 32'(round));
+
+    repeat (round % 6) @(reg_sample);
+    core_reset_pulse(2 + (round * 7) % 19, in_ptr, in_stop, out_ptr);
+    release_cycle = cycle;
+    reset_shadows();
+    check_clear(release_cycle, $sformatf("held write %0d", round));
+
+    @(reg_drive);
+    reg_req = 1'b0;
+    end_access(address);
+    reg_expect(address, QM_RESET, $sformatf("word written %0d register cycles before a core reset, with reg_req held", round % 6));
   endtask
 
   // One pulse of the reset sweep. The group's first slice is the first one
