@@ -330,3 +330,57 @@ power, and gave cases 17 to 21.
        on run r20 (PASS); 0.792 ns on run r21 at one port register behind
        the ECO stage's clock buffer (open; commit 26ad9ed takes that buffer
        out); 0.367 ns on run r22 (PASS).
+
+Findings after layout
+---------------------
+
+These cases were found on the laid-out design and changed the RTL and the
+flow after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A write acknowledged before a core reset is carried out again after
+       it when the master keeps ``reg_req`` high. The bridge held its
+       request level until ``reg_req`` fell, and the reset cleared the
+       core's synchronizer and acknowledge, so after the release the core
+       saw the request again and wrote over the reset value.
+     - serious
+     - The request level falls when the bridge raises ``reg_ack``, which
+       then stays high until ``reg_req`` falls.
+     - ``core_reset`` run: twelve held writes, each followed by a core
+       reset 0 to 5 register cycles after ``reg_ack``. It fails on the old
+       bridge (``40`` reads ``92345678``) and passes now.
+   * - 23
+     - The load of ``reg_ack`` and of the 32 ``reg_rdata`` flops took
+       ``core_ready``, a register-domain reset synchronizer that the core
+       reset cleared asynchronously. A core reset at a register clock edge
+       could leave ``reg_ack`` high with some ``reg_rdata`` bits from the
+       previous access, or ``reg_ack`` metastable at the port.
+     - serious
+     - ``core_ready`` is removed. Its only task was to hold back an
+       acknowledge during a core reset, and the acknowledge already comes
+       from ``ack_level``, which the reset clears and ``u_ack_sync``
+       synchronizes. ``reg_ack`` and ``reg_rdata`` now load under one
+       enable made of register-domain flops. An access performed before
+       the reset can still be acknowledged at one of the first three
+       register edges of the reset (interface specification, Resets).
+       Both reset synchronizers' other uses were read for the same
+       pattern. The register-domain reset reaches only asynchronous
+       resets. The core reset also opens the unit clock gates through
+       their enables and sets the registered branch enables, so at its
+       assertion it reaches the gates' enable latches at any point of the
+       clock. A latch that goes metastable there can give one short clock
+       pulse, while every flop behind it with a reset is being reset and
+       the others and the buffer macros hold data that the reset
+       discards. This is kept and listed as a weakness.
+     - Sign-off's crossings check, with each register bridge entry giving
+       the new structure's reason: 8 of 8 entries pass on the placed
+       database of the new RTL (run r26 at commit bac2453).

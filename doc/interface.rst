@@ -24,7 +24,8 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 80 MHz
+     - Core clock, 80 MHz. Only the rated clocks are supported, and every
+       cycle count on this page holds at them.
    * - ``rst_n``
      - in
      - 
@@ -400,6 +401,18 @@ bottom-left and bottom-right blocks of macroblock ``m``, and chroma blocks
 
 The output can carry two samples every cycle, 160 Msample/s at 80 MHz. A
 sink may hold ``pix_ready`` low for any time. No sample is lost or repeated.
+With four engines the decoder sustains the 125.4 Msample/s that 1080p30
+needs for streams whose slices each code at most 2.6 bits per sample (about
+127 Msample/s), and for the mixed frame of the verification plan, whose
+detailed slices code at about 3.0 bits per sample in runs of four in every
+ten and the rest at about 1.1 (about 138 Msample/s). Detailed slices at 3.0
+that alternate with flat ones at 1.1 give only about 122 Msample/s. These
+figures come from the throughput model over 200 slices
+(``model/throughput.py``, ``--rates`` for the uniform and alternating
+streams). The rate assumes a sink that holds
+``pix_ready`` high whenever it can take a beat, because the output leaves in
+bursts at up to the full 160 Msample/s, so a sink whose capacity is only
+just above 125.4 misses it.
 
 Registers
 ---------
@@ -410,11 +423,13 @@ performs the access in the core domain and raises ``reg_ack``, with
 ``reg_rdata`` valid for a read. The master then lowers ``reg_req``, and the
 block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 The block takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` in the cycle in
-which it starts the access, and later changes to them do not affect it. A
-request raised at least five ``reg_clk`` cycles after ``reg_ack`` fell starts
-in the first cycle in which ``reg_req`` is high. One raised sooner waits
-until the previous access has left the bridge. An access takes about ten
-``reg_clk`` cycles.
+which it starts the access, and later changes to them do not affect it. An
+access starts at the first ``reg_clk`` edge that sees ``reg_req`` high, once
+``reg_ack`` has been seen low. ``reg_ack`` is then seen high at the fourth
+edge after that one (the fifth where the core's acknowledge meets the
+bridge's synchronizer at an edge), and seen low at the edge after the first
+edge that sees ``reg_req`` low. The master may keep ``reg_req`` high for any
+time after ``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +479,20 @@ Every other address reads 0 and ignores writes. ``BUSY`` is high from the
 first beat of a packet accepted until the last beat of that slice, and of
 every slice accepted after it, has been taken on the pixel port.
 
+A read returns the register as it was at one core clock edge between the
+rise of ``reg_req`` and the rise of ``reg_ack``. ``BUSY`` reads 1 from the
+first core edge after the one that accepts the first beat of a packet, and
+falls two core edges after the one that takes the last beat of the last
+slice inside. ``SLICES`` counts a slice from the second core edge after the
+one that takes its last beat. ``CLEARING`` reads 0 from the core edge at
+which ``s_axis_tready`` first rises after the clear.
+
 A matrix write takes effect from the next coefficient word read out of a
 coefficient buffer. The slice being decoded at that moment may therefore use
-the old entry for some block pairs and the new one for the rest, and where
-the switch falls is not defined. Software that needs whole slices on one
-matrix writes only while ``BUSY`` is 0.
+the old entry for some coefficient words, even within one block pair, and
+the new one for the rest, and where the switch falls is not defined.
+Software that needs whole slices on one matrix first holds the stream
+source, then waits until ``BUSY`` reads 0, and only then writes.
 
 Resets
 ------
@@ -481,9 +505,16 @@ A core reset (``rst_n`` low) empties the decoder. Slices in flight are lost,
 their reset values. After the release the coefficient buffers are cleared,
 which takes 512 core cycles, and only then does ``s_axis_tready`` rise, within
 520 core cycles of ``rst_n`` rising. The first beat accepted after that starts
-a packet, so a packet cut by the reset must not be continued. Register
-requests are not acknowledged while the core is in reset. A request that is
-pending then completes once the core reset has been released.
+a packet, so a packet cut by the reset must not be continued. The register
+domain sees the core reset only through the core's acknowledge, which the
+reset clears. ``reg_ack`` can therefore still rise at one of the first three
+``reg_clk`` edges after ``rst_n`` falls, for an access that the core had
+performed before the reset; the reset then undoes a write like one
+acknowledged just before it. No request is acknowledged later in the reset.
+A request that is pending, not yet acknowledged, completes once the core
+reset has been released. An access acknowledged before the reset is
+performed once, however long the master keeps ``reg_req`` high after
+``reg_ack``.
 
 A register port reset (``reg_rst_n`` low) affects only the bridge. ``reg_ack``
 stays low during it, and the streams and registers are not touched. A request
@@ -493,7 +524,8 @@ again with ``reg_req`` low.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low during a core reset and the buffer clear, and no
-request is acknowledged during either reset.
+request is acknowledged during either reset beyond the first three
+``reg_clk`` edges of a core reset given above.
 
 Test mode
 ---------

@@ -20,7 +20,11 @@ its own pair of buffer macros. The reader in the dequantizer drains the
 buffers in the same rotation, so samples leave in stream order. It reads the
 buffers through the inverse scan, multiplies by the quantization matrix entry
 and the slice scale, and feeds the IDCT. The IDCT runs its column pass into
-the transpose macro, then its row pass, and drives the pixel port.
+the transpose macro, then its row pass, and drives the pixel port. The
+hand-off sheet lists the row pass first, but the specification defines the
+column pass first, with a rounding shift and a saturation to 16 bits
+between the passes, so the order changes the samples and we follow the
+specification.
 
 We hand out components rather than whole slices because the stream is in
 order. With whole slices an engine would also stall while its own buffer

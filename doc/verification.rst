@@ -100,11 +100,15 @@ Runs
      - Three ``rst_n`` pulses: inside a packet while beats leave, while idle
        and during the clear that follows. Then a sweep of twelve pulses at
        spread offsets while pixels leave or while a slice is decoded
-       (below)
+       (below). Last, twelve matrix writes whose ``reg_req`` stays high
+       after ``reg_ack``, each followed 0 to 5 register cycles later by a
+       pulse of 2 to 20 core cycles, with ``reg_req`` lowered only after
+       ``s_axis_tready`` has risen again
      - Reset behaviour and clear time, register reset values, a read raised
        during the reset, a read in the first register cycle after it,
        slices after each reset against the model, the first slice after
-       every sweep pulse taken whole
+       every sweep pulse taken whole, and each held write's word at its
+       reset value after the pulse
    * - ``reg_reset``
      - Nine slices streaming while ``reg_rst_n`` is asserted 1 to 12 core
        cycles after a matrix write is raised
@@ -237,7 +241,8 @@ point in each round. The matrices are loaded again before the slices.
 Quantization matrix writes
 --------------------------
 
-A matrix write during a slice may take effect at any block pair, so the
+A matrix write during a slice may take effect at any coefficient word, even
+within one block pair, so the
 ``quant`` run accepts two results for the slice being decoded: the model's
 output with the old matrix and with the new one. Only the DC entry changes,
 so a pair read across the switch can still only give one of the two. The
@@ -381,7 +386,6 @@ Not covered
   the specification.
 * ``SLICES`` wrapping at 2**32, and core and register clocks other than
   80 MHz and 25 MHz.
-* A register access that is acknowledged just as the core reset starts.
 * Clock gate enables that stay open longer than needed, which change power
   and not the ports (see below).
 * Unknown values: Verilator simulates two states, so the checks for unknown

@@ -128,12 +128,23 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--fifo-depth", type=int, default=FIFO_DEPTH)
     parser.add_argument("--interlaced", action="store_true")
+    parser.add_argument("--rates", help="bits per sample of successive slices, "
+                        "repeated over the stream (for example 3.0,1.1), in "
+                        "place of the mixed frame")
     arguments = parser.parse_args()
 
-    workload = encoder.make_workload(np.random.default_rng(arguments.seed),
-                                     arguments.slices,
-                                     interlaced=arguments.interlaced,
-                                     with_codewords=True)
+    rng = np.random.default_rng(arguments.seed)
+    if arguments.rates:
+        rates = [float(rate) for rate in arguments.rates.split(",")]
+        workload = [encoder.make_slice_at_rate(rng, 3, arguments.interlaced,
+                                               rates[index % len(rates)],
+                                               with_codewords=True)
+                    for index in range(arguments.slices)]
+        print(encoder.workload_statistics(workload))
+    else:
+        workload = encoder.make_workload(rng, arguments.slices,
+                                         interlaced=arguments.interlaced,
+                                         with_codewords=True)
     for engines in (3, 4):
         cycles, samples = simulate(workload, engines, arguments.fifo_depth)
         print(f"ENGINES {engines}  FIFO {arguments.fifo_depth} x 64  "
