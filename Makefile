@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 # Revision B's ECO runs beside revision A's checks
 REVB_CORES ?= 5
-OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv idct_equiv loop_reserve
+OWN_CHECKS = scan_shift reset_x clock_skew utilization idle_power engine_equiv idct_equiv loop_reserve pin_bands
 
 include flow/flow.mk
 include flow/handoff.mk
@@ -90,6 +90,8 @@ own-idct_equiv:
 	$(call own_check,idct_equiv,bash scripts/idct_pass_equiv.sh)
 own-loop_reserve:
 	$(call own_check,loop_reserve,env VDEC_ODB=$(FINAL_ODB) VDEC_SPEF=$(FINAL_SPEF) VDEC_VIEWS=$(FLOW_VIEWS) openroad -no_splash -exit scripts/loop_reserve.tcl)
+own-pin_bands:
+	$(call own_check,pin_bands,env VDEC_ODB=$(FINAL_ODB) VDEC_BAND_REPORT=$(BUILD_DIR)/pin_bands/pin_bands.txt openroad -no_splash -exit scripts/pin_band_density.tcl)
 
 signoff-run:
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_run.log 2>&1 || status=$$?; \

@@ -631,6 +631,17 @@ if { $routed } {
   vdec_eco::note "routed base: fillers removed, global route made for the incremental round"
 }
 
+# Pin band guard
+# The flow's ECO stage removes the guard blockages ahead of the fillers, so
+# on a final base they are made again over the bands' free sites, now that
+# the fillers are gone, and new cells stay out of the bands beside the
+# macros' pin edges. A placed base still has them.
+source [file join [file dirname [file normalize [info script]]] .. scripts pin_band_density.tcl]
+if { [odb::dbStringProperty_find $block $vdec_bands::property] eq "NULL" } {
+  vdec_eco::note "pin bands: [vdec_bands::guard $block] guard blockages over the bands' free sites"
+}
+set band_report [file join [file dirname $::env(VDEC_ECO_REPORT)] eco_pin_bands.txt]
+
 # Base cells as they were, for the figures and the locking
 array set vdec_eco::before [vdec_eco::cell_state]
 
@@ -1031,6 +1042,9 @@ legalize $base_state
 repair_round 0.15
 legalize $base_state
 check_placement -verbose
+if { !$routed } {
+  vdec_eco::note "pin bands: [vdec_bands::report $block $band_report] (eco_pin_bands.txt)"
+}
 
 # Figures
 set moved 0
@@ -1132,6 +1146,8 @@ if { $routed } {
   } else {
     vdec_eco::note "loop slack on the route, slow corner extracted: [vdec_eco::loop_slacks]"
   }
+  vdec_eco::note "pin bands: [vdec_bands::report $block $band_report] (eco_pin_bands.txt)"
+  vdec_eco::note "pin bands: [vdec_bands::release $block] guard blockages removed ahead of the fillers"
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
   vdec_eco::note "routed in [expr {[clock seconds] - $block_start}] s"

@@ -168,16 +168,7 @@ foreach row [$block getRows] {
     fault "row [$row getName] is [um [[$row getBBox] dx]] um long"
   }
 }
-set partial 0
-foreach blockage [$block getBlockages] {
-  if { [$blockage getMaxDensity] < 100 } {
-    incr partial
-  }
-}
-if { $partial < 2 * [llength $macros] } {
-  fault "$partial partial blockages at the macros' pin edges, expected [expr {2 * [llength $macros]}]"
-}
-pass "macro keep-outs and pin-edge blockages"
+pass "macro keep-outs"
 
 # Power grid: met1 rails, met4 vertical and met5 horizontal straps on both nets
 foreach net {VDD VSS} {
@@ -208,6 +199,38 @@ pass "power grid layers"
 read_db $::env(VDEC_PLACED_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
+
+# Pin bands
+# The floorplan's partial blockages (50%) beside both long edges of each
+# macro shape global placement only, since they go before detailed
+# placement. On the placed database, hard blockages over the bands' free
+# sites hold the bands until the ECO stage removes them ahead of the fillers.
+source [file join [file dirname [info script]] pin_band_density.tcl]
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set partial {}
+foreach blockage [$floorplan_block getBlockages] {
+  set box [$blockage getBBox]
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] == $vdec_bands::limit } {
+    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach band [vdec_bands::bands $floorplan_block] {
+  if { [lrange $band 1 4] ni $partial } {
+    fault "no partial blockage of [format %.0f $vdec_bands::limit]% in the band at [lindex $band 0] on the floorplan"
+  }
+}
+pass "partial blockages in the pin bands at the floorplan, for global placement"
+set listed [odb::dbStringProperty_find $block $vdec_bands::property]
+set guards [llength [vdec_bands::guard_boxes $block]]
+if { $listed eq "NULL" || $guards == 0 } {
+  fault "no pin band guard blockages on the placed database"
+} elseif { $guards != [llength [$listed getValue]] } {
+  fault "$guards of the [llength [$listed getValue]] pin band guard blockages on the placed database"
+}
+if { [vdec_bands::report $block ""] ne "PASS" } {
+  fault "pin band density over [format %.0f $vdec_bands::limit]%, or not measured"
+}
+pass "$guards pin band guard blockages on the placed database, band density at most [format %.0f $vdec_bands::limit]%"
 
 # Pin sides
 set sides {

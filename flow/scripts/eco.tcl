@@ -5,8 +5,8 @@
 # routed database, repairs slew, setup and hold on the extracted
 # parasitics, moves only new and resized cells, and routes again only the
 # nets whose pins changed or moved, in two rounds. It writes 5_2_eco.odb
-# and the reports vdec_eco_before_summary.txt, vdec_eco_round2_summary.txt
-# and vdec_eco_summary.txt.
+# and the reports vdec_eco_before_summary.txt, vdec_eco_round2_summary.txt,
+# vdec_eco_summary.txt and vdec_eco_pin_bands.txt.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] report_stage.tcl]
@@ -522,6 +522,13 @@ if { $mended > 0 } {
   utl::info FLW 986 "ECO mend: [llength [vdec_eco::antenna_nets $antenna_report]] nets over the antenna ratio after $antenna_rounds repair rounds"
 }
 file copy -force $antenna_report $::env(REPORTS_DIR)/eco_antennas.log
+
+# Pin bands as the ECO leaves them, then the guard blockages go. The filler
+# cells that follow this stage must fill the bands' free sites too, or the
+# wells there break up.
+source [file join [file dirname [info script]] .. .. scripts pin_band_density.tcl]
+vdec_bands::report $block $::env(REPORTS_DIR)/vdec_eco_pin_bands.txt
+utl::info FLW 997 "[vdec_bands::release $block] pin band guard blockages removed ahead of the fillers"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 vdec_eco::extract

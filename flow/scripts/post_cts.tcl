@@ -52,5 +52,10 @@ estimate_parasitics -placement
 
 # Save before the report, so that a failing report costs no rerun of the tree
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# Pin band density
+source [file join [file dirname [info script]] .. .. scripts pin_band_density.tcl]
+vdec_bands::report [ord::get_db_block] $::env(REPORTS_DIR)/vdec_cts_pin_bands.txt
+
 source [file join [file dirname [info script]] report_stage.tcl]
 vdec_report::write cts placement

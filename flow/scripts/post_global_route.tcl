@@ -101,5 +101,10 @@ estimate_parasitics -global_routing
 
 # Save before the report, so that a failing report costs no rerun of the router
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# Pin band density
+source [file join [file dirname [info script]] .. .. scripts pin_band_density.tcl]
+vdec_bands::report [ord::get_db_block] $::env(REPORTS_DIR)/vdec_grt_pin_bands.txt
+
 source [file join [file dirname [info script]] report_stage.tcl]
 vdec_report::write grt global_routing

@@ -12,8 +12,12 @@ tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
 # Pin-dense edges
 # Both long edges of every SRAM carry a pin each 6 um or so (dout1 on one,
 # din0, dout0, wmask0 and addr0 on the other). A band beside each is kept
-# half empty so that the capture and address registers find room there
-# and clock and repair buffers cannot crowd the pins later.
+# half empty in global placement, so that the capture and address registers
+# find room there. The detailed placer cannot take partial blockages, so
+# they go before it (pre_detail_place.tcl). After it, hard blockages over
+# the bands' free sites keep the tree's and the repairs' buffers out, until
+# the ECO stage removes them ahead of the fillers (post_detail_place.tcl,
+# eco.tcl, scripts/pin_band_density.tcl).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
