@@ -88,7 +88,7 @@ namespace eval vdec_bands {
   }
 
   # Guard blockages that the property lists and the block still holds
-  proc guard_boxes {block} {
+  proc guard_blockages {block} {
     variable property
     set listed [odb::dbStringProperty_find $block $property]
     if { $listed eq "NULL" } {
@@ -106,8 +106,18 @@ namespace eval vdec_bands {
       set box [$blockage getBBox]
       set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if { [dict exists $wanted $key] } {
-        lappend found $key
+        lappend found $blockage
+        dict unset wanted $key
       }
+    }
+    return $found
+  }
+
+  proc guard_boxes {block} {
+    set found {}
+    foreach blockage [guard_blockages $block] {
+      set box [$blockage getBBox]
+      lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     return $found
   }
@@ -279,28 +289,16 @@ namespace eval vdec_bands {
     if { $listed eq "NULL" } {
       return 0
     }
-    set wanted [dict create]
-    foreach box [$listed getValue] {
-      dict set wanted $box 1
-    }
-    set removed 0
-    foreach blockage [$block getBlockages] {
-      if { [$blockage isSoft] } {
-        continue
-      }
-      set box [$blockage getBBox]
-      set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if { [dict exists $wanted $key] } {
-        odb::dbBlockage_destroy $blockage
-        dict unset wanted $key
-        incr removed
-      }
+    set blockages [guard_blockages $block]
+    set missing [expr {[llength [$listed getValue]] - [llength $blockages]}]
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
     }
     odb::dbProperty_destroy $listed
-    if { [dict size $wanted] > 0 } {
-      utl::warn FLW 995 "[dict size $wanted] pin band guard blockages were gone before their removal"
+    if { $missing > 0 } {
+      utl::warn FLW 995 "$missing pin band guard blockages were gone before their removal"
     }
-    return $removed
+    return [llength $blockages]
   }
 }
 
