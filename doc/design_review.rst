@@ -384,3 +384,24 @@ flow after the freeze.
      - Sign-off's crossings check, with each register bridge entry giving
        the new structure's reason: 8 of 8 entries pass on the placed
        database of the new RTL (run r26 at commit bac2453).
+   * - 24
+     - The 50% partial blockages beside both long edges of every SRAM
+       shaped only global placement. They were removed before detailed
+       placement, because the detailed placer takes them for hard ones, so
+       the tree, the repairs, the ECO stage and revision B's splice could
+       place cells at the pin edges behind the 5 um keep-out alone, while
+       the floorplan check counted the bands and passed.
+     - moderate
+     - After detailed placement, hard blockages cover each band's free
+       sites row by row, so cells already there stay and no later cell
+       enters. The ECO stage removes them ahead of the fillers, and
+       revision B's splice makes them again on its base. The band density
+       is reported after detailed placement, the tree, global route and
+       the ECO stage, and checked on the final database.
+     - ``scripts/pin_band_density.tcl`` (own check ``pin_bands``, seen to
+       fail on a band stacked to 92.7%) and the floorplan check in CI. In
+       a trial of the earlier RTL at 4 threads the worst band was 34.0%
+       after detailed placement, 33.9% after the tree and 31.0% after
+       global route; run r26 gives 32.9% after detailed placement. Not yet
+       run through detailed route, the ECO stage or revision B's splice on
+       a routed base.
