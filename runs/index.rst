@@ -440,6 +440,16 @@ table.
      - 0 after the stage's route (16,053 to 0 in 30 passes), 0 antenna nets after two rounds
      - 1,103 new or changed (ECO stage)
      - same outline
+   * - r26 the eighth closure run: the changed register bridge and the pin band guard
+     - bac2453 to global placement, 56455df from detailed placement
+     - running at the record: tree done
+     - +0.112 (tree)
+     - 0
+     - +0.030 (ff, tree)
+     - 
+     - 
+     - 
+     - same outline
 
 Records
 -------
@@ -470,3 +480,4 @@ Records
 * ``r23_eco_stage.rst``, the routed-database ECO stage with a clock trim and a mend, run alone on r22's routed database
 * ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, revision B's trial on its routed database, and the cause of the stop
 * ``r25_eco_stage.rst``, the routed-database ECO stage with the route probe on r24's routed database, and the steps after it
+* ``r26_closure.rst``, the eighth closure run (the register bridge of bac2453 and the pin band guard of 56455df), and the guard's trial
