@@ -442,11 +442,11 @@ table.
      - same outline
    * - r26 the eighth closure run: the changed register bridge and the pin band guard
      - bac2453 to global placement, 56455df from detailed placement
-     - running at the record: tree done
-     - +0.112 (tree)
+     - running at the record: global route done, detailed route started
+     - -0.012 (global route)
+     - -0.012
+     - -0.029 (ff, global route, 9 endpoints)
      - 0
-     - +0.030 (ff, tree)
-     - 
      - 
      - 
      - same outline

@@ -36,6 +36,17 @@ Stages
      - +0.163 ss, +0.030 ff
      - spread 1.119 ns ss, 0.329 ns ff; mean 8.028 ns; worst clock edge 0.742 ns (none over); loops 1.730 / 2.040 / 1.984 / 1.898
      - 32.5%
+   * - Global route
+     - -0.012 (1)
+     - +0.151 ss, -0.029 ff (9)
+     - spread 1.071 ns ss, 0.383 ns ff; mean 7.876 ns; worst clock edge 0.668 ns (none over); loops 1.061 / 1.152 / 1.096 / 0.993
+     - 30.9% (engine 2's buffer b, north)
+
+Global route ended with no overflow on any layer (22.3% of the resources
+used, 7.61 m of wire). Against run r24 at the same stage (setup +0.028 ns,
+hold -0.078 ns at ff over 23 endpoints, spread 1.273 ns, worst clock edge
+0.793 ns with 2 pins over, loops 0.607 to 1.250 ns) the clock spread and
+edge are lower and the loops higher, so the detailed route was let start.
 
 The figures are the flow's stage summaries (``vdec_place_summary.txt``,
 ``vdec_cts_summary.txt`` and the ``vdec_*_pin_bands.txt`` reports). Detailed
