@@ -426,6 +426,15 @@ A macro's top edge goes 0.8 um above a multiple of 6.9 um, where the pins on
 its side edges meet their tracks. ``flow/scripts/macros.tcl`` finds the
 macros by master and path and checks the channels.
 
+Every macro has a 5 um keep-out. Both long edges of each SRAM are
+pin-dense, so a 20 um band beside each is held at half density in global
+placement by a partial blockage, which leaves room for the capture and
+address registers. The detailed placer takes partial blockages for hard
+ones, so they are removed before it, and after it hard blockages cover the
+bands' free sites row by row. The tree, the repairs and the ECO stage then
+add no cell there, and the blockages are removed before the fillers
+(``flow/scripts/tapcell.tcl``, ``scripts/pin_band_density.tcl``).
+
 Spare cells (flops, buffers, AND, OR and mux gates with tied inputs) are
 placed beside each engine's adaptation loop, beside ``vdec_regs``, and about
 every 500 um along the spine and centre channels.

@@ -105,8 +105,13 @@ these:
    are renamed ``eco_repair_N`` under the module that holds them (or at the
    top level).
 #. On a routed base the fillers are taken out first and the global route
-   made again for the router's incremental mode. After legalization the
-   nets whose pins changed or moved lose their wires and are routed again.
+   made again for the router's incremental mode. Hard blockages then cover
+   the free sites of the pin bands beside the macros' long edges, as in the
+   flow from detailed placement on, so no new cell lands there
+   (``scripts/pin_band_density.tcl``); they are removed again before the
+   rows are filled, and ``eco_pin_bands.txt`` gives the bands' density.
+   After legalization the nets whose pins changed or moved lose their wires
+   and are routed again.
 #. That first route is extracted as below, and the new cells on each
    loop's worst path are sized up on those wires (``eco/loop_sizing.tcl``).
    Of the new cells on the path, the one whose next drive strength gains
