@@ -542,7 +542,9 @@ Revision B
 Revision B adds the level rule. ``CONTROL.LEVEL_RULE`` becomes read/write
 with reset value 0. While it is 1, a level codeword whose previous magnitude is
 8 or more uses codebook E8 (``kr`` 2, ``ke`` 4, ``s`` 0), in place of C28 and
-C4C. Each engine samples the bit at the start of every component, so software
-changes it only while ``BUSY`` is 0. Revision A decodes every stream with the
+C4C. Each engine samples the bit at the start of every component, so
+software that needs whole slices under one rule first holds the stream
+source, then waits until ``BUSY`` reads 0, and only then writes the bit.
+Revision A decodes every stream with the
 tables above. The parameters of E8 are the project's working assumption until
 the customer's encoder is qualified, and are listed as an open item.
