@@ -442,12 +442,12 @@ table.
      - same outline
    * - r26 the eighth closure run: the changed register bridge and the pin band guard
      - bac2453 to global placement, 56455df from detailed placement
-     - running at the record: global route done, detailed route started
+     - running at the record: detailed route done, the flow's antenna repair running
      - -0.012 (global route)
      - -0.012
      - -0.029 (ff, global route, 9 endpoints)
      - 0
-     - 
+     - 3 after the detailed route (87,511 to 3 in 32 passes); 228 antenna nets before the flow's repair
      - 
      - same outline
 

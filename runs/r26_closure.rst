@@ -104,9 +104,24 @@ placing fillers on the tree database filled the bands' rows completely.
 Detailed route, the ECO stage and revision B's splice on a routed base did
 not run with the guard in that trial.
 
+Detailed route
+--------------
+
+The detailed route ran 32 iterations on 14 threads in 2 h 25 min and
+ended with 3 violations, 5.79 m of wire and 871,404 vias::
+
+    iteration   0      1      2      3      4     5     7     10   14 to 16  17   20  25  31
+    violations  87511  51831  48377  12702  4187  2863  1570  499  146       429  11  7   3
+
+The flow's antenna repair after it then found 228 nets over the ratio
+(GRT-0012), and its route after the diodes was running when this record
+was written.
+
 Not finished
 ------------
 
-The run was still running when this record was written; it has no routed
-figure, final database or sign-off verdict yet, and revision B's ECO has
-not started.
+The run has no routed and extracted timing, final database or sign-off
+verdict yet, and revision B's ECO has not started. The remaining steps are
+the antenna route, the routed-database ECO stage (which clears what the
+route leaves and removes the guard blockages before the fillers), GDS,
+``signoff run`` with the own checks, and revision B.

@@ -35,8 +35,12 @@ register bridge (design review cases 22 and 23), and commits 56455df and
 placement to the fillers (case 24). Run r26 (`runs/r26_closure.rst`) is
 the first whole `make signoff` of the changed design: a fresh clone of
 bac2453, brought to 56455df before detailed placement. At the time of
-writing it had passed placement and was in the tree stage, so the current
-design has no routed figure yet. Of the current commit, the bench (12 of
+writing its global route had no overflow (setup -0.012 ns at one endpoint,
+hold -0.029 ns at ff, clock spread 1.071 ns, loops 0.993 to 1.152 ns, worst
+pin band 30.9%), and its detailed route had ended with 3 violations; the
+flow's antenna repair, the routed-database ECO stage, GDS, sign-off and
+revision B were still to come, so the current design has no routed and
+extracted timing and no verdict yet. Of the current commit, the bench (12 of
 12, and 13 of 13 for revision B), coverage, mutants and the crossings check
 (8 of 8 entries, on run r26's placed database) pass.
 
@@ -61,7 +65,7 @@ and not measurements.
 | Port skew at ss | at most 0.5 ns | 0.367 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
 | Slew and capacitance at ss | at most 0.75 ns | estimate: 6 pins over, worst 0.944 ns at `fanout15_leaf_18/A`; no clock pin over; capacitance passes. Run r25: not judged (its sign-off did not finish) | estimate: 118 pins over, worst 0.981 ns | `signoff run`, electrical |
 | Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.165 ns | -0.132 ns in engine 0 (0.373 to 0.730 in engines 1 to 3) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Pin band density after each stage | at most 50% | run r26: 32.9% after detailed placement (current design) | not run | `scripts/pin_band_density.tcl` |
+| Pin band density after each stage | at most 50% | run r26 (current design): 32.9% after detailed placement, 32.5% after the tree, 30.9% after global route | not run | `scripts/pin_band_density.tcl` |
 | Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place | `scripts/eco_cells.tcl` |
 | Detailed routing | no violation | none after the ECO stage's route (r22 and r25) | none after the ECO's route | flow |
 | Antenna | no violation | 0 nets | 0 nets | `signoff run`, antenna |
@@ -114,9 +118,9 @@ Closed:
   placement, and hard blockages over the bands' free sites keep the tree,
   the repairs and the ECO stage out of them until the fillers;
   `scripts/pin_band_density.tcl` reports their density after each stage
-  and on the final database (own check `pin_bands`). In a trial placement
-  of the earlier RTL at 4 threads the worst band was 34.0% after detailed
-  placement, 33.9% after the tree and 31.0% after global route.
+  and on the final database (own check `pin_bands`). In run r26 the worst
+  band is 32.9% after detailed placement, 32.5% after the tree and 30.9%
+  after global route.
 - Revision B: `eco/level_rule.patch`, the ECO script (`make eco`), the cell
   count check, its sign-off configuration with `[frozen]`, and its bench
   in CI on a patched copy (`make function-b`).
