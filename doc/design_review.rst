@@ -402,6 +402,7 @@ flow after the freeze.
        fail on a band stacked to 92.7%) and the floorplan check in CI. In
        a trial of the earlier RTL at 4 threads the worst band was 34.0%
        after detailed placement, 33.9% after the tree and 31.0% after
-       global route; run r26 gives 32.9% after detailed placement. Not yet
+       global route; run r26 gives 32.9% after detailed placement, 32.5% after
+       the tree and 30.9% after global route. Not yet
        run through detailed route, the ECO stage or revision B's splice on
        a routed base.

@@ -128,7 +128,10 @@ Closed:
   SPEF at three corners, self-contained SDC for each mode and Liberty
   models, each corner in a session of its own.
 - CI (`.ci/run`, which calls `make test`) passed on a clean checkout of
-  commit 10b27c9 in 36 minutes.
+  commit 7efb8b1 in 36 minutes. On the current commit its parts were run
+  one by one (model tests, reset check, bench, coverage, mutants, revision
+  B's bench, and the floorplan checks and `signoff run --early` on run
+  r26's placed database), each passing, but not `make test` as a whole.
 
 Open:
 
