@@ -136,7 +136,7 @@ Where the covering test is not written or not run yet, the row says so.
      - The unit gate's enable covers matrix writes. A write applies from
        the next word read, and ``STATUS.BUSY`` tells software when a change
        is clean.
-     - Bench run ``test=qmat`` (load while idle, write during a slice).
+     - Bench run ``test=quant`` (load while idle, write during a slice).
    * - 13
      - A register-port reset in mid-crossing could make the core write 0 to
        address 0 if the bridge's held fields were reset.

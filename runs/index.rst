@@ -440,6 +440,16 @@ table.
      - 0 after the stage's route (16,053 to 0 in 30 passes), 0 antenna nets after two rounds
      - 1,103 new or changed (ECO stage)
      - same outline
+   * - r26 trial of the pin band guard, on a placement of the RTL before bac2453
+     - 7efb8b1 to global placement, the guard scripts of 56455df from detailed placement, 4 threads
+     - global route; worst pin band 34.0% after detailed placement, 33.9% after the tree (35.2% without the guard), 31.0% after global route
+     - +0.086 (global route)
+     - 
+     - -0.095 (ff, global route, 6 endpoints)
+     - 0
+     - 
+     - 
+     - same outline
    * - r26 the eighth closure run: the changed register bridge and the pin band guard
      - bac2453 to global placement, 56455df from detailed placement
      - running at the record: detailed route done, the flow's antenna repair running
@@ -480,4 +490,4 @@ Records
 * ``r23_eco_stage.rst``, the routed-database ECO stage with a clock trim and a mend, run alone on r22's routed database
 * ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, revision B's trial on its routed database, and the cause of the stop
 * ``r25_eco_stage.rst``, the routed-database ECO stage with the route probe on r24's routed database, and the steps after it
-* ``r26_closure.rst``, the eighth closure run (the register bridge of bac2453 and the pin band guard of 56455df), and the guard's trial
+* ``r26_closure.rst``, the eighth closure run (the register bridge of bac2453 and the pin band guard of 56455df), the guard's trial, and ``r26_grt.png``

@@ -52,6 +52,10 @@ The figures are the flow's stage summaries (``vdec_place_summary.txt``,
 ``vdec_cts_summary.txt`` and the ``vdec_*_pin_bands.txt`` reports). Detailed
 placement laid 5,148 guard blockages over the bands' free sites.
 
+``runs/r26_grt.png`` shows the global-route database (cells and macros,
+no wires yet). The bands beside the macros' long edges stay visibly thinner
+than the rows around them.
+
 Checks of the current design
 ----------------------------
 

@@ -40,16 +40,20 @@ hold -0.029 ns at ff, clock spread 1.071 ns, loops 0.993 to 1.152 ns, worst
 pin band 30.9%), and its detailed route had ended with 3 violations; the
 flow's antenna repair, the routed-database ECO stage, GDS, sign-off and
 revision B were still to come, so the current design has no routed and
-extracted timing and no verdict yet. Of the current commit, the bench (12 of
-12, and 13 of 13 for revision B), coverage, mutants and the crossings check
-(8 of 8 entries, on run r26's placed database) pass.
+extracted timing and no verdict yet. On commit bac2453 the bench (12 of 12,
+and 13 of 13 for revision B), coverage and mutants pass, and the crossings
+check passes 8 of 8 entries on run r26's placed database.
 
 The table gives run r22's sign-off (`runs/r22_closure.rst`, the last whole
-`make signoff` from a fresh clone, on the RTL before bac2453) and run r25's
-figures where it measured them (`runs/r25_eco_stage.rst`, the
-routed-database ECO stage on a copy of run r24's routed database, same
-RTL). Revision B's column gives run r20's `make signoff-b`
-(`runs/r20_revision_b.rst`). Figures marked "estimate" rest on the SRAM
+`make signoff` from a fresh clone, on the RTL before bac2453: synthesis and
+placement at commit f021e11, the tree to the detailed route at 3a3478e, the
+routed-database ECO stage and later at 7cca4d8) and run r25's figures where
+it measured them (`runs/r25_eco_stage.rst`, the routed-database ECO stage
+at a306054's scripts on a copy of run r24's routed database of commit
+52dcd09, same RTL). Revision B's column gives run r20's `make signoff-b` at
+commit 010a845 (`runs/r20_revision_b.rst`). Rows for the current design name
+run r26 (bac2453 to placement, 56455df from detailed placement) or the
+commit. Figures marked "estimate" rest on the SRAM
 macros' typical Liberty view, which every corner uses with a 10% derate,
 the fast corner included (`doc/plan.rst`, Memories), so they are estimates
 and not measurements.
@@ -65,7 +69,7 @@ and not measurements.
 | Port skew at ss | at most 0.5 ns | 0.367 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
 | Slew and capacitance at ss | at most 0.75 ns | estimate: 6 pins over, worst 0.944 ns at `fanout15_leaf_18/A`; no clock pin over; capacitance passes. Run r25: not judged (its sign-off did not finish) | estimate: 118 pins over, worst 0.981 ns | `signoff run`, electrical |
 | Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.165 ns | -0.132 ns in engine 0 (0.373 to 0.730 in engines 1 to 3) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Pin band density after each stage | at most 50% | run r26 (current design): 32.9% after detailed placement, 32.5% after the tree, 30.9% after global route | not run | `scripts/pin_band_density.tcl` |
+| Pin band density after each stage | at most 50% | run r26 (56455df): 32.9% after detailed placement, 32.5% after the tree, 30.9% after global route | not run | `scripts/pin_band_density.tcl` |
 | Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place | `scripts/eco_cells.tcl` |
 | Detailed routing | no violation | none after the ECO stage's route (r22 and r25) | none after the ECO's route | flow |
 | Antenna | no violation | 0 nets | 0 nets | `signoff run`, antenna |
@@ -73,8 +77,8 @@ and not measurements.
 | Static IR drop per rail | at most 2% | estimate: 0.227% VDD, 0.240% VSS | estimate: passes | `signoff run`, ir |
 | Power on the sustained workload (tt) | | estimate: 147.4 mW | estimate: 146 mW | `signoff run`, power |
 | Idle standard-cell power | at most 15% of full load | estimate: 7.4% (5.327 of 72.315 mW) | not measured | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 (current RTL too) | 144.18 | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | pass on the current RTL (12 of 12 runs) | 13 of 13 with `level_rule` on the current RTL; coverage and mutants pass in run r20 | `signoff run`, function |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18; 144.18 on commit bac2453 | 144.18 | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass on commit bac2453 (run r22: 12 of 12; pass; pass) | 13 of 13 with `level_rule` on commit bac2453; coverage and mutants pass in run r20 | `signoff run`, function |
 | Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
 | Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 125,631 placed | 101,509 in the netlist; 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
