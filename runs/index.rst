@@ -452,7 +452,7 @@ table.
      - same outline
    * - r26 the eighth closure run: the changed register bridge and the pin band guard
      - bac2453 to global placement, 56455df from detailed placement
-     - running at the record: detailed route done, the flow's antenna repair running
+     - detailed route; the run ended with its machine in the route after the flow's antenna repair
      - -0.012 (global route)
      - -0.012
      - -0.029 (ff, global route, 9 endpoints)

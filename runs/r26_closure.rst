@@ -124,8 +124,8 @@ was written.
 Not finished
 ------------
 
-The run has no routed and extracted timing, final database or sign-off
-verdict yet, and revision B's ECO has not started. The remaining steps are
-the antenna route, the routed-database ECO stage (which clears what the
-route leaves and removes the guard blockages before the fillers), GDS,
-``signoff run`` with the own checks, and revision B.
+The run ended during the route after the flow's antenna repair, when the
+machine it ran on was shut down, and its build folder was lost with it.
+It has no routed and extracted timing, final database or sign-off verdict,
+and revision B's ECO did not start. Run r27 (``r27_closure.rst``) is the
+same design from a fresh clone.
