@@ -43,3 +43,18 @@ blockages over the bands' free sites (FLW-0996). Global route ended with
 no overflow on any layer (22.2% of the resources used, 7.59 m of wire,
 122,858 nets). The clock spread at ss stays over the 0.7 ns of the
 ``clock_skew`` check at every stage, as in every run since r19.
+
+Detailed route
+--------------
+
+The detailed route ran on 14 threads from 00:46 and ended at 02:34 (1 h
+49 min with the flow's two antenna rounds). The first route reached 0
+violations after 23 passes (5.75 m of wire, 886,412 vias); the antenna
+repair then found 241 nets over the ratio, whose diodes routed to 0 in 29
+passes, and then 37, routed to 0 in 5 passes::
+
+    pass         0      1      2      3      4     5     7     10   13   16  19  22
+    violations   86015  51738  47534  11903  4694  2872  1341  558  160  44  7   0
+
+    antenna round 1 (241 nets): 10857 4462 3801 1046 688 ... 8 6 6 0 (29 passes)
+    antenna round 2 (37 nets):  1452 526 449 10 0
