@@ -171,8 +171,9 @@ namespace eval vdec_mend {
     return [llength $loads]
   }
 
-  # Returns the number of cells changed or added
-  proc run {setup_margin slew_limit scene} {
+  # The setup step: every endpoint under the margin; returns the number of
+  # cells resized
+  proc setup_step {setup_margin scene} {
     set changes 0
     set ends {}
     foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -186,6 +187,17 @@ namespace eval vdec_mend {
       utl::info FLW 980 [format "Mend: setup at %s %.3f -> %.3f ns, %d cells one or more sizes up: %s" $name $before $after [llength $resized] $resized]
       incr changes [llength $resized]
     }
+    return $changes
+  }
+
+  # Setup, then slew, then setup again: a slew buffer lengthens the paths
+  # through its net, and in run r27 one (on the engine's component valid
+  # net) took a clock-gating check of the dequantizer from +0.175 to
+  # -0.007 ns at sign-off. The second setup step times the new buffers
+  # before their nets are routed. Returns the number of cells changed or
+  # added.
+  proc run {setup_margin slew_limit scene} {
+    set changes [setup_step $setup_margin $scene]
     foreach net [vdec_eco::electrical_nets $slew_limit] {
       set name [$net getName]
       if { [$net getSigType] eq "CLOCK" } {
@@ -223,6 +235,7 @@ namespace eval vdec_mend {
       utl::info FLW 984 [format "Mend: slew on %s %.3f ns, %d far loads behind a buffer halfway" $name $before $moved]
       incr changes
     }
+    incr changes [setup_step $setup_margin $scene]
     return $changes
   }
 }
