@@ -460,6 +460,16 @@ table.
      - 3 after the detailed route (87,511 to 3 in 32 passes); 228 antenna nets before the flow's repair
      - 
      - same outline
+   * - r27 the ninth closure run: the changed register bridge and the pin band guard from a fresh clone
+     - 25a35a7, every stage on 14 threads
+     - sign-off of both revisions; revision A SIGNOFF FAIL (setup -0.0067 ns at 1 endpoint; slew 2 pins at 0.757 ns open)
+     - -0.0067 (sign-off, ss)
+     - -0.0067
+     - +0.057 (sign-off, ff)
+     - 0
+     - 0 after the detailed route (86,015 to 0 in 23 passes, both antenna rounds to 0) and after the ECO stage; DRC and LVS clean
+     - 101,234 in the netlist
+     - 1.118 mm2 of cells, same outline
 
 Records
 -------
@@ -491,3 +501,4 @@ Records
 * ``r24_closure.rst``, the seventh closure run, stopped in the routed-database ECO stage's route after DRT-1231, revision B's trial on its routed database, and the cause of the stop
 * ``r25_eco_stage.rst``, the routed-database ECO stage with the route probe on r24's routed database, and the steps after it
 * ``r26_closure.rst``, the eighth closure run (the register bridge of bac2453 and the pin band guard of 56455df), the guard's trial, and ``r26_grt.png``
+* ``r27_closure.rst``, the ninth closure run (commit 25a35a7 from a fresh clone), both revisions' sign-off, and ``r27_route.png``
