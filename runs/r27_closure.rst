@@ -141,9 +141,9 @@ gate, so the stage ended at -0.005 ns and sign-off read -0.007 ns. On the
 final database with sign-off's ss parasitics, the mend's setup step alone
 (``vdec_mend::setup_step`` in a scratch session) resizes ``wire27829``,
 ``load_slew27135`` and ``u_dequant/u_reader/wire30648`` one size up and
-reads +0.067 ns at that endpoint, before any route. The commit after this
-run's makes the mend take the setup step again after the slew step; it
-has not run inside a whole run.
+reads +0.067 ns at that endpoint, before any route. Commit 2363d93 makes
+the mend take the setup step again after the slew step; it has not run
+inside a whole run.
 
 The slew miss is a 3-pin net inside the quantization matrix,
 ``_4127_/Y`` to ``_4128_/C``, that the ECO stage's extraction read at or
