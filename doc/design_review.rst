@@ -383,7 +383,8 @@ flow after the freeze.
        discards. This is kept and listed as a weakness.
      - Sign-off's crossings check, with each register bridge entry giving
        the new structure's reason: 8 of 8 entries pass on the placed
-       database of the new RTL (run r26 at commit bac2453).
+       database of the new RTL (run r26 at commit bac2453), and 8 of 8 on
+       run r27's routed database (commit 25a35a7).
    * - 24
      - The 50% partial blockages beside both long edges of every SRAM
        shaped only global placement. They were removed before detailed
@@ -402,7 +403,7 @@ flow after the freeze.
        fail on a band stacked to 92.7%) and the floorplan check in CI. In
        a trial of the earlier RTL at 4 threads the worst band was 34.0%
        after detailed placement, 33.9% after the tree and 31.0% after
-       global route; run r26 gives 32.9% after detailed placement, 32.5% after
-       the tree and 30.9% after global route. Not yet
-       run through detailed route, the ECO stage or revision B's splice on
-       a routed base.
+       global route. Run r27 (commit 25a35a7), the whole flow with the
+       guard, gives 31.3% after detailed placement, 31.2% after the tree,
+       29.5% after global route and 29.0% at the end of the ECO stage, and
+       ``pin_bands`` passes at 29.0% on the final database.

@@ -148,3 +148,27 @@ inside a whole run.
 The slew miss is a 3-pin net inside the quantization matrix,
 ``_4127_/Y`` to ``_4128_/C``, that the ECO stage's extraction read at or
 under the mend's 0.72 ns bar, since the mend did not list it.
+
+``make handoff HANDOFF_THREADS=3 -j 3`` then wrote revision A's views from
+the final database in the clone; their read-back (netlist, tt SPEF and
+functional SDC) found every driver with loads annotated, with a worst
+slack at tt of +3.304 ns setup and +0.084 ns hold.
+
+Revision B
+----------
+
+``make eco`` on revision A's final database started at 03:50 on 5 threads
+beside revision A's checks. Its splice laid 5,104 pin band guard
+blockages on the routed base, added 198 cells (22 spares used, 0 moved, 1
+resized in place) and routed 415 nets again (1,738 violations to 0 in 8
+passes). On the first route's extraction the four adaptation loops read
+-0.303, -0.501, -0.825 and -0.256 ns; sizing on the route (15 cells)
+took them to +0.153, -0.029, -0.145 and +0.055 ns. The route of the
+sizing stopped once with DRT-1231 at
+``u_dequant/u_quant_matrix/words[257]$_DFFE_PN0P_/RESET_B``; the route
+probe took off the wires of its 6 nets and the route ended at 0. Antenna
+repair then found 39, 4 and 2 nets over the ratio in three rounds, each
+routed again to 0. At 06:00, when this record was written, the third
+antenna round's route was running; the ECO's final database, its
+``eco/timing.tcl`` loop figures, revision B's ``signoff run`` and its own
+checks were still to come, and they are not part of this record.

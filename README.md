@@ -15,13 +15,13 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r25](runs/r25_route.png)
+![routed layout, run r27](runs/r27_route.png)
 
-The picture is the final database of run r25, on the RTL before the
-register bridge change below: cells, and the wires on met3 to met5 (met1
-and met2 would cover the rows). The eight buffer macros stand in two rows
-with the transpose macro between them; the vertical bands of wire are the
-centre channel and the side channels between each engine's two macros.
+The picture is the final database of run r27: cells, and the wires on met3
+to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
+in two rows with the transpose macro between them; the vertical bands of
+wire are the centre channel and the side channels between each engine's
+two macros.
 
 ## Targets and results
 
@@ -29,60 +29,48 @@ Nothing is signed off. Neither revision has a `signoff run` verdict of
 SIGNOFF PASS, every open item is listed below and in `signoff/pending`,
 and release 1.0 has not been made.
 
-The design changed after the last layout. Commit bac2453 changes the
-register bridge (design review cases 22 and 23), and commits 56455df and
-9a95e25 keep the pin bands at the macros' edges guarded from detailed
-placement to the fillers (case 24). Run r26 (`runs/r26_closure.rst`) is
-the first whole `make signoff` of the changed design: a fresh clone of
-bac2453, brought to 56455df before detailed placement. At the time of
-writing its global route had no overflow (setup -0.012 ns at one endpoint,
-hold -0.029 ns at ff, clock spread 1.071 ns, loops 0.993 to 1.152 ns, worst
-pin band 30.9%), and its detailed route had ended with 3 violations; the
-flow's antenna repair, the routed-database ECO stage, GDS, sign-off and
-revision B were still to come, so the current design has no routed and
-extracted timing and no verdict yet. On commit bac2453 the bench (12 of 12,
-and 13 of 13 for revision B), coverage and mutants pass, and the crossings
-check passes 8 of 8 entries on run r26's placed database.
-
-The table gives run r22's sign-off (`runs/r22_closure.rst`, the last whole
-`make signoff` from a fresh clone, on the RTL before bac2453: synthesis and
-placement at commit f021e11, the tree to the detailed route at 3a3478e, the
-routed-database ECO stage and later at 7cca4d8) and run r25's figures where
-it measured them (`runs/r25_eco_stage.rst`, the routed-database ECO stage
-at a306054's scripts on a copy of run r24's routed database of commit
-52dcd09, same RTL). Revision B's column gives run r20's `make signoff-b` at
-commit 010a845 (`runs/r20_revision_b.rst`). Rows for the current design name
-run r26 (bac2453 to placement, 56455df from detailed placement) or the
-commit. Figures marked "estimate" rest on the SRAM
+The table gives run r27 (`runs/r27_closure.rst`): one whole `make signoff
+FLOW_CORES=14 SIGNOFF_CORES=8 REVB_CORES=5 SIGNOFF_ARGS=--record` on a
+fresh clone of commit 25a35a7, every stage on that commit. It is the
+current RTL (the register bridge of commit bac2453, design review cases
+22 and 23) with the pin band guard (commits 56455df and 9a95e25, case 24).
+Revision A's `signoff run` gave SIGNOFF FAIL: setup misses by 0.0067 ns at
+one clock-gating check, and slew is over at two pins. Revision B has no
+verdict in run r27: its ECO on revision A's final database was still in
+its antenna rounds when this was written, and its checks had not started,
+so its column gives run r20's sign-off (`runs/r20_revision_b.rst`) and the
+r27 ECO's own figures where named. Commit 2363d93, after the run, changes
+the routed-database ECO stage's mend so that it would have sized for the
+setup miss; it has not run inside a whole run. Figures marked "estimate" rest on the SRAM
 macros' typical Liberty view, which every corner uses with a 10% derate,
 the fast corner included (`doc/plan.rst`, Memories), so they are estimates
 and not measurements.
 
-| Target | Limit | Revision A, run r22 (r25 where named) | Revision B, run r20 | Source |
+| Target | Limit | Revision A, run r27 | Revision B (run r20 unless r27 is named) | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | estimate: -0.174 ns (2 of 33,032 endpoints, clock-gating checks of the dequantizer's leaf gate `_2107_`); tt +3.220, ff +4.209; shift passes. Run r25: every slack item passes (+0.120 ns at ss on the ECO stage's extraction) | estimate: -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.087 / +0.090 / +0.063 ns, both modes; run r25 passes | estimate: -0.008 ns at ff (1 endpoint, the `scan_in[3]` port); passes at ss and tt | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.635 / +0.250 / +0.123 ns | estimate: passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.903 / 0.348 ns (7.046 ns at the transpose macro's clk0 to 7.949 ns at an engine buffer's clk1); run r25: 0.914 / 0.354 ns | not measured (the check stopped on the ECO cells' SPEF names) | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 7.568 / 2.931 ns | not measured | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 104 ps | passes | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.367 ns (0 of 226 port registers over) | passes | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | estimate: 6 pins over, worst 0.944 ns at `fanout15_leaf_18/A`; no clock pin over; capacitance passes. Run r25: not judged (its sign-off did not finish) | estimate: 118 pins over, worst 0.981 ns | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.165 ns | -0.132 ns in engine 0 (0.373 to 0.730 in engines 1 to 3) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Pin band density after each stage | at most 50% | run r26 (56455df): 32.9% after detailed placement, 32.5% after the tree, 30.9% after global route | not run | `scripts/pin_band_density.tcl` |
-| Cells added or moved by the ECO | at most 300 | | 225 added, 14 moved (239), 12 resized in place | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none after the ECO stage's route (r22 and r25) | none after the ECO's route | flow |
-| Antenna | no violation | 0 nets | 0 nets | `signoff run`, antenna |
-| DRC, LVS | clean | clean | clean | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | estimate: 0.227% VDD, 0.240% VSS | estimate: passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | estimate: 147.4 mW | estimate: 146 mW | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | estimate: 7.4% (5.327 of 72.315 mW) | not measured | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18; 144.18 on commit bac2453 | 144.18 | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; pass; pass on commit bac2453 (run r22: 12 of 12; pass; pass) | 13 of 13 with `level_rule` on commit bac2453; coverage and mutants pass in run r20 | `signoff run`, function |
+| Setup slack, func, ss | at least 0 ns | estimate: -0.0067 ns (1 of 33,114 endpoints, the clock-gating check of the dequantizer's leaf gate `u_dequant__2098__split4`, behind a slew buffer of the ECO stage's mend); tt +3.344, ff +4.275; shift passes | estimate, r20: -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.116 / +0.085 / +0.057 ns, both modes | estimate, r20: -0.008 ns at ff (1 endpoint, the `scan_in[3]` port); passes at ss and tt | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.557 / +0.377 / +0.256 ns | estimate, r20: passes | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.766 / 0.391 ns (7.586 ns at the dequantizer's address registers to 8.351 ns at the dispatcher's far port 2 registers) | not measured | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 8.042 / 3.096 ns | not measured | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 107.6 ps | r20: passes | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.228 ns (0 of 226 port registers over) | r20: passes | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | estimate: 2 pins over, 0.757 ns at `u_dequant/u_quant_matrix/_4127_/Y` and `_4128_/C`; no clock pin over; capacitance passes | estimate, r20: 118 pins over, worst 0.981 ns | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.467 ns | r27 ECO, after the sizing on its first route (splice's extraction): 0.153 / -0.029 / -0.145 / 0.055 ns against 0 in engines 0 to 3 (r21 base: -0.045 to -0.707) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Pin band density after each stage | at most 50% | 31.3% after detailed placement, 31.2% after the tree, 29.5% after global route, 29.0% at the end of the ECO stage and on the final database | r27: 5,104 guard blockages laid again on the routed base before the splice | `scripts/pin_band_density.tcl` |
+| Cells added or moved by the ECO | at most 300 | | r27: 198 added, 22 spares used, 0 moved, 1 resized in place (r20: 239) | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none (0 after the detailed route, both antenna rounds and each of the ECO stage's routes) | r27: each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
+| Antenna | no violation | 0 nets | r20: 0 nets | `signoff run`, antenna |
+| DRC, LVS | clean | clean | r20: clean | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | estimate: 0.222% VDD, 0.235% VSS | estimate, r20: passes | `signoff run`, ir |
+| Power on the sustained workload (tt) | | estimate: 147.9 mW | estimate, r20: 146 mW | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | estimate: 7.3% (5.322 of 72.798 mW) | not measured | `scripts/idle_power.sh` |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on commit bac2453) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught | 13 of 13 with `level_rule` on commit bac2453; coverage and mutants pass in run r20 | `signoff run`, function |
 | Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
-| Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,239 in the netlist (sign-off's count); 125,631 placed | 101,509 in the netlist; 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.117 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | r20: 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,234 in the netlist (sign-off's count); 125,768 final without taps | r20: 101,509 in the netlist; 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.118 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
 
 The other runs are in `runs/index.rst`.
 
@@ -117,38 +105,41 @@ Closed:
 - Constraints for func and shift, the flow from synthesis to GDS with scan,
   the routed-database ECO stage with its route probe
   (`flow/scripts/route_retry.tcl`), and `make signoff` reaching a verdict
-  from a clean clone (runs r09, r13, r19, r20 and r22).
+  from a clean clone (runs r09, r13, r19, r20, r22 and r27).
 - The pin bands at the macros' long edges: partial blockages shape global
   placement, and hard blockages over the bands' free sites keep the tree,
-  the repairs and the ECO stage out of them until the fillers;
-  `scripts/pin_band_density.tcl` reports their density after each stage
-  and on the final database (own check `pin_bands`). In run r26 the worst
-  band is 32.9% after detailed placement, 32.5% after the tree and 30.9%
-  after global route.
+  the repairs and the ECO stage out of them until the fillers, and revision
+  B's splice out of them on its base; `scripts/pin_band_density.tcl`
+  reports their density after each stage and on the final database (own
+  check `pin_bands`). In run r27 the worst band is 31.3% after detailed
+  placement, 31.2% after the tree, 29.5% after global route and 29.0% at
+  the end of the ECO stage.
 - Revision B: `eco/level_rule.patch`, the ECO script (`make eco`), the cell
   count check, its sign-off configuration with `[frozen]`, and its bench
   in CI on a patched copy (`make function-b`).
 - Hand-off: `make handoff` writes the GDS, a LEF abstract, both netlists,
   SPEF at three corners, self-contained SDC for each mode and Liberty
   models, each corner in a session of its own.
-- CI (`.ci/run`, which calls `make test`) passed on a clean checkout of
-  commit 7efb8b1 in 36 minutes. On the current commit its parts were run
-  one by one (model tests, reset check, bench, coverage, mutants, revision
-  B's bench, and the floorplan checks and `signoff run --early` on run
-  r26's placed database), each passing, but not `make test` as a whole.
+- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 20 minutes on
+  a clean clone of commit 25a35a7 run with an empty HOME on this machine.
+  The commits after it change the ECO stage's mend, which `make test` does
+  not run, and documents and run records.
 
 Open:
 
-- Run r26, the first layout of the current design, has not finished. Until
-  it has, every routed figure above is of the RTL before bac2453.
-- Revision A: the clock spread at ss is 0.914 ns on run r25 against 0.7
-  (four attempts, `signoff/pending`); the slew row of run r22 has not been
-  judged again. The mean insertion delay is 7.57 ns at ss against the
-  plan's 4.5 to 5 ns.
+- Revision A, run r27: setup misses by 0.0067 ns at one clock-gating
+  check, behind a slew buffer that the ECO stage's mend added after its
+  setup step; commit 2363d93 makes the mend size for it, but has not run
+  inside a whole run. Slew is 0.757 ns at two pins of one net (limit
+  0.75). The clock spread at ss is 0.766 ns against 0.7 (four approaches
+  tried, `signoff/pending`), and the mean insertion delay is 8.04 ns at ss
+  against the plan's 4.5 to 5 ns.
 - Revision B: the level rule costs each engine's adaptation loop 1.6 to
-  2.2 ns. On run r21's base the loops miss by -0.045 to -0.707 ns after the
-  ECO, and no whole ECO has run on a later base. Its last sign-off is run
-  r20's (setup -1.192 ns, 118 slew pins, `[frozen]` placement).
+  2.2 ns. Run r27's ECO on revision A's final database sized the loops to
+  0.153, -0.029, -0.145 and 0.055 ns on its first route (against 0), and
+  its sign-off and own checks had not run when this was written. Its last
+  sign-off is run r20's (setup -1.192 ns, 118 slew pins, `[frozen]`
+  placement).
 - The core reset opens the unit clock gates through their enables, and it
   is asserted at any point of the clock, so a gate's enable latch can go
   metastable at the assertion and give one short clock pulse. Every flop
@@ -158,8 +149,8 @@ Open:
   one of the first three register clock edges of a core reset, since the
   register domain sees the reset only through the acknowledge
   (`doc/interface.rst`, Resets).
-- DRT-1231 on a routed database: the route probe gets past it (run r25),
-  but the reason the pin has no access point there is a reading of the
+- DRT-1231 on a routed database: the route probe gets past it (run r25,
+  and revision B's splice in run r27 at `words[257]`), but the reason the pin has no access point there is a reading of the
   layout shapes, since the router's code is not on this machine.
 - The flow repeats itself up to global route at a fixed thread count, but
   not always after detailed route (runs r22 and r24).
@@ -196,7 +187,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | Both revisions: the flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-checks`, summary in `build/signoff_summary.txt`, logs in `build/signoff_logs`); then `make signoff-b`: `make eco` on that database and `signoff run signoff/vdec_eco.toml` with every own check in the patched copy `build/revision_b/vdec` (summary in its `build/signoff_summary.txt`). Run r20: 2 h 30 min to GDS on 14 threads (1 h 22 min in detailed routing), 30 min for revision A's checks on 8, about 50 min for the ECO and 45 min for revision B's checks on 4. Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
+| `make signoff` | Both revisions: the flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-checks`, summary in `build/signoff_summary.txt`, logs in `build/signoff_logs`); then `make signoff-b`: `make eco` on that database and `signoff run signoff/vdec_eco.toml` with every own check in the patched copy `build/revision_b/vdec` (summary in its `build/signoff_summary.txt`). Run r27: 3 h 35 min to GDS on 14 threads (1 h 49 min in detailed routing with the flow's antenna rounds, 1 h 10 min in the routed-database ECO stage), 43 min for revision A's checks on 8, and over 2 h for revision B's ECO on 5 beside them. Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
