@@ -38,7 +38,8 @@ Revision A's `signoff run` gave SIGNOFF FAIL: setup misses by 0.0067 ns at
 one clock-gating check, and slew is over at two pins. Revision B has no
 verdict in run r27: its ECO on revision A's final database was still in
 its antenna rounds when this was written, and its checks had not started,
-so its column gives run r20's sign-off (`runs/r20_revision_b.rst`) and the
+so its column gives run r20's sign-off (`make signoff-b` at commit 010a845,
+`runs/r20_revision_b.rst`) and the
 r27 ECO's own figures where named. Commit 2363d93, after the run, changes
 the routed-database ECO stage's mend so that it would have sized for the
 setup miss; it has not run inside a whole run. Figures marked "estimate" rest on the SRAM
