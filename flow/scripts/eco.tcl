@@ -504,22 +504,38 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Mend on the routed wires (flow/scripts/eco_mend.tcl): setup under
-# 0.05 ns and slew over 0.72 ns at ss, read on a new extraction
-vdec_eco::extract
-vdec_report::write eco_routed extracted
-array unset before
-array set before {}
-foreach net [vdec_eco::signal_nets] {
-  set before([$net getName]) [vdec_eco::signature $net]
-}
-set cells_before [vdec_eco::cell_state]
-set mended [vdec_mend::run 0.05 0.72 slow]
-utl::info FLW 985 "ECO mend: $mended cells resized or added"
-if { $mended > 0 } {
-  set antenna_rounds [vdec_eco::place_and_route mend [array get before] $cells_before]
-  set antenna_report $::env(REPORTS_DIR)/eco_antennas_mend.log
+# 0.05 ns and slew over 0.72 ns at ss, read on a new extraction. The mend
+# judges a resized driver on the net's old wire, and the net is routed
+# again because its driver's pins changed: in run r28 the mend took
+# u_dequant/u_quant_matrix/_0320_ from 0.828 to 0.493 ns with a larger
+# driver, and the new route of that net carried 18.5 fF where the old one
+# had 9.6, so it ended at 0.757 ns, over the limit. Each pass therefore
+# starts on a new extraction of the last pass's route, and the mend runs
+# again until a pass finds nothing to change, at most three passes.
+set mend_passes 3
+for {set pass 1} {$pass <= $mend_passes} {incr pass} {
+  vdec_eco::extract
+  if { $pass == 1 } {
+    vdec_report::write eco_routed extracted
+  }
+  array unset before
+  array set before {}
+  foreach net [vdec_eco::signal_nets] {
+    set before([$net getName]) [vdec_eco::signature $net]
+  }
+  set cells_before [vdec_eco::cell_state]
+  set mended [vdec_mend::run 0.05 0.72 slow]
+  utl::info FLW 985 "ECO mend pass $pass: $mended cells resized or added"
+  if { $mended == 0 } {
+    break
+  }
+  set antenna_rounds [vdec_eco::place_and_route "mend $pass" [array get before] $cells_before]
+  set antenna_report $::env(REPORTS_DIR)/eco_antennas_mend$pass.log
   check_antennas -report_file $antenna_report
-  utl::info FLW 986 "ECO mend: [llength [vdec_eco::antenna_nets $antenna_report]] nets over the antenna ratio after $antenna_rounds repair rounds"
+  utl::info FLW 986 "ECO mend pass $pass: [llength [vdec_eco::antenna_nets $antenna_report]] nets over the antenna ratio after $antenna_rounds repair rounds"
+}
+if { $mended > 0 } {
+  utl::warn FLW 998 "ECO mend: pass $mend_passes still changed $mended cells; their route is not judged again by the mend"
 }
 file copy -force $antenna_report $::env(REPORTS_DIR)/eco_antennas.log
 
