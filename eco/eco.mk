@@ -69,6 +69,9 @@ $(ECO_WORK)/eco.odb: $(ECO_WORK)/splice_data.tcl $(BASE_ODB) $(ECO_VIEWS)/done e
 	mv $@.partial $@
 
 # Final database, DEF, netlist and GDS through the flow's own last steps.
+# The report and the GDS run one after the other: under make signoff's -j 2
+# the jobserver reaches the flow's make, and the GDS step then started
+# before the report had written the DEF that it reads.
 # A placed base gets no GDS, and the target says so.
 eco: $(ECO_WORK)/eco.odb $(ECO_RESULTS)/1_2_yosys.v
 	@if ! grep -q '^routed base' $(ECO_REPORTS)/eco_splice.txt; then \
@@ -78,7 +81,8 @@ eco: $(ECO_WORK)/eco.odb $(ECO_RESULTS)/1_2_yosys.v
 	cp $(ECO_WORK)/eco.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(BASE_SDC) $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-checks \
 	  ECO_FINAL=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final.spef
 	@echo "ECO database: $(ECO_RESULTS)/6_final.odb, GDS: $(ECO_RESULTS)/6_final.gds, netlist for files.synth: $(ECO_RESULTS)/1_2_yosys.v"
