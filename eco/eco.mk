@@ -92,9 +92,12 @@ ECO_FINAL ?= $(ECO_RESULTS)/6_final.odb
 ECO_SPEF ?= $(ECO_RESULTS)/6_final.spef
 eco-checks:
 	mkdir -p $(ECO_REPORTS)
+	@# Both checks run, and the target fails at the end if either failed
+	@cells=0; timing=0; \
 	VDEC_BASE_ODB=$(abspath $(BASE_ODB)) VDEC_ECO_ODB=$(ECO_FINAL) \
-	  openroad -no_splash -exit -threads $(ECO_CORES) scripts/eco_cells.tcl > $(ECO_REPORTS)/eco_cells.txt 2>&1; \
-	  status=$$?; grep -E 'PASS|FAIL' $(ECO_REPORTS)/eco_cells.txt; exit $$status
+	  openroad -no_splash -exit -threads $(ECO_CORES) scripts/eco_cells.tcl > $(ECO_REPORTS)/eco_cells.txt 2>&1 || cells=$$?; \
+	grep -E 'PASS|FAIL' $(ECO_REPORTS)/eco_cells.txt; \
 	VDEC_ODB=$(ECO_FINAL) VDEC_SPEF=$(ECO_SPEF) VDEC_VIEWS=$(ECO_VIEWS) \
-	  openroad -no_splash -exit -threads $(ECO_CORES) eco/timing.tcl > $(ECO_REPORTS)/eco_timing.txt 2>&1; \
-	  status=$$?; grep -E 'loop slack|PASS|FAIL' $(ECO_REPORTS)/eco_timing.txt; exit $$status
+	  openroad -no_splash -exit -threads $(ECO_CORES) eco/timing.tcl > $(ECO_REPORTS)/eco_timing.txt 2>&1 || timing=$$?; \
+	grep -E 'loop slack|PASS|FAIL' $(ECO_REPORTS)/eco_timing.txt; \
+	test $$cells -eq 0 && test $$timing -eq 0
