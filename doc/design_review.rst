@@ -192,10 +192,13 @@ Where the covering test is not written or not run yet, the row says so.
        (``runs/r24_closure.rst``); the route probe of commit a306054 gets
        past that stop, and run r25's base holds the loops at 0.959 to
        1.465 ns (``runs/r25_eco_stage.rst``). Run r27's base (commit
-       25a35a7) holds them at 1.467 ns (PASS); its ECO read -0.303 to
-       -0.825 ns on its first route and +0.153, -0.029, -0.145 and
-       +0.055 ns after sizing on it (``runs/r27_closure.rst``); that ECO
-       had not finished and ``eco/timing.tcl`` has not measured it (open).
+       25a35a7) holds them at 1.467 ns (PASS), and so do the bases of
+       runs r28 and r29, whose ECO stage ran again on its routed database.
+       The ECO on run r28's final database read -0.270 to -0.776 ns on its
+       first route and +0.146 to -0.232 ns after sizing on it; on its
+       final database ``eco/timing.tcl`` reads 0.275, -0.023, 0.257 and
+       0.402 ns, and sign-off -0.277 ns at 16 endpoints
+       (``runs/r28_eco_stage.rst``, open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.
@@ -270,7 +273,9 @@ power, and gave cases 17 to 21.
        slew at tt 104 ps (PASS). Run r25 (r24's routed database through
        the ECO stage): 0.914 ns at ss and 0.354 ns at ff (open). Run r27
        (commit 25a35a7): 0.766 ns at ss and 0.391 ns at ff (open);
-       clock-pin slew at tt 107.6 ps (PASS).
+       clock-pin slew at tt 107.6 ps (PASS). Runs r28 and r29, whose ECO
+       stage ran again on r27's routed database: the same (open), with
+       sign-off's clock-pin slew at 107.6 ps.
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -289,7 +294,7 @@ power, and gave cases 17 to 21.
        mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS);
        on run r20's: 6.7% (4.715 of 70.771 mW, PASS); on run r22's: 7.4%
        (5.327 of 72.315 mW, PASS); on run r27's: 7.3% (5.322 of 72.798
-       mW, PASS).
+       mW, PASS); on run r29's: 7.3% (5.322 of 72.797 mW, PASS).
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -301,8 +306,8 @@ power, and gave cases 17 to 21.
        holds both resets high. Run r19: sign-off times no removal path in
        shift (both resets constant), and the scan shift simulation passes
        on the final database; the same in runs r20 and r22 (removal in
-       func passes at every corner in r22, +0.123 ns at ff), and in r27
-       (+0.256 ns at ff).
+       func passes at every corner in r22, +0.123 ns at ff), in r27
+       (+0.256 ns at ff) and in r29 (+0.256 ns at ff).
    * - 20
      - Scan steps between branches can miss hold. With 0.7 ns of skew,
        about 0.35 ns of variation on the unshared tree and 50 ps of
@@ -325,7 +330,8 @@ power, and gave cases 17 to 21.
        address (open). Run r22: sign-off hold in both modes passes at
        every corner (+0.087 / +0.090 / +0.063 ns at ss / tt / ff) and the
        scan shift simulation passes with 2,047 bits per chain. Run r27:
-       the same (+0.116 / +0.085 / +0.057 ns, 2,047 bits per chain).
+       the same (+0.116 / +0.085 / +0.057 ns, 2,047 bits per chain), and
+       run r29 (+0.115 / +0.085 / +0.057 ns, 2,047 bits per chain).
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'
@@ -337,7 +343,7 @@ power, and gave cases 17 to 21.
      - Sign-off's port skew item: 0.406 ns at ss on run r19 and 0.273 ns
        on run r20 (PASS); 0.792 ns on run r21 at one port register behind
        the ECO stage's clock buffer (open; commit 26ad9ed takes that buffer
-       out); 0.367 ns on run r22 and 0.228 ns on run r27 (PASS).
+       out); 0.367 ns on run r22 and 0.228 ns on runs r27 and r29 (PASS).
 
 Findings after layout
 ---------------------
@@ -392,7 +398,8 @@ flow after the freeze.
      - Sign-off's crossings check, with each register bridge entry giving
        the new structure's reason: 8 of 8 entries pass on the placed
        database of the new RTL (run r26 at commit bac2453), and 8 of 8 on
-       run r27's routed database (commit 25a35a7).
+       run r27's routed database (commit 25a35a7) and on the final
+       databases of runs r28 and r29.
    * - 24
      - The 50% partial blockages beside both long edges of every SRAM
        shaped only global placement. They were removed before detailed
@@ -414,4 +421,5 @@ flow after the freeze.
        global route. Run r27 (commit 25a35a7), the whole flow with the
        guard, gives 31.3% after detailed placement, 31.2% after the tree,
        29.5% after global route and 29.0% at the end of the ECO stage, and
-       ``pin_bands`` passes at 29.0% on the final database.
+       ``pin_bands`` passes at 29.0% on the final database; the same in
+       runs r28 and r29 and on revision B's final database in run r28.

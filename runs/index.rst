@@ -470,6 +470,26 @@ table.
      - 0 after the detailed route (86,015 to 0 in 23 passes, both antenna rounds to 0) and after the ECO stage; DRC and LVS clean
      - 101,234 in the netlist
      - 1.118 mm2 of cells, same outline
+   * - r28 the routed-database ECO stage with the mend's second setup step and the steps after it, on a copy of r27's routed database; revision B's ECO on its final database
+     - r27's database (25a35a7) to detailed route; ECO stage and later steps at ed8610b, 14 threads; revision B with 02b290d's eco/eco.mk
+     - sign-off of revision A: SIGNOFF FAIL on the stale setup row alone (setup passes), slew 2 pins at 0.757 ns open; revision B's signoff run killed for want of memory before DRC and LVS (setup -0.277 ns, 139 slew pins, 1 antenna net, 321 cells)
+     - +0.0456 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff)
+     - 0
+     - 0 after each of the ECO stage's routes; DRC and LVS clean (revision A)
+     - 101,234 in the netlist
+     - 1.118 mm2 of cells, same outline
+   * - r29 the routed-database ECO stage with the mend repeated on its own route and the steps after it, on a copy of r27's routed database
+     - r27's database (25a35a7) to detailed route; ECO stage and later steps at 3bb905b, 14 threads
+     - sign-off of revision A: SIGNOFF PASS (30 passed); own check clock_skew 0.766 ns FAIL, the other own checks pass; revision B not made on this base
+     - +0.0643 (sign-off, ss)
+     - 0
+     - +0.057 (sign-off, ff)
+     - 0
+     - 0 after each of the ECO stage's routes (the mend's second pass 195 to 0, its antenna round 51 to 0); DRC and LVS clean
+     - 101,234 in the netlist
+     - 1.118 mm2 of cells, same outline
 
 Records
 -------
@@ -502,3 +522,5 @@ Records
 * ``r25_eco_stage.rst``, the routed-database ECO stage with the route probe on r24's routed database, and the steps after it
 * ``r26_closure.rst``, the eighth closure run (the register bridge of bac2453 and the pin band guard of 56455df), the guard's trial, and ``r26_grt.png``
 * ``r27_closure.rst``, the ninth closure run (commit 25a35a7 from a fresh clone), both revisions' sign-off, and ``r27_route.png``
+* ``r28_eco_stage.rst``, the routed-database ECO stage with the mend's second setup step on r27's routed database, revision A's sign-off, and revision B's ECO on its final database
+* ``r29_eco_stage.rst``, the routed-database ECO stage with the mend repeated on its own route on r27's routed database, revision A's sign-off, and ``r29_route.png``

@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r27](runs/r27_route.png)
+![routed layout, run r29](runs/r29_route.png)
 
-The picture is the final database of run r27: cells, and the wires on met3
+The picture is the final database of run r29: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -25,53 +25,63 @@ two macros.
 
 ## Targets and results
 
-Nothing is signed off. Neither revision has a `signoff run` verdict of
-SIGNOFF PASS, every open item is listed below and in `signoff/pending`,
-and release 1.0 has not been made.
+Revision A is signed off: `signoff run signoff/vdec.toml` gave SIGNOFF
+PASS (30 checks passed; frozen, rebuilt, levels and record not
+applicable) on the final database of run r29. One of the project's own
+checks still fails on it, `clock_skew` (0.766 ns at ss against 0.7).
+Revision B is not signed off: its `signoff run` has no verdict and the
+parts that reported fail (below and in `signoff/pending`). Release 1.0
+has not been made.
 
-The table gives run r27 (`runs/r27_closure.rst`): one whole `make signoff
-FLOW_CORES=14 SIGNOFF_CORES=8 REVB_CORES=5 SIGNOFF_ARGS=--record` on a
-fresh clone of commit 25a35a7, every stage on that commit. It is the
-current RTL (the register bridge of commit bac2453, design review cases
-22 and 23) with the pin band guard (commits 56455df and 9a95e25, case 24).
-Revision A's `signoff run` gave SIGNOFF FAIL: setup misses by 0.0067 ns at
-one clock-gating check, and slew is over at two pins. Revision B has no
-verdict in run r27: its ECO on revision A's final database was still in
-its antenna rounds when this was written, and its checks had not started,
-so its column gives run r20's sign-off (`make signoff-b` at commit 010a845,
-`runs/r20_revision_b.rst`) and the
-r27 ECO's own figures where named. Commit 2363d93, after the run, changes
-the routed-database ECO stage's mend so that it would have sized for the
-setup miss; it has not run inside a whole run. Figures marked "estimate" rest on the SRAM
-macros' typical Liberty view, which every corner uses with a 10% derate,
-the fast corner included (`doc/plan.rst`, Memories), so they are estimates
-and not measurements.
+Revision A's column is run r29 (`runs/r29_eco_stage.rst`). It is run r27's
+layout up to detailed route (`runs/r27_closure.rst`: one whole `make
+signoff FLOW_CORES=14` on a fresh clone of commit 25a35a7, the current RTL
+with the register bridge of commit bac2453 and the pin band guard), with
+the routed-database ECO stage and the steps after it run again, on 14
+threads, at commit 3bb905b, whose mend sizes for the setup miss of run r27
+and runs again on its own route. Run r28 (`runs/r28_eco_stage.rst`) made
+the same at commit ed8610b, without the repeated mend: its sign-off passed
+setup and left slew at two pins open. Only `flow/scripts/eco.tcl` and
+`flow/scripts/eco_mend.tcl` differ between 25a35a7 and 3bb905b among the
+flow's inputs, and both are read only by the ECO stage.
 
-| Target | Limit | Revision A, run r27 | Revision B (run r20 unless r27 is named) | Source |
+Revision B's column is `make eco` on run r28's revision A final database
+(`runs/r28_eco_stage.rst`), which differs from run r29's by the mend's
+second pass (2 cells resized, 6 nets routed again, one antenna round). Its
+`signoff run` was killed by the machine's memory limit before DRC, LVS, IR
+drop and routing had reported, so revision B has no verdict; the groups
+that did report are given, and run r20's sign-off (`make signoff-b` at
+commit 010a845, `runs/r20_revision_b.rst`) where r28 gave nothing.
+
+Figures marked "estimate" rest on the SRAM macros' typical Liberty view,
+which every corner uses with a 10% derate, the fast corner included
+(`doc/plan.rst`, Memories), so they are estimates and not measurements.
+
+| Target | Limit | Revision A, run r29 | Revision B, ECO on run r28's base (run r20 where named) | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | estimate: -0.0067 ns (1 of 33,114 endpoints, the clock-gating check of the dequantizer's leaf gate `u_dequant__2098__split4`, behind a slew buffer of the ECO stage's mend); tt +3.344, ff +4.275; shift passes | estimate, r20: -1.192 ns (75 of 33,042 endpoints; engine 0's adaptation loop after the ECO) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.116 / +0.085 / +0.057 ns, both modes | estimate, r20: -0.008 ns at ff (1 endpoint, the `scan_in[3]` port); passes at ss and tt | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.557 / +0.377 / +0.256 ns | estimate, r20: passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.766 / 0.391 ns (7.586 ns at the dequantizer's address registers to 8.351 ns at the dispatcher's far port 2 registers) | not measured | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 8.042 / 3.096 ns | not measured | `scripts/clock_skew.tcl` |
+| Setup slack, func, ss | at least 0 ns | estimate: +0.064 ns (the clock-gating check of the quantization matrix's gate `u_dequant_u_quant_matrix__7624__split1`, from engine 0's `phase[0]`); tt +3.344, ff +4.275; shift passes | estimate: -0.277 ns (16 of 33,124 endpoints, engine 1's adaptation loop after the level rule) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.115 / +0.085 / +0.057 ns, both modes | estimate: passes | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.558 / +0.378 / +0.256 ns | estimate: passes | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.766 / 0.391 ns (7.586 ns at the dequantizer's address registers to 8.351 ns at the dispatcher's far port 2 registers) | estimate: 0.755 / 0.387 ns | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 8.042 / 3.096 ns | estimate: 8.044 / 3.097 ns | `scripts/clock_skew.tcl` |
 | Clock-pin slew at tt | at most 150 ps | 107.6 ps | r20: passes | `signoff run`, clocks |
 | Port skew at ss | at most 0.5 ns | 0.228 ns (0 of 226 port registers over) | r20: passes | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | estimate: 2 pins over, 0.757 ns at `u_dequant/u_quant_matrix/_4127_/Y` and `_4128_/C`; no clock pin over; capacitance passes | estimate, r20: 118 pins over, worst 0.981 ns | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.467 ns | r27 ECO, after the sizing on its first route (splice's extraction): 0.153 / -0.029 / -0.145 / 0.055 ns against 0 in engines 0 to 3 (r21 base: -0.045 to -0.707) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
-| Pin band density after each stage | at most 50% | 31.3% after detailed placement, 31.2% after the tree, 29.5% after global route, 29.0% at the end of the ECO stage and on the final database | r27: 5,104 guard blockages laid again on the routed base before the splice | `scripts/pin_band_density.tcl` |
-| Cells added or moved by the ECO | at most 300 | | r27: 198 added, 22 spares used, 0 moved, 1 resized in place (r20: 239) | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none (0 after the detailed route, both antenna rounds and each of the ECO stage's routes) | r27: each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
-| Antenna | no violation | 0 nets | r20: 0 nets | `signoff run`, antenna |
-| DRC, LVS | clean | clean | r20: clean | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | estimate: 0.222% VDD, 0.235% VSS | estimate, r20: passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | estimate: 147.9 mW | estimate, r20: 146 mW | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | estimate: 7.3% (5.322 of 72.798 mW) | not measured | `scripts/idle_power.sh` |
+| Slew and capacitance at ss | at most 0.75 ns | estimate: 0 pins over at every corner (worst 0.622 ns at ss, a buffer macro's address pin); capacitance and fanout pass | estimate: 139 pins over at ss, worst 1.787 ns at `spare_regs_5/A`; 5 pins over at tt; capacitance 1 pin over (138.8 fF against 115.4) | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.467 ns | loops after the ECO: 0.275 / -0.023 / 0.257 / 0.402 ns against 0 in engines 0 to 3 (`eco/timing.tcl` run by hand, see below) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Pin band density after each stage | at most 50% | 31.3% after detailed placement, 31.2% after the tree, 29.5% after global route (run r27), 29.0% at the end of the ECO stage and on the final database | 29.0% on the final database, with 5,104 guard blockages laid again on the routed base before the splice | `scripts/pin_band_density.tcl` |
+| Cells added or moved by the ECO | at most 300 | | 321 added: 198 by the splice (22 spares used, 0 moved) and 123 antenna diodes; 2 spares resized in place | `scripts/eco_cells.tcl` |
+| Detailed routing | no violation | none (0 after the detailed route and each of the ECO stage's routes) | each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
+| Antenna | no violation | 0 nets | 1 net over the ratio (`net31737` on met5, 6880.6 against 6790.4) | `signoff run`, antenna |
+| DRC, LVS | clean | clean (236 rules; 706,845 instances, 123,991 nets and 202 ports compared) | not reported (run killed); r20: clean | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | estimate: 0.222% VDD, 0.235% VSS | not reported (run killed); estimate, r20: passes | `signoff run`, ir |
+| Power on the sustained workload (tt) | | estimate: 147.9 mW | estimate: passes (r20: 146 mW) | `signoff run`, power |
+| Idle standard-cell power | at most 15% of full load | estimate: 7.3% (5.322 of 72.797 mW) | estimate: 7.3% (5.327 of 72.902 mW) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on commit bac2453) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught | 13 of 13 with `level_rule` on commit bac2453; coverage and mutants pass in run r20 | `signoff run`, function |
-| Engine proof | proved | pass | pass (run r20, in the patched copy) | `scripts/engine_equiv.sh` |
-| Scan shift, reset check | pass | 2,047 bits through every chain; pass | r20: 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,234 in the netlist (sign-off's count); 125,768 final without taps | r20: 101,509 in the netlist; 125,136 final without taps | `signoff run`, size; `scripts/utilization.tcl` |
-| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.118 mm2 of cells, 2.467 mm2 of macros | same outline | floorplan, `scripts/utilization.tcl` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught | 13 of 13 with `level_rule`; coverage and mutants pass | `signoff run`, function |
+| Engine proof | proved | pass | pass (in the patched copy) | `scripts/engine_equiv.sh` |
+| Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,234 in the netlist (sign-off's count); 125,770 final without taps | 126,089 final without taps; size passes | `signoff run`, size; `scripts/utilization.tcl` |
+| Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.118 mm2 of cells, 2.467 mm2 of macros | same outline; 1.121 mm2 of cells | floorplan, `scripts/utilization.tcl` |
 
 The other runs are in `runs/index.rst`.
 
@@ -113,8 +123,13 @@ Closed:
   B's splice out of them on its base; `scripts/pin_band_density.tcl`
   reports their density after each stage and on the final database (own
   check `pin_bands`). In run r27 the worst band is 31.3% after detailed
-  placement, 31.2% after the tree, 29.5% after global route and 29.0% at
-  the end of the ECO stage.
+  placement, 31.2% after the tree and 29.5% after global route, and in
+  runs r27 to r29 29.0% at the end of the ECO stage.
+- The routed-database ECO stage's mend sizes again for setup after its
+  slew step and runs again on a new extraction of its own route until a
+  pass changes nothing (commits 2363d93 and 3bb905b); in run r29 its
+  second pass mended the net that the first pass's route had left at
+  0.757 ns, and its third found nothing.
 - Revision B: `eco/level_rule.patch`, the ECO script (`make eco`), the cell
   count check, its sign-off configuration with `[frozen]`, and its bench
   in CI on a patched copy (`make function-b`).
@@ -128,19 +143,23 @@ Closed:
 
 Open:
 
-- Revision A, run r27: setup misses by 0.0067 ns at one clock-gating
-  check, behind a slew buffer that the ECO stage's mend added after its
-  setup step; commit 2363d93 makes the mend size for it, but has not run
-  inside a whole run. Slew is 0.757 ns at two pins of one net (limit
-  0.75). The clock spread at ss is 0.766 ns against 0.7 (four approaches
-  tried, `signoff/pending`), and the mean insertion delay is 8.04 ns at ss
+- Revision A, run r29: signed off (SIGNOFF PASS), but it is not a whole `make signoff` of one commit: its stages up to detailed route are run r27's, from commit 25a35a7, and its ECO stage ran at commit 3bb905b, whose changes only that stage reads. The clock spread at ss is 0.766 ns
+  against 0.7 (own check `clock_skew`; four approaches tried,
+  `signoff/pending`), and the mean insertion delay is 8.04 ns at ss
   against the plan's 4.5 to 5 ns.
-- Revision B: the level rule costs each engine's adaptation loop 1.6 to
-  2.2 ns. Run r27's ECO on revision A's final database sized the loops to
-  0.153, -0.029, -0.145 and 0.055 ns on its first route (against 0), and
-  its sign-off and own checks had not run when this was written. Its last
-  sign-off is run r20's (setup -1.192 ns, 118 slew pins, `[frozen]`
-  placement).
+- Revision B, ECO on run r28's base: no verdict, since its `signoff run`
+  was killed by the machine's memory limit before DRC, LVS, IR drop and
+  routing reported. Of what did report, the level rule costs each
+  engine's adaptation loop more than the base's reserve: setup -0.277 ns
+  at ss (16 endpoints, engine 1), and `eco/timing.tcl` reads the loops at
+  0.275, -0.023, 0.257 and 0.402 ns. Slew is over at 139 pins (1.787 ns
+  at worst) and capacitance at the `LEVEL_RULE` flop's output; one net
+  breaks the antenna rule after the ECO's three repair rounds; the ECO
+  adds 321 cells against 300, 123 of them antenna diodes; the clock
+  spread is 0.755 ns. In run r28 `make eco` stopped at its cell count before
+  `eco/timing.tcl`, which was then run by hand; since commit 3ce6f29 both
+  run. Its base is run r28's,
+  not run r29's, so it must be made again on run r29's final database.
 - The core reset opens the unit clock gates through their enables, and it
   is asserted at any point of the clock, so a gate's enable latch can go
   metastable at the assertion and give one short clock pulse. Every flop
