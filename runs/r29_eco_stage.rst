@@ -96,3 +96,9 @@ to met5).
 
 Revision B was not made on this base in this run: its ECO on run r28's
 final database (``runs/r28_eco_stage.rst``) stands for it until it is.
+
+``make handoff HANDOFF_THREADS=2`` then wrote revision A's views from the
+final database in the clone; their read-back (netlist, tt SPEF and
+functional SDC) found every driver with loads annotated (125,779
+instances, 200 ports), with a worst slack at tt of +3.371 ns setup and
++0.084 ns hold.

@@ -135,7 +135,10 @@ Closed:
   in CI on a patched copy (`make function-b`).
 - Hand-off: `make handoff` writes the GDS, a LEF abstract, both netlists,
   SPEF at three corners, self-contained SDC for each mode and Liberty
-  models, each corner in a session of its own.
+  models, each corner in a session of its own. On run r29's final
+  database its read-back (netlist, tt SPEF and functional SDC) found every
+  driver with loads annotated, worst slack at tt +3.371 ns setup and
+  +0.084 ns hold (the views are build products and not committed).
 - CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 20 minutes on
   a clean clone of commit 25a35a7 run with an empty HOME on this machine.
   The commits after it change the ECO stage's mend, which `make test` does
