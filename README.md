@@ -140,9 +140,9 @@ Closed:
   driver with loads annotated, worst slack at tt +3.371 ns setup and
   +0.084 ns hold (the views are build products and not committed).
 - CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 20 minutes on
-  a clean clone of commit 25a35a7 run with an empty HOME on this machine.
-  The commits after it change the ECO stage's mend, which `make test` does
-  not run, and documents and run records.
+  a clean clone of commit dc64af8 run with an empty HOME on this machine.
+  The commits after it change only documents, run records, the sign-off
+  figures and the final-database picture.
 
 Open:
 
