@@ -165,8 +165,18 @@ the machine. By then it had reported:
   ``u_dispatch/gen_port[3].gen_far.far_data[42]``, ratio 6880.6 against
   6790.4.
 
-DRC, LVS, IR drop, routing and the groups after them did not report, so
-revision B has no verdict from this run. The own checks: reset check,
+DRC, LVS, IR drop, routing and the groups after them did not report in
+that start. ``signoff/pending`` then took revision B's rows from this run
+(commit dc64af8: the stale frozen row removed, an antenna row added), and
+``make signoff-run SIGNOFF_CONFIG=signoff/vdec_eco.toml SIGNOFF_CORES=8
+SIGNOFF_ARGS=--record`` ran again in the patched copy from 11:18 to 12:09::
+
+    SIGNOFF OPEN vdec_eco (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: lock, rebuilt, levels, record
+
+with the same slack, electrical and antenna figures as above, and DRC,
+LVS, IR drop (0.222% VDD, 0.235% VSS), routing, frozen, clocks and the
+rest passing; hold +0.057 ns at ff, power 147.97 mW. Its figures are
+revision B's rows of ``runs/signoff.csv``. The own checks: reset check,
 utilization, scan shift (2,048 bits per chain), engine and IDCT pass
 proofs, pin bands (29.0%) and idle power (7.3%, 5.327 of 72.902 mW) pass;
 ``clock_skew`` fails at 0.755 ns at ss (0.387 ns at ff), ``loop_reserve``

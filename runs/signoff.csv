@@ -18,23 +18,23 @@ vdec,setup_slack_ns,0.064302
 vdec,synth_cells,105546
 vdec,timed_endpoints,68117
 vdec,wire_length_um,5.76025e+06
-vdec_eco,bench_cycles,73673
+vdec_eco,bench_cycles,73670
 vdec_eco,bench_idle_end_ns,917841
 vdec_eco,bench_idle_start_ns,912841
 vdec_eco,bench_load_end_ns,911841
 vdec_eco,bench_load_start_ns,343678
 vdec_eco,bench_throughput_msps,144.18
-vdec_eco,cell_area_um2,1.11393e+06
+vdec_eco,cell_area_um2,1.12065e+06
 vdec_eco,core_area_um2,7.48135e+06
 vdec_eco,die_area_um2,7.59989e+06
-vdec_eco,eco_cells,211
-vdec_eco,excepted_endpoints,4688
+vdec_eco,eco_cells,198
+vdec_eco,excepted_endpoints,4728
 vdec_eco,exceptions,18
-vdec_eco,hold_slack_ns,-0.008072
+vdec_eco,hold_slack_ns,0.05653
 vdec_eco,max_delays_ns,102.5
 vdec_eco,period_ns,12.5
-vdec_eco,power_mw,145.969
-vdec_eco,setup_slack_ns,-1.19216
-vdec_eco,synth_cells,105819
-vdec_eco,timed_endpoints,67980
-vdec_eco,wire_length_um,5.85969e+06
+vdec_eco,power_mw,147.971
+vdec_eco,setup_slack_ns,-0.277215
+vdec_eco,synth_cells,105873
+vdec_eco,timed_endpoints,68142
+vdec_eco,wire_length_um,5.79502e+06

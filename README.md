@@ -29,8 +29,9 @@ Revision A is signed off: `signoff run signoff/vdec.toml` gave SIGNOFF
 PASS (30 checks passed; frozen, rebuilt, levels and record not
 applicable) on the final database of run r29. One of the project's own
 checks still fails on it, `clock_skew` (0.766 ns at ss against 0.7).
-Revision B is not signed off: its `signoff run` has no verdict and the
-parts that reported fail (below and in `signoff/pending`). Release 1.0
+Revision B is not signed off: its `signoff run` gave SIGNOFF OPEN (27
+passed; slack, electrical and antenna open, below and in
+`signoff/pending`). Release 1.0
 has not been made.
 
 Revision A's column is run r29 (`runs/r29_eco_stage.rst`). It is run r27's
@@ -47,11 +48,11 @@ flow's inputs, and both are read only by the ECO stage.
 
 Revision B's column is `make eco` on run r28's revision A final database
 (`runs/r28_eco_stage.rst`), which differs from run r29's by the mend's
-second pass (2 cells resized, 6 nets routed again, one antenna round). Its
-`signoff run` was killed by the machine's memory limit before DRC, LVS, IR
-drop and routing had reported, so revision B has no verdict; the groups
-that did report are given, and run r20's sign-off (`make signoff-b` at
-commit 010a845, `runs/r20_revision_b.rst`) where r28 gave nothing.
+second pass (2 cells resized, 6 nets routed again, one antenna round).
+Its first `signoff run` was killed by the machine's memory limit; the
+second, with `signoff/pending` at commit dc64af8, gave SIGNOFF OPEN. Run
+r20's sign-off (`make signoff-b` at commit 010a845,
+`runs/r20_revision_b.rst`) is given where r28 gave nothing.
 
 Figures marked "estimate" rest on the SRAM macros' typical Liberty view,
 which every corner uses with a 10% derate, the fast corner included
@@ -60,7 +61,7 @@ which every corner uses with a 10% derate, the fast corner included
 | Target | Limit | Revision A, run r29 | Revision B, ECO on run r28's base (run r20 where named) | Source |
 |---|---|---|---|---|
 | Setup slack, func, ss | at least 0 ns | estimate: +0.064 ns (the clock-gating check of the quantization matrix's gate `u_dequant_u_quant_matrix__7624__split1`, from engine 0's `phase[0]`); tt +3.344, ff +4.275; shift passes | estimate: -0.277 ns (16 of 33,124 endpoints, engine 1's adaptation loop after the level rule) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.115 / +0.085 / +0.057 ns, both modes | estimate: passes | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.115 / +0.085 / +0.057 ns, both modes | estimate: +0.057 ns at ff (worst corner) | `signoff run`, slack |
 | Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.558 / +0.378 / +0.256 ns | estimate: passes | `signoff run`, slack |
 | Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.766 / 0.391 ns (7.586 ns at the dequantizer's address registers to 8.351 ns at the dispatcher's far port 2 registers) | estimate: 0.755 / 0.387 ns | `scripts/clock_skew.tcl` |
 | Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 8.042 / 3.096 ns | estimate: 8.044 / 3.097 ns | `scripts/clock_skew.tcl` |
@@ -72,9 +73,9 @@ which every corner uses with a 10% derate, the fast corner included
 | Cells added or moved by the ECO | at most 300 | | 321 added: 198 by the splice (22 spares used, 0 moved) and 123 antenna diodes; 2 spares resized in place | `scripts/eco_cells.tcl` |
 | Detailed routing | no violation | none (0 after the detailed route and each of the ECO stage's routes) | each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
 | Antenna | no violation | 0 nets | 1 net over the ratio (`net31737` on met5, 6880.6 against 6790.4) | `signoff run`, antenna |
-| DRC, LVS | clean | clean (236 rules; 706,845 instances, 123,991 nets and 202 ports compared) | not reported (run killed); r20: clean | `signoff run`, drc and lvs |
-| Static IR drop per rail | at most 2% | estimate: 0.222% VDD, 0.235% VSS | not reported (run killed); estimate, r20: passes | `signoff run`, ir |
-| Power on the sustained workload (tt) | | estimate: 147.9 mW | estimate: passes (r20: 146 mW) | `signoff run`, power |
+| DRC, LVS | clean | clean (236 rules; 706,845 instances, 123,991 nets and 202 ports compared) | clean | `signoff run`, drc and lvs |
+| Static IR drop per rail | at most 2% | estimate: 0.222% VDD, 0.235% VSS | estimate: 0.222% VDD, 0.235% VSS | `signoff run`, ir |
+| Power on the sustained workload (tt) | | estimate: 147.9 mW | estimate: 148.0 mW | `signoff run`, power |
 | Idle standard-cell power | at most 15% of full load | estimate: 7.3% (5.322 of 72.797 mW) | estimate: 7.3% (5.327 of 72.902 mW) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on commit bac2453) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught | 13 of 13 with `level_rule`; coverage and mutants pass | `signoff run`, function |
@@ -150,9 +151,8 @@ Open:
   against 0.7 (own check `clock_skew`; four approaches tried,
   `signoff/pending`), and the mean insertion delay is 8.04 ns at ss
   against the plan's 4.5 to 5 ns.
-- Revision B, ECO on run r28's base: no verdict, since its `signoff run`
-  was killed by the machine's memory limit before DRC, LVS, IR drop and
-  routing reported. Of what did report, the level rule costs each
+- Revision B, ECO on run r28's base: SIGNOFF OPEN (27 checks pass, DRC
+  and LVS among them; slack, electrical and antenna open). The level rule costs each
   engine's adaptation loop more than the base's reserve: setup -0.277 ns
   at ss (16 endpoints, engine 1), and `eco/timing.tcl` reads the loops at
   0.275, -0.023, 0.257 and 0.402 ns. Slew is over at 139 pins (1.787 ns
