@@ -472,7 +472,7 @@ table.
      - 1.118 mm2 of cells, same outline
    * - r28 the routed-database ECO stage with the mend's second setup step and the steps after it, on a copy of r27's routed database; revision B's ECO on its final database
      - r27's database (25a35a7) to detailed route; ECO stage and later steps at ed8610b, 14 threads; revision B with 02b290d's eco/eco.mk
-     - sign-off of revision A: SIGNOFF FAIL on the stale setup row alone (setup passes), slew 2 pins at 0.757 ns open; revision B's signoff run killed for want of memory before DRC and LVS (setup -0.277 ns, 139 slew pins, 1 antenna net, 321 cells)
+     - sign-off of revision A: SIGNOFF FAIL on the stale setup row alone (setup passes), slew 2 pins at 0.757 ns open; revision B SIGNOFF OPEN (27 passed, DRC and LVS clean; setup -0.277 ns, 139 slew pins, 1 antenna net open; 321 cells against 300), after a first start killed for want of memory
      - +0.0456 (sign-off, ss)
      - 0
      - +0.057 (sign-off, ff)
