@@ -86,7 +86,7 @@ these:
    the corrected loop outputs move to the new nets. ``level_rule_held`` is
    an ``sdfrtp_1`` on the clock leaf and reset of ``comp_desc[0]``, whose
    fine clock gate holds the descriptor's enable, so the bit needs no
-   D-mux. The ``CONTROL`` flop sits on the leaf of ``ack_level``, which is
+   D-mux. The ``CONTROL`` flop sits on the leaf of ``qm_we``, which is
    always clocked, and each new flop goes in front of its neighbour in that
    neighbour's scan chain. ``LEVEL_RULE`` crosses the core through a spare
    buffer beside the register file and one spine spare for each engine.

@@ -646,9 +646,9 @@ set band_report [file join [file dirname $::env(VDEC_ECO_REPORT)] eco_pin_bands.
 array set vdec_eco::before [vdec_eco::cell_state]
 
 # Register file: CONTROL with LEVEL_RULE
-# The flop sits on the clock leaf and reset of ack_level, which is always
+# The flop sits on the clock leaf and reset of qm_we, which is always
 # clocked, and goes in front of it in its scan chain.
-set neighbour [lindex [vdec_eco::flops {^u_regs/ack_level} "ack_level"] 0]
+set neighbour [lindex [vdec_eco::flops {^u_regs/qm_we} "qm_we"] 0]
 array set ports {}
 set ports(clk) [[$neighbour findITerm CLK] getNet]
 set ports(rst_n) [[$neighbour findITerm RESET_B] getNet]

@@ -1,6 +1,6 @@
 // Register file in the core domain. An access is performed once, on the
-// synchronized rising edge of the bridge's request level, and acknowledged
-// until the request falls.
+// synchronized rising edge of the bridge's request level outside a core
+// reset, and acknowledged until the request falls.
 module vdec_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,24 +38,30 @@ module vdec_regs (
   logic [6:0]  in_flight;
   logic        busy;
 
+  // The handshake takes no core reset. An access performed before a core
+  // reset then stays acknowledged until the bridge lowers its request, and
+  // is not performed a second time after a short reset. The bridge's request
+  // level, which its own reset clears, flushes these flops.
   vdec_sync #(
     .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req_level),
     .q     (req_seen)
   );
 
-  assign access = req_seen && !ack_level;
+  assign access = req_seen && !ack_level && rst_n;
   assign matrix_select = held_addr[7:5] == 3'b010;
+
+  always_ff @(posedge clk) begin
+    ack_level <= access || (ack_level && req_seen);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_level <= 1'b0;
       qm_we <= 1'b0;
     end else begin
-      ack_level <= req_seen;
       qm_we <= qm_we_next;
     end
   end

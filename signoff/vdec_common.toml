@@ -29,24 +29,24 @@ reason = "scan flops, chains and the clock gates' test enables are added after g
 scheme = "synchroniser"
 from = ["u_reg_bridge.req_level"]
 to = ["u_regs.u_req_sync.stage1"]
-reason = "the request level rises when the bridge starts an access and falls when the bridge raises reg_ack, and enters the core through the two stages of u_regs.u_req_sync"
+reason = "the request level rises when the bridge starts an access and falls when the bridge raises reg_ack, and enters the core through the two stages of u_regs.u_req_sync, which take no core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack_level"]
 to = ["u_reg_bridge.u_ack_sync.stage1"]
-reason = "the acknowledge level follows the synchronized request one core cycle later, stays high until the request level has fallen, and enters the register domain through the two stages of u_reg_bridge.u_ack_sync"
+reason = "the acknowledge level rises on the edge at which the core performs an access, takes no core reset, so an access performed before a core reset stays acknowledged, stays high until the synchronized request has fallen, and enters the register domain through the two stages of u_reg_bridge.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
-reason = "the held fields change only when an access starts, while req_level, reg_ack and the synchronized acknowledge are all low, and the core takes them only under access or qm_we, which follow u_regs.u_req_sync"
+reason = "the held fields change only when an access starts, while req_level, reg_ack and the synchronized acknowledge are all low, and the core takes them only under access, or qm_we one cycle later, and access needs the output of u_regs.u_req_sync high, two core cycles after req_level rose with the fields"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 to = ["u_reg_bridge.reg_rdata"]
-reason = "rdata_hold is loaded on the edge at which ack_level rises, has no reset and holds until the next access, which cannot start before reg_ack has fallen; reg_rdata takes it only under finish, the load of reg_ack, whose terms are req_level and the output of u_reg_bridge.u_ack_sync, both register-domain flops, so reg_ack and reg_rdata always load together"
+reason = "rdata_hold has no reset and is loaded only under access, on the edge at which ack_level rises; ack_level takes no core reset and stays high until the synchronized request has fallen, after the bridge lowered req_level at finish, so rdata_hold holds from before the bridge can see the acknowledge until reg_rdata has taken it; reg_rdata takes it only under finish, the load of reg_ack, whose terms are req_level and the output of u_reg_bridge.u_ack_sync, both register-domain flops, so reg_ack and reg_rdata always load together"
 
 # Resets
 [[crossing]]

@@ -37,6 +37,7 @@ module vdec_tb;
   localparam logic [7:0] ADDR_CHROMA_QM = 8'h50;
   localparam logic [31:0] ID_VALUE = 32'h7DEC_0001;
   localparam logic [31:0] QM_RESET = 32'h0404_0404;
+  localparam logic [31:0] CONTROL_WRITABLE = 32'h0;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_CLEARING = 32'h2;
 
@@ -1022,6 +1023,14 @@ module vdec_tb;
     @(clk_drive);
     #(1.3);
     rst_n = 1'b0;
+    restart_streams(restart_in, restart_stop, restart_out);
+    repeat (low_cycles) @(clk_drive);
+    #(2.9);
+    rst_n = 1'b1;
+  endtask
+
+  // Stream positions after a core reset
+  task automatic restart_streams(input int restart_in, input int restart_stop, input int restart_out);
     in_ptr = restart_in;
     in_stop = restart_stop;
     in_offered = 1'b0;
@@ -1036,9 +1045,6 @@ module vdec_tb;
     end
     in_packets_done = slices_done;
     in_packets_started = slices_done;
-    repeat (low_cycles) @(clk_drive);
-    #(2.9);
-    rst_n = 1'b1;
   endtask
 
   task automatic run_core_reset();
@@ -1052,6 +1058,12 @@ module vdec_tb;
     logic [31:0] data;
     bit pending_done;
     int sweep_first;
+    logic [7:0] address;
+    bit undone;
+    bit early_release;
+    int undone_count;
+    int early_count;
+    int rounds;
 
     b_in = par[PAR_EXTRA + 0];
     b_out = par[PAR_EXTRA + 1];
@@ -1153,6 +1165,34 @@ module vdec_tb;
       held_write_reset(round);
     end
     check_matrices("matrices after the held writes");
+
+    // short resets swept across writes, from before the core performs them
+    // until after reg_ack
+    undone_count = 0;
+    early_count = 0;
+    rounds = 0;
+    for (int step = 0; step < 28; step++) begin
+      for (int pulse = 1; pulse <= 3; pulse++) begin
+        address = ADDR_LUMA_QM + 8'((step * 3 + pulse) % 32);
+        short_reset_write(address, 32'h88A6_52EE ^ 32'(step * 3 + pulse), 32'h88A6_52EE ^ 32'(step * 3 + pulse),
+                          20.0 + 4.0 * step, pulse, undone, early_release);
+        undone_count = undone_count + int'(undone);
+        early_count = early_count + int'(undone && early_release);
+        rounds = rounds + 1;
+        if (step % 2 == 0) begin
+          short_reset_write(ADDR_CONTROL, 32'h0000_0001, CONTROL_WRITABLE, 20.0 + 4.0 * step, pulse, undone, early_release);
+          undone_count = undone_count + int'(undone);
+          early_count = early_count + int'(undone && early_release);
+          rounds = rounds + 1;
+        end
+      end
+    end
+    $display("BENCH INFO short core resets: %0d of %0d writes undone, %0d of them with the reset released before reg_ack",
+             undone_count, rounds, early_count);
+    if (early_count == 0 || undone_count == rounds) begin
+      fail("the short reset sweep missed writes undone by a reset released before reg_ack, or pending writes");
+    end
+    check_matrices("matrices after the short resets");
   endtask
 
   // A matrix write whose reg_req the master keeps high after reg_ack, with
@@ -1177,6 +1217,78 @@ module vdec_tb;
     reg_req = 1'b0;
     end_access(address);
     reg_expect(address, QM_RESET, $sformatf("word written %0d register cycles before a core reset, with reg_req held", round % 6));
+  endtask
+
+  // A write with a core reset of one to three core cycles that falls
+  // fall_ns after the first register edge of the access. reg_req stays high
+  // until s_axis_tready has risen. An access that reg_ack closes in the
+  // first three register edges after the fall was performed before the
+  // reset, so the reset undoes it. Any later reg_ack closes a request that
+  // was still pending, and the write stays. undone tells which it was.
+  task automatic short_reset_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] written,
+                                   input real fall_ns, input int pulse, output bit undone, output bit early_release);
+    int edges;
+    int ack_edge;
+    longint release_cycle;
+    realtime release_time;
+    realtime ack_time;
+    logic [31:0] expected;
+
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    while (reg_ack) begin
+      @(reg_sample);
+    end
+    @(reg_drive);
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    @(posedge reg_clk);
+    #(fall_ns);
+    rst_n = 1'b0;
+    restart_streams(in_ptr, in_stop, out_ptr);
+    reset_shadows();
+    edges = 0;
+    ack_edge = reg_ack ? 0 : -1;
+    fork
+      begin
+        #(period_ns * pulse - 4.5);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+        release_time = $realtime;
+      end
+      while (ack_edge < 0 && edges < REG_TIMEOUT) begin
+        @(posedge reg_clk);
+        edges = edges + 1;
+        #(1.0);
+        if (reg_ack) begin
+          ack_edge = edges;
+          ack_time = $realtime;
+        end
+      end
+    join
+    if (ack_edge < 0) begin
+      fail($sformatf("no reg_ack for a write with a core reset %.1f ns into it", fall_ns));
+    end
+    early_release = ack_edge > 0 && release_time < ack_time;
+    check_clear(release_cycle, $sformatf("short reset %.1f ns into a write", fall_ns));
+
+    @(reg_drive);
+    reg_req = 1'b0;
+    end_access(address);
+    undone = ack_edge >= 0 && ack_edge <= 3;
+    expected = undone ? ((address == ADDR_CONTROL) ? 32'h0 : QM_RESET) : written;
+    reg_expect(address, expected, $sformatf("write with a %0d-cycle core reset %.1f ns into it, reg_ack at edge %0d of the reset",
+                                            pulse, fall_ns, ack_edge));
+    if (address[7:5] == 3'b010) begin
+      if (address >= ADDR_CHROMA_QM) begin
+        chroma_shadow[address[3:0]] = expected;
+      end else begin
+        luma_shadow[address[3:0]] = expected;
+      end
+    end
   endtask
 
   // One pulse of the reset sweep. The group's first slice is the first one

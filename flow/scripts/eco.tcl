@@ -504,14 +504,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # Mend on the routed wires (flow/scripts/eco_mend.tcl): setup under
-# 0.05 ns and slew over 0.72 ns at ss, read on a new extraction. The mend
-# judges a resized driver on the net's old wire, and the net is routed
-# again because its driver's pins changed: in run r28 the mend took
-# u_dequant/u_quant_matrix/_0320_ from 0.828 to 0.493 ns with a larger
-# driver, and the new route of that net carried 18.5 fF where the old one
-# had 9.6, so it ended at 0.757 ns, over the limit. Each pass therefore
-# starts on a new extraction of the last pass's route, and the mend runs
-# again until a pass finds nothing to change, at most three passes.
+# 0.05 ns and slew over 0.72 ns at ss, read on a new extraction. A resized
+# driver is judged on its net's old wire, and the net's new route can load
+# it more, so each pass starts on a new extraction of the last pass's route
+# and the mend runs again until a pass finds nothing to change, at most
+# three passes.
 set mend_passes 3
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   vdec_eco::extract
