@@ -423,3 +423,26 @@ flow after the freeze.
        29.5% after global route and 29.0% at the end of the ECO stage, and
        ``pin_bands`` passes at 29.0% on the final database; the same in
        runs r28 and r29 and on revision B's final database in run r28.
+   * - 25
+     - A write that the core performs just before a short core reset is
+       carried out again after it. The reset cleared the core's request
+       synchronizer and ``ack_level`` while the bridge still held its
+       request level, which falls only when ``reg_ack`` rises, up to three
+       register edges after the fall. A reset that had ended by then let
+       the core see the request again with ``ack_level`` low, so the word
+       kept the written value while ``reg_ack`` reported it undone. In
+       revision B ``LEVEL_RULE`` stayed set the same way.
+     - serious
+     - The core's request synchronizer and ``ack_level`` take no core
+       reset, and an access waits for the core reset's release. An access
+       performed before the reset stays acknowledged until the bridge
+       lowers its request. The register port reset still clears them
+       through the request level.
+     - ``core_reset`` run: a sweep of 84 matrix writes and 42 ``CONTROL``
+       writes, with a core reset of one to three core cycles falling 20 to
+       128 ns after the access's first register edge and ``reg_req`` held
+       until ``s_axis_tready`` rises. It fails on the earlier register file
+       (``50`` reads ``88a652fe``, ``reg_ack`` at edge 3 of the reset) and
+       passes now in both revisions (110 writes undone, 78 of them by a
+       reset released before ``reg_ack``, 16 completed after the release).
+       Sign-off's crossings check on the new RTL is pending its run.

@@ -425,7 +425,8 @@ block lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 The block takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` in the cycle in
 which it starts the access, and later changes to them do not affect it. An
 access starts at the first ``reg_clk`` edge that sees ``reg_req`` high, once
-``reg_ack`` has been seen low. ``reg_ack`` is then seen high at the fourth
+``reg_ack`` has been seen low, and no earlier than the fifth edge after
+``reg_rst_n`` rises. ``reg_ack`` is then seen high at the fourth
 edge after that one (the fifth where the core's acknowledge meets the
 bridge's synchronizer at an edge), and seen low at the edge after the first
 edge that sees ``reg_req`` low. The master may keep ``reg_req`` high for any
@@ -507,14 +508,16 @@ which takes 512 core cycles, and only then does ``s_axis_tready`` rise, within
 520 core cycles of ``rst_n`` rising. The first beat accepted after that starts
 a packet, so a packet cut by the reset must not be continued. The register
 domain sees the core reset only through the core's acknowledge, which the
-reset clears. ``reg_ack`` can therefore still rise at one of the first three
-``reg_clk`` edges after ``rst_n`` falls, for an access that the core had
-performed before the reset; the reset then undoes a write like one
-acknowledged just before it. No request is acknowledged later in the reset.
-A request that is pending, not yet acknowledged, completes once the core
-reset has been released. An access acknowledged before the reset is
-performed once, however long the master keeps ``reg_req`` high after
-``reg_ack``.
+reset leaves as it is. An access that the core performed before ``rst_n``
+fell is acknowledged by the third ``reg_clk`` edge after the fall (the
+fourth where the core's acknowledge meets the bridge's synchronizer at an
+edge), and the reset undoes its write like that of an access acknowledged
+before the reset. The core never performs it again, however short the
+reset. No other request is acknowledged during the reset. A pending
+request, one that the core had not performed when ``rst_n`` fell, completes
+once the core reset has been released. An access acknowledged before the
+reset is performed once, however long the master keeps ``reg_req`` high
+after ``reg_ack``.
 
 A register port reset (``reg_rst_n`` low) affects only the bridge. ``reg_ack``
 stays low during it, and the streams and registers are not touched. A request
@@ -524,8 +527,8 @@ again with ``reg_req`` low.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low during a core reset and the buffer clear, and no
-request is acknowledged during either reset beyond the first three
-``reg_clk`` edges of a core reset given above.
+request is acknowledged during either reset beyond the first edges of a
+core reset given above.
 
 Test mode
 ---------

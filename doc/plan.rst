@@ -224,7 +224,12 @@ The bridge passes ``req_level``, ``held_we``, ``held_addr[7:0]`` and
 ``held_wdata[31:0]`` to ``vdec_regs`` and gets back ``ack_level`` and
 ``rdata_hold[31:0]``. The held fields have no reset and change only while
 ``req_level`` and the synchronized ``ack_level`` are both low. ``vdec_regs``
-performs the access on the rising edge of its synchronized ``req_level``.
+performs the access on the rising edge of its synchronized ``req_level``,
+once the core reset has been released. That synchronizer and ``ack_level``
+take no core reset, so an access performed before a core reset stays
+acknowledged until the bridge lowers ``req_level``, and a short reset cannot
+make the core see the request again and perform it twice. The register port
+reset clears them through ``req_level`` within three core cycles.
 Matrix accesses go to ``vdec_dequant`` over ``qm_we``, ``qm_addr[4:0]`` (0 to
 15 luma, 16 to 31 chroma), ``qm_wdata[31:0]`` and ``qm_rdata[31:0]``.
 

@@ -25,7 +25,12 @@ two macros.
 
 ## Targets and results
 
-Revision A is signed off: `signoff run signoff/vdec.toml` gave SIGNOFF
+The figures below are of the RTL before commit c0b2ecd, which changed the
+register file's handshake (design review case 25). No layout of the
+current RTL has been signed off yet; run r30, one whole `make signoff` of
+commit c0b2ecd, is the one that will replace them.
+
+Revision A was signed off on that earlier RTL: `signoff run signoff/vdec.toml` gave SIGNOFF
 PASS (30 checks passed; frozen, rebuilt, levels and record not
 applicable) on the final database of run r29. One of the project's own
 checks still fails on it, `clock_skew` (0.766 ns at ss against 0.7).
@@ -93,16 +98,18 @@ simulation, mutants and coverage. Its synthesized standard cells take
 728,735 um2 and the nine macros 2,467,020 um2. At 45% utilization and 1.5:1
 that fixes the die at 3370.42 x 2254.88 um (7,599,893 um2) around a core of
 3350.18 x 2233.12 um (`runs/rtl_freeze.rst`). Since the freeze the RTL has
-changed once, at commit bac2453, for two failing cases of the register
-bridge (design review cases 22 and 23). Revision B's patch does not touch
-the bridge and applies on top of it.
+changed twice, at commit bac2453 for two failing cases of the register
+bridge (design review cases 22 and 23), and at commit c0b2ecd for a write
+performed again after a short core reset (case 25). Revision B's patch
+leaves the bridge and the register file's access logic as they are and
+applies on top of both.
 
 ## Status
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design
-  review (`doc/design_review.rst`, cases 1 to 24) and verification plan
+  review (`doc/design_review.rst`, cases 1 to 25) and verification plan
   (`doc/verification.rst`).
 - Reference model, stream writer and throughput model, with their tests.
 - The RTL at four engines, with the proof that the restructured engine
@@ -112,6 +119,11 @@ Closed:
   `reg_ack` and `reg_rdata` under one enable of register-domain flops (the
   core reset no longer reaches the register domain). The `core_reset` run's
   held writes fail on the old bridge and pass now.
+- The register file's request synchronizer and `ack_level` take no core
+  reset, so a write that the core performed just before a short core reset
+  is not performed again after it (commit c0b2ecd). The `core_reset` run's
+  sweep of short resets across 126 writes fails on the earlier register
+  file and passes now on both revisions.
 - The self-checking testbench, coverage and mutants, and gate-level
   simulation.
 - Constraints for func and shift, the flow from synthesis to GDS with scan,
@@ -147,7 +159,9 @@ Closed:
 
 Open:
 
-- Revision A, run r29: signed off (SIGNOFF PASS), but it is not a whole `make signoff` of one commit: its stages up to detailed route are run r27's, from commit 25a35a7, and its ECO stage ran at commit 3bb905b, whose changes only that stage reads. The clock spread at ss is 0.766 ns
+- The current RTL (commit c0b2ecd) is not laid out and signed off yet on
+  either revision; run r30 is its whole `make signoff`.
+- Revision A, run r29 (the RTL before commit c0b2ecd): signed off (SIGNOFF PASS), but it is not a whole `make signoff` of one commit: its stages up to detailed route are run r27's, from commit 25a35a7, and its ECO stage ran at commit 3bb905b, whose changes only that stage reads. The clock spread at ss is 0.766 ns
   against 0.7 (own check `clock_skew`; four approaches tried,
   `signoff/pending`), and the mean insertion delay is 8.04 ns at ss
   against the plan's 4.5 to 5 ns.
@@ -168,10 +182,11 @@ Open:
   metastable at the assertion and give one short clock pulse. Every flop
   behind it with a reset is being reset then, and the rest hold data that
   the reset discards. This is kept and listed (design review case 23).
-- An access already acknowledged by the core can still raise `reg_ack` at
-  one of the first three register clock edges of a core reset, since the
-  register domain sees the reset only through the acknowledge
-  (`doc/interface.rst`, Resets).
+- An access that the core performed before a core reset raises `reg_ack`
+  up to the third register clock edge of the reset (the fourth where the
+  acknowledge meets the synchronizer at an edge), and the reset undoes its
+  write, since the register domain sees the reset only through the
+  acknowledge (`doc/interface.rst`, Resets).
 - DRT-1231 on a routed database: the route probe gets past it (run r25,
   and revision B's splice in run r27 at `words[257]`), but the reason the pin has no access point there is a reading of the
   layout shapes, since the router's code is not on this machine.
