@@ -442,7 +442,11 @@ flow after the freeze.
        writes, with a core reset of one to three core cycles falling 20 to
        128 ns after the access's first register edge and ``reg_req`` held
        until ``s_axis_tready`` rises. It fails on the earlier register file
-       (``50`` reads ``88a652fe``, ``reg_ack`` at edge 3 of the reset) and
-       passes now in both revisions (110 writes undone, 78 of them by a
-       reset released before ``reg_ack``, 16 completed after the release).
-       Sign-off's crossings check on the new RTL is pending its run.
+       (``50`` reads ``88a652fe``, ``reg_ack`` at edge 3 of the reset, and
+       in revision B ``01`` reads ``00000001`` after a reset 44 ns into the
+       write) and passes now in both revisions (110 writes undone, 78 of
+       them by a reset released before ``reg_ack``, 16 completed after the
+       release). Sign-off's function checks pass on the new RTL (12 of 12
+       runs, 100% of lines, 27 of 30 and 19 of 20 mutants caught, the same
+       four survivors). Sign-off's crossings check on the new RTL waits for
+       run r30.
