@@ -448,5 +448,5 @@ flow after the freeze.
        them by a reset released before ``reg_ack``, 16 completed after the
        release). Sign-off's function checks pass on the new RTL (12 of 12
        runs, 100% of lines, 27 of 30 and 19 of 20 mutants caught, the same
-       four survivors). Sign-off's crossings check on the new RTL waits for
-       run r30.
+       four survivors). Sign-off's crossings check passes 8 of 8 on run r30's
+       final database, with the new reasons.

@@ -490,6 +490,16 @@ table.
      - 0 after each of the ECO stage's routes (the mend's second pass 195 to 0, its antenna round 51 to 0); DRC and LVS clean
      - 101,234 in the netlist
      - 1.118 mm2 of cells, same outline
+   * - r30 the tenth closure run: the register file that keeps its handshake through a core reset, the whole flow from a fresh clone
+     - c0b2ecd, 14 threads
+     - sign-off of revision A: SIGNOFF FAIL, electrical only (slew 0.7545 ns at 8 pins of the quantization matrix's gated clock net ``_3793_``); own check clock_skew 0.831 ns FAIL, the other own checks pass; revision B's ECO stopped during its routes
+     - +0.0453 (sign-off, ss)
+     - 0
+     - +0.050 (sign-off, ff)
+     - 0
+     - 0 after the detailed route (87,052 to 0) and after each of the ECO stage's routes; DRC and LVS clean
+     - 105,546 in the netlist
+     - 1.117 mm2 of cells, same outline
 
 Records
 -------
@@ -524,3 +534,4 @@ Records
 * ``r27_closure.rst``, the ninth closure run (commit 25a35a7 from a fresh clone), both revisions' sign-off, and ``r27_route.png``
 * ``r28_eco_stage.rst``, the routed-database ECO stage with the mend's second setup step on r27's routed database, revision A's sign-off, and revision B's ECO on its final database
 * ``r29_eco_stage.rst``, the routed-database ECO stage with the mend repeated on its own route on r27's routed database, revision A's sign-off, and ``r29_route.png``
+* ``r30_closure.rst``, the tenth closure run (commit c0b2ecd from a fresh clone), revision A's sign-off, the start of revision B's ECO, and ``r30_route.png``
