@@ -138,10 +138,10 @@ Closed:
   database (the RTL before commit c0b2ecd) its read-back (netlist, tt SPEF and functional SDC) found every
   driver with loads annotated, worst slack at tt +3.371 ns setup and
   +0.084 ns hold (the views are build products and not committed).
-- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 20 minutes on
-  a clean clone of commit dc64af8 run with an empty HOME on this machine.
+- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 16 minutes on
+  a clean clone of commit 61b7ee2 run with an empty HOME on this machine.
   The commits after it change only documents, run records, the sign-off
-  figures and the final-database picture.
+  figures, `signoff/pending` and the final-database picture.
 
 Open:
 
