@@ -38,7 +38,8 @@ before commit c0b2ecd (`runs/r29_eco_stage.rst`).
 Revision B is not signed off. It has not been made on the current RTL, since
 run r30's `make eco` was stopped during its routes. Its column is `make eco`
 on run r28's revision A final database, of the RTL before commit c0b2ecd
-(`runs/r28_eco_stage.rst`), whose `signoff run` gave SIGNOFF OPEN (27
+(`runs/r28_eco_stage.rst`, commit ed8610b with the `eco/eco.mk` of
+02b290d), whose `signoff run` gave SIGNOFF OPEN (27
 passed; slack, electrical and antenna open). Run r20's sign-off (`make
 signoff-b` at commit 010a845, `runs/r20_revision_b.rst`) is given where
 r28 gave nothing. Release 1.0 has not been made.
@@ -47,7 +48,7 @@ Figures marked "estimate" rest on the SRAM macros' typical Liberty view,
 which every corner uses with a 10% derate, the fast corner included
 (`doc/plan.rst`, Memories), so they are estimates and not measurements.
 
-| Target | Limit | Revision A, run r30 | Revision B, ECO on run r28's base, earlier RTL (run r20 where named) | Source |
+| Target | Limit | Revision A, run r30 (commit c0b2ecd) | Revision B, ECO on run r28's base, earlier RTL (commit ed8610b; run r20 where named) | Source |
 |---|---|---|---|---|
 | Setup slack, func, ss | at least 0 ns | estimate: +0.045 ns (the clock-gating check of the dequantizer's gate `u_dequant__2098__split4`, from engine 1's `phase[0]`); tt +3.132, ff +4.158; shift passes | estimate: -0.277 ns (16 of 33,124 endpoints, engine 1's adaptation loop after the level rule) | `signoff run`, slack |
 | Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.182 / +0.078 / +0.050 ns, both modes | estimate: +0.057 ns at ff (worst corner) | `signoff run`, slack |
@@ -66,8 +67,8 @@ which every corner uses with a 10% derate, the fast corner included
 | Static IR drop per rail | at most 2% | estimate: 0.221% VDD, 0.234% VSS | estimate: 0.222% VDD, 0.235% VSS | `signoff run`, ir |
 | Power on the sustained workload (tt) | | estimate: 148.0 mW | estimate: 148.0 mW | `signoff run`, power |
 | Idle standard-cell power | at most 15% of full load | estimate: 7.2% (5.267 of 72.854 mW) | estimate: 7.3% (5.327 of 72.902 mW) | `scripts/idle_power.sh` |
-| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on commit bac2453) | `signoff run`, bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught; gate-level 16 of 16 | 13 of 13 with `level_rule`; coverage and mutants pass | `signoff run`, function |
+| Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on the current RTL, commit 61b7ee2) | `signoff run`, bench |
+| Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught; gate-level 16 of 16 | 13 of 13 with `level_rule` (`make function-b` on commit 61b7ee2); coverage and mutants passed on commit d8e1fe2 with the patch (`doc/verification.rst`) | `signoff run`, function |
 | Engine proof | proved | pass | pass (in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
 | Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,220 in the netlist (sign-off's count) | 126,089 final without taps; size passes | `signoff run`, size; `scripts/utilization.tcl` |
