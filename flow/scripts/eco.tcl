@@ -5,7 +5,8 @@
 # routed database, repairs slew, setup and hold on the extracted
 # parasitics, moves only new and resized cells, and routes again only the
 # nets whose pins changed or moved, in two rounds. It writes 5_2_eco.odb
-# and the reports vdec_eco_before_summary.txt, vdec_eco_round2_summary.txt,
+# and the reports vdec_eco_before_summary.txt, vdec_eco_gates_summary.txt
+# (where round 1 copies a clock gate), vdec_eco_round2_summary.txt,
 # vdec_eco_summary.txt and vdec_eco_pin_bands.txt.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
@@ -359,6 +360,9 @@ foreach {name value} {SETUP_SLACK_MARGIN 0.15} {
 }
 set ::env(HOLD_SLACK_MARGIN) 0.08
 set slew_limit [expr {0.75 * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+# The mend's slew bar (flow/scripts/eco_mend.tcl), which the gate copies
+# of round 1 also use
+set mend_slew 0.72
 
 # One round. A second one, which estimated its changes from placement,
 # left 12 nets that its repairs had made without wires in run r21: the
@@ -391,6 +395,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
     vdec_report::write eco_before extracted
   } else {
     vdec_report::write eco_round$round extracted
+  }
+
+  # Gated clock nets over the mend's slew bar on the extracted wires: each
+  # whose gate is at its largest size gets a copy of the gate for half of
+  # its loads (vdec_mend::clone_gate). The loads' clocks then come
+  # earlier, and hold from them falls by as much, so the copies are routed
+  # and extracted ahead of the round's repairs, which then time them on
+  # their own wires.
+  if { $round == 1 } {
+    array unset before
+    array set before {}
+    foreach net [vdec_eco::signal_nets] {
+      set before([$net getName]) [vdec_eco::signature $net]
+    }
+    set cells_before [vdec_eco::cell_state]
+    set cloned 0
+    foreach net [vdec_eco::electrical_nets $mend_slew] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set name [$net getName]
+      set slew [vdec_mend::worst_slew $net]
+      set moved [vdec_mend::clone_gate $net]
+      if { $moved > 0 } {
+        utl::info FLW 1000 [format "ECO round 1: clock net %s at %.3f ns, %d loads on a copy of its gate" $name $slew $moved]
+        incr cloned
+      }
+    }
+    utl::info FLW 1001 "ECO round 1: $cloned clock gates copied"
+    if { $cloned > 0 } {
+      vdec_eco::place_and_route "gates" [array get before] $cells_before
+      global_route -congestion_iterations 30 -allow_congestion
+      estimate_parasitics -global_routing
+      vdec_eco::extract
+      vdec_report::write eco_gates extracted
+    }
   }
 
   # Nets and cells as routed
@@ -521,7 +561,7 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
     set before([$net getName]) [vdec_eco::signature $net]
   }
   set cells_before [vdec_eco::cell_state]
-  set mended [vdec_mend::run 0.05 0.72 slow]
+  set mended [vdec_mend::run 0.05 $mend_slew slow]
   utl::info FLW 985 "ECO mend pass $pass: $mended cells resized or added"
   if { $mended == 0 } {
     break

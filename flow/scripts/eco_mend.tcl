@@ -17,7 +17,10 @@
 #   step is timed on the extracted parasitics.
 # - slew: a net over the bar whose driver is at its largest gets a buffer
 #   halfway between the driver and its far loads, which halves the wire
-#   that each of them drives.
+#   that each of them drives. A gated clock net over the bar whose gate is
+#   at its largest size gets a copy of the gate for half of its loads
+#   (clone_gate); round 1 of the stage makes such copies before its hold
+#   repair, and the mend only for a clock net still over the bar.
 
 namespace eval vdec_mend {
   # Combinational cells whose drive strength the mend may raise
@@ -41,6 +44,80 @@ namespace eval vdec_mend {
       }
     }
     return $best
+  }
+
+  # A clock gate at its largest size whose gated clock net is over the
+  # bar: a copy of the gate, placed beside it on the same clock, enable and
+  # scan enable nets, takes the loads on one side of the gate. Each gate
+  # then drives about half of the wire, and no stage comes in front of the
+  # loads, so each still sees one gate's delay; a clock buffer for a clock
+  # net's far loads made registers 0.5 ns later in run r21. The loads are
+  # split at the middle one along the axis over which they spread most,
+  # and the copy takes those with the larger coordinate. Returns the
+  # number of loads moved, 0 where the net's driver is no such gate.
+  variable gate {^sky130_fd_sc_hd__(s?dlclkp)_(\d+)$}
+  proc clone_gate {net} {
+    variable gate
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { ![regexp $gate [$master getName]] || [$inst isDoNotTouch] } {
+      return 0
+    }
+    set block [ord::get_db_block]
+    set base eco_gate_[string map {/ _ \\ {}} [$inst getName]]
+    if { [$block findInst $base] ne "NULL" || [$block findNet ${base}_gclk] ne "NULL" } {
+      return 0
+    }
+    # Spread of the loads on each axis
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [vdec_eco::centre_of [list $iterm]] x y
+      lappend xs [list $x $iterm]
+      lappend ys [list $y $iterm]
+    }
+    set xs [lsort -integer -index 0 $xs]
+    set ys [lsort -integer -index 0 $ys]
+    set xspan [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set yspan [expr {[lindex $ys end 0] - [lindex $ys 0 0]}]
+    set sorted [expr {$xspan >= $yspan ? $xs : $ys}]
+    set half [expr {[llength $sorted] / 2}]
+    set moving [lmap entry [lrange $sorted end-[expr {$half - 1}] end] {lindex $entry 1}]
+
+    set clone [odb::dbInst_create $block $master $base]
+    $clone setOrient [$inst getOrient]
+    set location [$inst getLocation]
+    $clone setLocation [lindex $location 0] [lindex $location 1]
+    $clone setPlacementStatus PLACED
+    set output [[$driver getMTerm] getName]
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if { $input eq "NULL" || [[$iterm getMTerm] getName] eq $output || [$input getSigType] in {POWER GROUND} } {
+        continue
+      }
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $input
+    }
+    set gated [odb::dbNet_create $block ${base}_gclk]
+    $gated setSigType CLOCK
+    [$clone findITerm $output] connect $gated
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    global_connect
+    return [llength $moving]
   }
 
   proc worst_path {pin scene} {
@@ -200,11 +277,17 @@ namespace eval vdec_mend {
     set changes [setup_step $setup_margin $scene]
     foreach net [vdec_eco::electrical_nets $slew_limit] {
       set name [$net getName]
+      set before [worst_slew $net]
       if { [$net getSigType] eq "CLOCK" } {
-        utl::warn FLW 981 "Mend: clock net $name over [format %.3f $slew_limit] ns left to the tree stage"
+        set moved [clone_gate $net]
+        if { $moved > 0 } {
+          utl::info FLW 999 [format "Mend: slew on clock net %s %.3f ns, %d loads on a copy of its gate" $name $before $moved]
+          incr changes
+        } else {
+          utl::warn FLW 981 "Mend: clock net $name over [format %.3f $slew_limit] ns, driven by no clock gate, left to the tree stage"
+        }
         continue
       }
-      set before [worst_slew $net]
       set driver ""
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
