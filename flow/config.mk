@@ -119,6 +119,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 32
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Then each gated clock net over 0.72 ns at ss on the extracted wires gets
+# a copy of its clock gate for half of its loads, routed in the same stage
+# (flow/scripts/post_detail_route.tcl).
+export POST_DETAIL_ROUTE_TCL = $(VDEC_FLOW)/scripts/post_detail_route.tcl
 
 # Routed-database ECO ahead of the fill cells: setup and hold repaired on
 # the extracted wires, and only the changed nets routed again. On a copy of

@@ -17,10 +17,12 @@
 #   step is timed on the extracted parasitics.
 # - slew: a net over the bar whose driver is at its largest gets a buffer
 #   halfway between the driver and its far loads, which halves the wire
-#   that each of them drives. A gated clock net over the bar whose gate is
-#   at its largest size gets a copy of the gate for half of its loads
-#   (clone_gate); round 1 of the stage makes such copies before its hold
-#   repair, and the mend only for a clock net still over the bar.
+#   that each of them drives. A gated clock net over the bar gets a copy
+#   of its clock gate for half of its loads
+#   (clone_gate). The copies are made after the detailed route
+#   (flow/scripts/post_detail_route.tcl), so that this stage's hold repair
+#   times them on their own wires; the mend makes one only for a clock net
+#   still over the bar.
 
 namespace eval vdec_mend {
   # Combinational cells whose drive strength the mend may raise
@@ -46,8 +48,8 @@ namespace eval vdec_mend {
     return $best
   }
 
-  # A clock gate at its largest size whose gated clock net is over the
-  # bar: a copy of the gate, placed beside it on the same clock, enable and
+  # A clock gate whose gated clock net is over the bar: a copy of the
+  # gate, of the same size and placed beside it on the same clock, enable and
   # scan enable nets, takes the loads on one side of the gate. Each gate
   # then drives about half of the wire, and no stage comes in front of the
   # loads, so each still sees one gate's delay; a clock buffer for a clock
@@ -101,10 +103,11 @@ namespace eval vdec_mend {
     set location [$inst getLocation]
     $clone setLocation [lindex $location 0] [lindex $location 1]
     $clone setPlacementStatus PLACED
+    # Every pin but the gated clock, supplies included, on the gate's nets
     set output [[$driver getMTerm] getName]
     foreach iterm [$inst getITerms] {
       set input [$iterm getNet]
-      if { $input eq "NULL" || [[$iterm getMTerm] getName] eq $output || [$input getSigType] in {POWER GROUND} } {
+      if { $input eq "NULL" || [[$iterm getMTerm] getName] eq $output } {
         continue
       }
       [$clone findITerm [[$iterm getMTerm] getName]] connect $input
@@ -116,7 +119,6 @@ namespace eval vdec_mend {
       $iterm disconnect
       $iterm connect $gated
     }
-    global_connect
     return [llength $moving]
   }
 
