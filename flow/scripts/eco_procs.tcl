@@ -50,6 +50,15 @@ namespace eval vdec_eco {
     }
   }
 
+  # Every signal net's signature, by name
+  proc net_signatures {} {
+    set found {}
+    foreach net [signal_nets] {
+      dict set found [$net getName] [signature $net]
+    }
+    return $found
+  }
+
   # What a net's routing depends on: its pins' cells, masters and places
   proc signature {net} {
     set pins {}

@@ -27,11 +27,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 30 -allow_congestion
 vdec_eco::extract
 
-array unset before
-array set before {}
-foreach net [vdec_eco::signal_nets] {
-  set before([$net getName]) [vdec_eco::signature $net]
-}
+set before [vdec_eco::net_signatures]
 set cells_before [vdec_eco::cell_state]
 set lines {}
 foreach net [vdec_eco::electrical_nets $::vdec_eco::mend_slew] {
@@ -58,6 +54,6 @@ close $report
 set copies [llength [lsearch -all $lines "*on a copy of its gate"]]
 utl::info FLW 1001 "Detailed route: $copies clock gates copied"
 if { $copies > 0 } {
-  set antenna_rounds [vdec_eco::place_and_route "gates" [array get before] $cells_before]
+  set antenna_rounds [vdec_eco::place_and_route "gates" $before $cells_before]
   utl::info FLW 1002 "Detailed route: clock gate copies routed, $antenna_rounds antenna repair rounds"
 }
