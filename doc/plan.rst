@@ -296,6 +296,15 @@ macro, and an SRAM clock pin never shares a leaf gate with registers. Delay stag
 the decoder is idle, only the trunk, the always-enabled branch and its
 leaves run.
 
+The tree stage judges the leaf gates' nets on estimates, and the detailed
+route can lengthen them. After the detailed route, a leaf gate whose gated
+net reads over 0.72 ns at ss on the extracted wires gets a copy of the
+same size beside it, on the same clock, enable and scan enable nets, and
+the copy takes the loads on one side of the gate
+(``flow/scripts/post_detail_route.tcl``). No stage comes in front of the
+loads, but their clock comes earlier, so the routed-database ECO stage that
+follows times the copies on their own wires in its hold and setup repairs.
+
 In run r14 the insertion delay came to about 8.3 ns at ss rather than the
 4.5 to 5 ns we aimed at: the trunk takes 2.4 to 3.3 ns to the gates, and the
 always-enabled branch, which reaches the registers at the west edge, the
