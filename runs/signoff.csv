@@ -5,19 +5,19 @@ vdec,bench_idle_start_ns,912841
 vdec,bench_load_end_ns,911841
 vdec,bench_load_start_ns,343678
 vdec,bench_throughput_msps,144.18
-vdec,cell_area_um2,1.11704e+06
+vdec,cell_area_um2,1.11713e+06
 vdec,core_area_um2,7.48135e+06
 vdec,die_area_um2,7.59989e+06
-vdec,excepted_endpoints,4728
+vdec,excepted_endpoints,4736
 vdec,exceptions,18
-vdec,hold_slack_ns,0.049998
+vdec,hold_slack_ns,0.04839
 vdec,max_delays_ns,102.5
 vdec,period_ns,12.5
-vdec,power_mw,147.99
-vdec,setup_slack_ns,0.045285
+vdec,power_mw,148.009
+vdec,setup_slack_ns,0.051079
 vdec,synth_cells,105538
-vdec,timed_endpoints,68076
-vdec,wire_length_um,5.76359e+06
+vdec,timed_endpoints,68080
+vdec,wire_length_um,5.7639e+06
 vdec_eco,bench_cycles,73670
 vdec_eco,bench_idle_end_ns,917841
 vdec_eco,bench_idle_start_ns,912841

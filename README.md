@@ -15,9 +15,9 @@ Revision A is the RTL in `rtl/`. Revision B adds the level rule (`CONTROL`
 bit 0, `LEVEL_RULE`) and is made as an ECO on revision A's routed database
 (`eco/README.rst`, `make eco`).
 
-![routed layout, run r30](runs/r30_route.png)
+![routed layout, run r31](runs/r31_route.png)
 
-The picture is the final database of run r30: cells, and the wires on met3
+The picture is the final database of run r31: cells, and the wires on met3
 to met5 (met1 and met2 would cover the rows). The eight buffer macros stand
 in two rows with the transpose macro between them; the vertical bands of
 wire are the centre channel and the side channels between each engine's
@@ -25,18 +25,20 @@ two macros.
 
 ## Targets and results
 
-Revision A is not signed off on the current RTL. Run r30
-(`runs/r30_closure.rst`) is one whole `make signoff FLOW_CORES=14` on a
-fresh clone of commit c0b2ecd, the RTL with the register file of design
-review case 25. Its `signoff run signoff/vdec.toml` gave SIGNOFF FAIL: 28
-checks passed, and electrical failed alone, on the slew of one gated clock
-net at ss (8 pins at 0.7545 ns against 0.75, `signoff/pending`). The
-project's own check `clock_skew` fails too (0.831 ns at ss against 0.7).
-Run r29 had signed off revision A (SIGNOFF PASS, 30 checks) on the RTL
-before commit c0b2ecd (`runs/r29_eco_stage.rst`).
+Revision A is signed off on the current RTL. Run r31
+(`runs/r31_clock_gates.rst`) took run r30's routed database of commit
+c0b2ecd, the RTL with the register file of design review case 25, and ran
+the clock gate copies after the detailed route, the routed-database ECO
+stage and the steps after it at commit 3c483f7, on 14 threads. Its
+`signoff run signoff/vdec.toml` gave SIGNOFF PASS (29 checks passed), on
+its second run of the same database: the first failed electrical only
+because `signoff/pending` still held the row for run r30's slew miss, with
+nothing failing under it. The project's own check `clock_skew` fails
+(0.836 ns at ss against 0.7). Run r30 (`runs/r30_closure.rst`), one whole
+`make signoff` of c0b2ecd, had failed on one gated clock net's slew.
 
-Revision B is not signed off. It has not been made on the current RTL, since
-run r30's `make eco` was stopped during its routes. Its column is `make eco`
+Revision B is not signed off. It has not been made on the current RTL: run
+r31's `make eco` was still in its routes when the work was landed. Its column is `make eco`
 on run r28's revision A final database, of the RTL before commit c0b2ecd
 (`runs/r28_eco_stage.rst`, commit ed8610b with the `eco/eco.mk` of
 02b290d), whose `signoff run` gave SIGNOFF OPEN (27
@@ -48,30 +50,30 @@ Figures marked "estimate" rest on the SRAM macros' typical Liberty view,
 which every corner uses with a 10% derate, the fast corner included
 (`doc/plan.rst`, Memories), so they are estimates and not measurements.
 
-| Target | Limit | Revision A, run r30 (commit c0b2ecd) | Revision B, ECO on run r28's base, earlier RTL (commit ed8610b; run r20 where named) | Source |
+| Target | Limit | Revision A, run r31 (r30's route of commit c0b2ecd; hook, ECO stage and later steps at 3c483f7) | Revision B, ECO on run r28's base, earlier RTL (commit ed8610b; run r20 where named) | Source |
 |---|---|---|---|---|
-| Setup slack, func, ss | at least 0 ns | estimate: +0.045 ns (the clock-gating check of the dequantizer's gate `u_dequant__2098__split4`, from engine 1's `phase[0]`); tt +3.132, ff +4.158; shift passes | estimate: -0.277 ns (16 of 33,124 endpoints, engine 1's adaptation loop after the level rule) | `signoff run`, slack |
-| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.182 / +0.078 / +0.050 ns, both modes | estimate: +0.057 ns at ff (worst corner) | `signoff run`, slack |
-| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.757 / +0.373 / +0.231 ns | estimate: passes | `signoff run`, slack |
-| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.831 / 0.390 ns (6.926 to 7.757 ns) | estimate: 0.755 / 0.387 ns | `scripts/clock_skew.tcl` |
-| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 7.423 / 2.867 ns | estimate: 8.044 / 3.097 ns | `scripts/clock_skew.tcl` |
-| Clock-pin slew at tt | at most 150 ps | 104.05 ps | r20: passes | `signoff run`, clocks |
-| Port skew at ss | at most 0.5 ns | 0.239 ns (0 of 226 port registers over) | r20: passes | `signoff run`, clocks |
-| Slew and capacitance at ss | at most 0.75 ns | estimate: 8 pins over at ss, worst 0.7545 ns at `clock_delay_2658/A`, all on the gated clock net `u_dequant/u_quant_matrix/_3793_`; tt and ff pass; capacitance and fanout pass | estimate: 139 pins over at ss, worst 1.787 ns at `spare_regs_5/A`; 5 pins over at tt; capacitance 1 pin over (138.8 fF against 115.4) | `signoff run`, electrical |
-| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.482 ns | loops after the ECO: 0.275 / -0.023 / 0.257 / 0.402 ns against 0 in engines 0 to 3 (`eco/timing.tcl` run by hand, see below) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
+| Setup slack, func, ss | at least 0 ns | estimate: +0.051 ns (the clock-gating check of the dequantizer's gate `u_dequant__2098__split4`, from engine 1's `phase[0]`); tt +3.134, ff +4.159; shift passes | estimate: -0.277 ns (16 of 33,124 endpoints, engine 1's adaptation loop after the level rule) | `signoff run`, slack |
+| Hold slack, ss / tt / ff | at least 0 ns | estimate: +0.180 / +0.077 / +0.048 ns, both modes | estimate: +0.057 ns at ff (worst corner) | `signoff run`, slack |
+| Removal, func, ss / tt / ff | at least 0 ns | estimate: +0.773 / +0.380 / +0.235 ns | estimate: passes | `signoff run`, slack |
+| Core-domain clock spread at ss / ff | at most 0.7 ns | estimate: 0.836 / 0.390 ns (6.928 to 7.764 ns) | estimate: 0.755 / 0.387 ns | `scripts/clock_skew.tcl` |
+| Mean clock insertion at ss / ff | plan 4.5 to 5 ns | estimate: 7.425 / 2.867 ns | estimate: 8.044 / 3.097 ns | `scripts/clock_skew.tcl` |
+| Clock-pin slew at tt | at most 150 ps | 104.72 ps | r20: passes | `signoff run`, clocks |
+| Port skew at ss | at most 0.5 ns | 0.235 ns (0 of 226 port registers over) | r20: passes | `signoff run`, clocks |
+| Slew and capacitance at ss | at most 0.75 ns | estimate: 0 pins over, worst 0.7197 ns at an SRAM address pin (`gen_engine[2].u_coef_buffer/u_buffer_b/u_macro/addr0[8]`); capacitance and fanout pass | estimate: 139 pins over at ss, worst 1.787 ns at `spare_regs_5/A`; 5 pins over at tt; capacitance 1 pin over (138.8 fF against 115.4) | `signoff run`, electrical |
+| Adaptation loop reserve (ss, 5% OCV) | at least 0.9 ns | 1.451 ns | loops after the ECO: 0.275 / -0.023 / 0.257 / 0.402 ns against 0 in engines 0 to 3 (`eco/timing.tcl` run by hand, see below) | `scripts/loop_reserve.tcl`, `eco/timing.tcl` |
 | Pin band density after each stage | at most 50% | 32.0% after detailed placement, 31.9% after the tree, 29.6% after global route, 29.4% at the end of the ECO stage and on the final database | 29.0% on the final database, with 5,104 guard blockages laid again on the routed base before the splice | `scripts/pin_band_density.tcl` |
 | Cells added or moved by the ECO | at most 300 | | 321 added: 198 by the splice (22 spares used, 0 moved) and 123 antenna diodes; 2 spares resized in place | `scripts/eco_cells.tcl` |
-| Detailed routing | no violation | none (87,052 to 0 in the detailed route, and 0 after each of the ECO stage's routes) | each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
+| Detailed routing | no violation | none (87,052 to 0 in r30's detailed route, and 0 after the clock gate copies' route and each of the ECO stage's routes) | each of the ECO's routes ended at 0 (one DRT-1231 stop at `words[257]` taken off by the route probe) | flow |
 | Antenna | no violation | 0 nets | 1 net over the ratio (`net31737` on met5, 6880.6 against 6790.4) | `signoff run`, antenna |
-| DRC, LVS | clean | clean (236 rules; 707,468 instances, 123,655 nets and 202 ports compared) | clean | `signoff run`, drc and lvs |
+| DRC, LVS | clean | clean (236 rules; 707,469 instances, 123,659 nets and 202 ports compared) | clean | `signoff run`, drc and lvs |
 | Static IR drop per rail | at most 2% | estimate: 0.221% VDD, 0.234% VSS | estimate: 0.222% VDD, 0.235% VSS | `signoff run`, ir |
 | Power on the sustained workload (tt) | | estimate: 148.0 mW | estimate: 148.0 mW | `signoff run`, power |
-| Idle standard-cell power | at most 15% of full load | estimate: 7.2% (5.267 of 72.854 mW) | estimate: 7.3% (5.327 of 72.902 mW) | `scripts/idle_power.sh` |
+| Idle standard-cell power | at most 15% of full load | estimate: 7.2% (5.268 of 72.878 mW) | estimate: 7.3% (5.327 of 72.902 mW) | `scripts/idle_power.sh` |
 | Throughput, sustained workload (throughput_msps) | at least 125.4 Msample/s | 144.18 | 144.18 (`make function-b` on the current RTL, commit 61b7ee2) | `signoff run`, bench |
 | Bench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12; 100% lines, 99.8% branches; 27 of 30 and 19 of 20 caught; gate-level 16 of 16 | 13 of 13 with `level_rule` (`make function-b` on commit 61b7ee2); coverage and mutants passed on commit d8e1fe2 with the patch (`doc/verification.rst`) | `signoff run`, function |
 | Engine proof | proved | pass | pass (in the patched copy) | `scripts/engine_equiv.sh` |
 | Scan shift, reset check | pass | 2,047 bits through every chain; pass | 2,048 bits through every chain; pass | `scripts/scan_shift_sim.sh`, `scripts/reset_x_check.sh` |
-| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,220 in the netlist (sign-off's count) | 126,089 final without taps; size passes | `signoff run`, size; `scripts/utilization.tcl` |
+| Cells | at most 206,000 (planned about 103,000 synthesized, `doc/plan.rst`) | 101,224 in the netlist (sign-off's count) | 126,089 final without taps; size passes | `signoff run`, size; `scripts/utilization.tcl` |
 | Area | die at most 7,600,000 um2 | die 3370.42 x 2254.88 um; 1.117 mm2 of cells, 2.467 mm2 of macros | same outline; 1.121 mm2 of cells | floorplan, `scripts/utilization.tcl` |
 
 The other runs are in `runs/index.rst`.
@@ -129,39 +131,46 @@ Closed:
   pass changes nothing (commits 2363d93 and 3bb905b); in run r29 its
   second pass mended the net that the first pass's route had left at
   0.757 ns, and its third found nothing. In run r30 its third pass still
-  changed one cell (FLW-0998), whose route the mend did not judge again.
+  changed one cell (FLW-0998), whose route the mend did not judge again;
+  in run r31 its third pass found nothing.
+- Clock gate copies after the detailed route
+  (`flow/scripts/post_detail_route.tcl`, commits 38fd70f to 3c483f7): a
+  gated clock net over 0.72 ns at ss on the extracted wires gets a copy of
+  its clock gate beside it, on the same clock, enable and scan enable, for
+  the loads on one side, and the ECO stage's hold and setup repairs then
+  time the copies on their routed wires. In run r31 it copied the
+  quantization matrix's gates `_7637_` and `_7636_` (0.758 and 0.741 ns),
+  and revision A signed off with every pin under the slew limit.
 - Revision B: `eco/level_rule.patch`, the ECO script (`make eco`), the cell
   count check, its sign-off configuration with `[frozen]`, and its bench
   in CI on a patched copy (`make function-b`).
 - Hand-off: `make handoff` writes the GDS, a LEF abstract, both netlists,
   SPEF at three corners, self-contained SDC for each mode and Liberty
-  models, each corner in a session of its own. On run r29's final
-  database (the RTL before commit c0b2ecd) its read-back (netlist, tt SPEF and functional SDC) found every
-  driver with loads annotated, worst slack at tt +3.371 ns setup and
-  +0.084 ns hold (the views are build products and not committed).
-- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 16 minutes on
-  a clean clone of commit 61b7ee2 run with an empty HOME on this machine.
-  The commits after it change only documents, run records, the sign-off
-  figures, `signoff/pending` and the final-database picture.
+  models, each corner in a session of its own. On run r31's final
+  database its read-back (netlist, tt SPEF and functional SDC) found every
+  driver with loads annotated, worst slack at tt +3.124 ns setup and
+  +0.078 ns hold (the views are build products and not committed).
+- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 21 minutes on
+  a clean clone of commit 84bec83 run with an empty HOME on this machine
+  (beside run r31's ECO stage). The commits after it change only
+  documents, run records, the sign-off figures, `signoff/pending` and the
+  final-database picture.
 
 Open:
 
-- Revision A, run r30 (commit c0b2ecd): SIGNOFF FAIL on electrical alone.
-  The quantization matrix's gated clock net `u_dequant/u_quant_matrix/_3793_`
-  (an `sdlclkp_4` of the largest size with seven loads) reaches 0.7545 ns
-  at ss against 0.75. It had 0.633 ns after global route and grew in the
-  detailed route, and the routed-database ECO stage leaves clock nets to
-  the tree stage. A repair on the routed database that splits the gate's
-  loads with a copy of the gate is the next step and has not been written.
-  The clock spread at ss is 0.831 ns against 0.7 (own check `clock_skew`;
-  four approaches tried, `signoff/pending`), and the mean insertion delay
-  is 7.42 ns at ss against the plan's 4.5 to 5 ns. Its hand-off views have
-  not been written.
-- Revision B has not been made on the current RTL: run r30's `make eco`
-  was stopped during its routes, after its splice had put the `CONTROL`
-  flop on `qm_we`'s clock leaf and reset (204 cells added, 21 spares, 0
-  moved). It must be made on revision A's final database once the slew
-  above is repaired.
+- Revision A, run r31: the clock spread at ss is 0.836 ns against 0.7
+  (own check `clock_skew`; four approaches tried, `signoff/pending`), and
+  the mean insertion delay is 7.43 ns at ss against the plan's 4.5 to 5 ns.
+  Run r31 restarted from run r30's detailed route, so its layout has not
+  been made by one whole `make signoff` of one commit.
+- Revision B has not been made on the current RTL. Run r31's `make eco`
+  put the `CONTROL` flop on `qm_we`'s clock leaf and reset (204 cells
+  added, 21 spares, 0 moved) and sized the loops to 0.082, -0.112, 0.103
+  and 0.087 ns, and was still routing when the work was landed.
+- Inside one session, routing the clock gate copies and then repairing on
+  a new global route and extraction stopped `repair_design` with EST-0104
+  (inconsistent parasitics state), so the copies are made in the detailed
+  route's session instead; the cause was not found (`runs/r31_clock_gates.rst`).
 - Revision B, ECO on run r28's base (the earlier RTL): SIGNOFF OPEN (27 checks pass, DRC
   and LVS among them; slack, electrical and antenna open). The level rule costs each
   engine's adaptation loop more than the base's reserve: setup -0.277 ns
@@ -221,7 +230,7 @@ off.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: model tests, the engine equivalence proof, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, revision B's bench on a patched copy (`make function-b`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and clock-gate checks |
-| `make signoff` | Both revisions: the flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-checks`, summary in `build/signoff_summary.txt`, logs in `build/signoff_logs`); then `make signoff-b`: `make eco` on that database and `signoff run signoff/vdec_eco.toml` with every own check in the patched copy `build/revision_b/vdec` (summary in its `build/signoff_summary.txt`). Run r30: 3 h 56 min to GDS on 14 threads (1 h 26 min in detailed routing with the flow's antenna rounds, 1 h 58 min in the routed-database ECO stage with three mend passes), 42 min for revision A's sign-off on 8; in run r27 revision B's ECO took over 2 h on 5 threads beside revision A's checks. Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
+| `make signoff` | Both revisions: the flow to GDS (`make finish`), then `signoff run signoff/vdec.toml` and the project's own checks side by side on the final database (`make signoff-checks`, summary in `build/signoff_summary.txt`, logs in `build/signoff_logs`); then `make signoff-b`: `make eco` on that database and `signoff run signoff/vdec_eco.toml` with every own check in the patched copy `build/revision_b/vdec` (summary in its `build/signoff_summary.txt`). Run r30: 3 h 56 min to GDS on 14 threads (1 h 26 min in detailed routing with the flow's antenna rounds, 1 h 58 min in the routed-database ECO stage with three mend passes), 42 min for revision A's sign-off on 8; in run r31 the clock gate copies after the detailed route took 41 min (their route and three antenna rounds) and the ECO stage 1 h 32 min with two mend passes that changed cells; in run r27 revision B's ECO took over 2 h on 5 threads beside revision A's checks. Pass `SIGNOFF_ARGS=--record` to write `runs/signoff.csv` |
 | `make cts`, `make global-route`, `make route`, `make finish` | The flow stage by stage, each from the saved database of the stage before |
 | `make place` | Synthesis, floorplan, power grid and placement with scan into `build/flow` |
 | `make function` | Sign-off's function checks alone |
