@@ -160,7 +160,7 @@ Open:
 
 - Revision A, run r31: the clock spread at ss is 0.836 ns against 0.7
   (own check `clock_skew`; four approaches tried, `signoff/pending`), and
-  the mean insertion delay is 7.43 ns at ss against the plan's 4.5 to 5 ns.
+  the mean insertion delay is 7.425 ns at ss against the plan's 4.5 to 5 ns.
   Run r31 restarted from run r30's detailed route, so its layout has not
   been made by one whole `make signoff` of one commit.
 - Revision B has not been made on the current RTL. Run r31's `make eco`
@@ -171,6 +171,9 @@ Open:
   a new global route and extraction stopped `repair_design` with EST-0104
   (inconsistent parasitics state), so the copies are made in the detailed
   route's session instead; the cause was not found (`runs/r31_clock_gates.rst`).
+  The ECO stage's mend still copies a gate for a clock net that is over
+  its bar there, and no hold repair follows that copy; it did not act in
+  run r31.
 - Revision B, ECO on run r28's base (the earlier RTL): SIGNOFF OPEN (27 checks pass, DRC
   and LVS among them; slack, electrical and antenna open). The level rule costs each
   engine's adaptation loop more than the base's reserve: setup -0.277 ns
