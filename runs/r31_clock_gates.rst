@@ -124,7 +124,9 @@ on the same database, from 23:20:
   123,659 nets and 202 ports).
 - IR drop 0.221% VDD and 0.234% VSS. Power 148.0 mW at tt. Cells 101,224.
 - Lock is not applicable in the clone, which has no locked limits beside
-  it. The limits files are the committed ones.
+  it. The limits files are the committed ones; in the working tree beside
+  the locked limits, ``signoff run signoff/vdec.toml --only lock,design``
+  passed lock (2 of 2) at commit 3908e0f.
 
 ``runs/signoff.csv`` is this second run's record.
 
