@@ -502,7 +502,7 @@ table.
      - 1.117 mm2 of cells, same outline
    * - r31 the clock gate copies after the detailed route on r30's routed database, with the routed-database ECO stage and the steps after it
      - r30's database (c0b2ecd) to detailed route; the hook, the ECO stage and later steps at 3c483f7, 14 threads
-     - sign-off of revision A: SIGNOFF PASS (29 passed), on its second run, once the pending row for r30's slew miss was gone; own check clock_skew 0.836 ns FAIL, the other own checks pass; revision B's ECO still routing at the end
+     - sign-off of revision A: SIGNOFF PASS (29 passed), on its second run, once the pending row for r30's slew miss was gone; own check clock_skew 0.836 ns FAIL, the other own checks pass; revision B's ECO (4990311, 12 threads) on its final database: SIGNOFF OPEN (28 checks passed; slack and electrical open), setup -0.136 ns, slew 140 pins over, own checks loop_reserve and clock_skew FAIL
      - +0.0511 (sign-off, ss)
      - 0
      - +0.048 (sign-off, ff)
@@ -545,4 +545,4 @@ Records
 * ``r28_eco_stage.rst``, the routed-database ECO stage with the mend's second setup step on r27's routed database, revision A's sign-off, and revision B's ECO on its final database
 * ``r29_eco_stage.rst``, the routed-database ECO stage with the mend repeated on its own route on r27's routed database, revision A's sign-off, and ``r29_route.png``
 * ``r30_closure.rst``, the tenth closure run (commit c0b2ecd from a fresh clone), revision A's sign-off, the start of revision B's ECO, and ``r30_route.png``
-* ``r31_clock_gates.rst``, the clock gate copies after the detailed route on r30's routed database, revision A's sign-off (SIGNOFF PASS), the start of revision B's ECO, and ``r31_route.png``
+* ``r31_clock_gates.rst``, the clock gate copies after the detailed route on r30's routed database, revision A's sign-off (SIGNOFF PASS), revision B's ECO and sign-off, ``r31_route.png`` and ``r31_revb_route.png``

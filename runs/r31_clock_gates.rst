@@ -160,19 +160,130 @@ Revision B
 ----------
 
 ``make signoff-b-eco REVB_CORES=6`` started on this final database at
-22:34, beside revision A's checks. Its splice put the ``CONTROL`` flop on
-the clock leaf of ``u_regs/qm_we`` and added 204 cells (21 spares used, 0
-moved), as in run r30, and the loops on its first route read -0.323,
--0.390, -0.271 and -0.384 ns in engines 0 to 3 ahead of its loop sizing,
-and 0.082, -0.112, 0.103 and 0.087 ns after it (13 cells resized, 39 nets
-to route again). It was still in that route when the session's work was
-landed, and a stop ends every run, so revision B has no final database or
-sign-off on this base.
+22:34 on 25 December, beside revision A's checks, and was still routing
+when that session's work was landed; a stop ends every run. On 26 December
+it was made again in the same clone, pulled to commit 4990311 (documents
+and run records only since 3c483f7), with the partial ECO folder removed:
+``make signoff-b-eco REVB_CORES=12`` from 01:09 to 02:39 UTC, alone on the
+machine.
+
+The ECO, from ``eco_splice.log``:
+
+- The splice put the ``CONTROL`` flop on the clock leaf of
+  ``u_regs/qm_we`` and added 204 cells (21 spares used, 0 moved), and its
+  repairs at margins of 0.3 and 0.15 ns set 4 spares back to their width,
+  as in the stopped run.
+- ``LEVEL_RULE`` reaches the engines through a repeater or a spine spare,
+  813 to 1,728 um from the register file.
+- The loops on its first route read -0.323, -0.390, -0.271 and -0.384 ns
+  in engines 0 to 3, and 0.082, -0.112, 0.103 and 0.087 ns after the loop
+  sizing (13 cells resized, 39 nets routed again).
+- Three antenna rounds (24, 3 and 2 nets) left no net over the ratio, and
+  on the stage's own slow extraction of the route the loops read 0.023,
+  -0.136, 0.090 and 0.084 ns. The routes took 3,986 s.
+
+``make eco``'s own checks::
+
+    PASS eco cells: 288 added, 0 moved, 0 removed (288 of at most 300), 1 resized in place, 191551 base cells
+    PASS loop timing: worst loop slack 0.099 ns
+
+The loop check (``eco/timing.tcl``) reads the flow's ``6_final.spef``. On
+it engine 1's loop from ``phase[1]`` to ``byte_select[14]`` reads +0.099
+ns, while sign-off and the stage's own slow extraction read the same path
+at -0.136 ns. Path by path, sign-off's launch clock arrives 0.186 ns later
+(8.041 against 7.855 ns) and its data path takes 0.212 ns longer (11.364
+against 11.152 ns), about 2% in all, with the same uncertainty and a like
+reconvergence credit (0.523 against 0.511 ns). So the own loop check, and
+``loop_reserve`` on the same file, are optimistic by about 0.24 ns on this
+path. This is listed in ``signoff/pending`` (``revision_b_loop``).
+
+Sign-off, revision B
+--------------------
+
+``make signoff-b-checks SIGNOFF_CORES=14`` (02:40 to 03:34) gave::
+
+    SIGNOFF FAIL vdec_eco (not signed off): 27 passed; failed: antenna, record; open: slack, electrical; not applicable: lock, rebuilt, levels
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row vdec_eco:antenna: remove the row
+    FAIL  record       20 of 22 items passed
+            fail eco_cells: 204, recorded as 198 (within 3.96)
+            fail excepted_endpoints: 4740, recorded as 4728 (within 0.02)
+
+Antenna failed only because ``signoff/pending`` still held the row for
+run r28's antenna miss: no net breaks the rule. Record failed because
+``runs/signoff.csv`` still held run r28's revision B figures. Commit
+b5ce8f2 removed the antenna row and gave the other rows run r31's figures,
+and ``signoff-run SIGNOFF_ARGS=--record`` ran sign-off again on the same
+database in the patched copy, from 03:37 to 04:15::
+
+    SIGNOFF OPEN vdec_eco (not signed off): 28 passed; open: slack, electrical; not applicable: lock, rebuilt, levels, record
+
+``runs/signoff.csv``'s revision B rows are this second run's record; the
+figures below are the same in both runs.
+
+- Setup at ss -0.136 ns, 4 of 33,107 endpoints (0.448 ns in all), all in
+  engine 1's adaptation loop (``phase[1]`` through the level rule's
+  ``eco_38`` and ``eco_37`` to ``byte_select``); tt +3.133 ns, ff +4.159
+  ns; shift +19.947 ns at ss. Open under ``vdec_eco:slack``.
+- Hold +0.180, +0.075 and +0.050 ns at ss, tt and ff; removal +0.773,
+  +0.382 and +0.236 ns.
+- Electrical: slew 140 pins over at ss, worst 2.61 ns at
+  ``u_regs/u_control/eco_5/B1``; 42 at tt (1.405 ns) and 28 at ff (0.969
+  ns). Capacitance 3 pins over at ss: ``u_regs/u_control/level_rule`` Q
+  187.7 fF against 115.4 fF, ``u_regs/_479_`` Y 88.3 against 48.5 fF and
+  ``u_regs/u_control/eco_5`` X 104.3 against 98.9 fF. The ``CONTROL``
+  flop (an ``sdfrtp_1``) stands at x = 959 um beside ``qm_we`` on its
+  clock leaf; its net reaches the read-back gate ``eco_5``, a ``buf_2``
+  and a ``mux2_1`` spare at x = 328 to 374 um, and ``qm_we``'s scan
+  input, and carries 23 of the antenna rounds' diodes. ``eco_5`` also
+  takes the read-back ``nand4_1`` ``_479_``, which stands at x = 78 um.
+  The ECO repairs slew on placement estimates before its routes and
+  antenna rounds, and nothing repairs these nets after them. Open under
+  ``vdec_eco:electrical``.
+- Clocks: port skew 0.235 ns at ss, clock-pin slew 106.88 ps at tt.
+- Antenna 0 nets. DRC clean (236 rules). LVS clean. Frozen: 204 cells
+  added, 0 removed, 1 resized, 0 moved, 875 nets routed again.
+- Crossings 8 of 8. Bench, gate-level simulation (18 of 18), coverage
+  (100% lines, 99.8% branches), mutants (28 of 30 and 19 of 20) and
+  equivalence pass. Throughput 144.18 Msample/s.
+- IR drop 0.221% VDD and 0.234% VSS. Power 148.1 mW at tt. Cells 101,554
+  (sign-off's count).
+
+The project's own checks on revision B's final database::
+
+    PASS reset_x, utilization, scan_shift (2048 bits per chain), engine_equiv, idct_equiv
+    PASS pin_bands: worst band 29.4% against 50%
+    PASS idle_power: idle 5.280 mW is 7.2% of the load's 72.990 mW
+    FAIL loop_reserve: worst loop slack 0.099 ns, below the 0.900 ns reserve
+    FAIL clock_skew: clk slow 6.933 to 7.774 ns, mean 7.433 ns, spread 0.841 ns > 0.7; fast spread 0.392 ns
+
+========================  ==============  ==============
+Figure                    r28's ECO       r31's ECO
+========================  ==============  ==============
+setup at ss (ns)          -0.277 (16)     -0.136 (4)
+hold at ff (ns)           +0.057          +0.050
+slew pins over at ss      139             140
+worst slew at ss (ns)     1.787           2.61
+antenna nets over         1               0
+cells added (eco_cells)   321             288
+clock spread at ss (ns)   0.755           0.841
+========================  ==============  ==============
+
+``make handoff HANDOFF_REVISION=b`` then wrote revision B's views of this
+final database in the clone (03:36 to 03:44, on 3 threads; not committed).
+Its read-back of the netlist (126,104 instances, 200 ports), the tt SPEF
+and the functional SDC found no driver with loads and no parasitics, and
+worst slack at tt +3.136 ns setup and +0.077 ns hold. ``r31_revb_route.png``
+is revision B's final database, drawn as revision A's.
 
 Not done
 --------
 
-- Revision B's ECO to a final database and its sign-off on this base.
+- Revision B fails sign-off on slack (engine 1's loop, -0.136 ns) and
+  electrical (the ``LEVEL_RULE`` net and the read-back cell ``_479_``),
+  and the own checks ``loop_reserve`` and ``clock_skew``.
+- The own loop checks read the flow's extraction, about 0.24 ns more
+  optimistic than sign-off's on engine 1's loop.
 - The clock spread at ss (0.836 ns against 0.7) and the mean insertion
   (7.425 ns against the plan's 4.5 to 5 ns) are as in run r30.
 - The cause of EST-0104 inside one session was not found.
