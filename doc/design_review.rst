@@ -194,11 +194,12 @@ Where the covering test is not written or not run yet, the row says so.
        1.465 ns (``runs/r25_eco_stage.rst``). Run r27's base (commit
        25a35a7) holds them at 1.467 ns (PASS), and so do the bases of
        runs r28 and r29, whose ECO stage ran again on its routed database.
-       The ECO on run r28's final database read -0.270 to -0.776 ns on its
-       first route and +0.146 to -0.232 ns after sizing on it; on its
-       final database ``eco/timing.tcl`` reads 0.275, -0.023, 0.257 and
-       0.402 ns, and sign-off -0.277 ns at 16 endpoints
-       (``runs/r28_eco_stage.rst``, open).
+       The ECO on run r31's final database, of the current RTL, read
+       -0.271 to -0.390 ns on its first route and -0.112 to +0.103 ns after
+       sizing on it; on its final database ``eco/timing.tcl`` reads 0.212,
+       0.099, 0.305 and 0.305 ns on the flow's extraction, and sign-off
+       -0.136 ns at 4 endpoints of engine 1's loop on its own
+       (``runs/r31_clock_gates.rst``, open).
    * - 16
      - The new exp-Golomb parameter set of the ECO had no values, so model,
        RTL and tests could share a wrong guess.
