@@ -155,11 +155,9 @@ Closed:
   driver with loads annotated, worst slack at tt +3.124 ns setup and
   +0.078 ns hold; on revision B's, +3.136 ns and +0.077 ns (the views are
   build products and not committed).
-- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 21 minutes on
-  a clean clone of commit 84bec83 run with an empty HOME on this machine
-  (beside run r31's ECO stage). The commits after it change only
-  documents, run records, the sign-off figures, `signoff/pending` and the
-  final-database pictures.
+- CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 15 minutes on
+  a clean clone of commit 74d3d1c run with an empty HOME on this machine.
+  The commit after it changes only this line.
 
 Open:
 
