@@ -87,7 +87,11 @@ Where the covering test is not written or not run yet, the row says so.
        global route of the base (run r08: 0.918 ns at the worst engine).
        ``scripts/loop_reserve.tcl`` on the routed, extracted base of run
        r09 at ss with 5% OCV: 1.177 ns at the worst engine (engine 3), and
-       1.263 ns on run r13's base. The ECO database is not built yet.
+       1.263 ns on run r13's base. On run r31's base (the current RTL)
+       1.451 ns (PASS). On revision B's final database made on it, the
+       level rule's select has taken the reserve: ``loop_reserve`` reads
+       0.099 ns (FAIL) and sign-off's setup -0.136 ns in engine 1's loop
+       (open, case 15).
    * - 9
      - The ECO needs a flop on an ungated leaf and repeaters on a 6 mm net,
        both in frozen regions, and the four engine copies already use about
@@ -102,7 +106,13 @@ Where the covering test is not written or not run yet, the row says so.
        spine spare per engine (1,786 to 2,746 um), 239 cells added or moved
        against 300 (``scripts/eco_cells.tcl`` PASS; sign-off's goal counts
        211), and revision B's gate-level simulation in its sign-off run
-       (18 of 18, PASS).
+       (18 of 18, PASS). On run r31's final database (the current RTL,
+       ``runs/r31_clock_gates.rst``) the splice put the flop on the leaf of
+       ``u_regs/qm_we``, with ``LEVEL_RULE`` through a repeater or a spine
+       spare per engine (813 to 1,728 um); 288 cells added against 300
+       (``eco_cells`` PASS) and gate-level simulation 18 of 18 (PASS). The
+       flop's net there breaks the slew and capacitance limits (open,
+       ``signoff/pending``).
    * - 10
      - The heaviest load sits at the spine centre, farthest from the west
        and east feeds. With met5 straps every 200 um the drop there is 2.2%
@@ -114,7 +124,9 @@ Where the covering test is not written or not run yet, the row says so.
        at worst; run r08: 0.73% on VDD, 0.74% on VSS) and the sign-off ir
        check on the routed layout at the workload's power (run r09: 0.24%
        on VDD, 0.25% on VSS, with 133.5 mW of which 74.4 mW in the macros;
-       run r13: 0.21% on VDD, 0.23% on VSS, with 130.7 mW).
+       run r13: 0.21% on VDD, 0.23% on VSS, with 130.7 mW; run r31:
+       0.221% on VDD and 0.234% on VSS with 148.0 mW, and the same on
+       revision B's final database with 148.1 mW).
    * - 11
      - Seven of nine read-address pins of each macro face away from the
        spine, and a transpose macro at the centre blocks both centre
@@ -276,7 +288,10 @@ power, and gave cases 17 to 21.
        (commit 25a35a7): 0.766 ns at ss and 0.391 ns at ff (open);
        clock-pin slew at tt 107.6 ps (PASS). Runs r28 and r29, whose ECO
        stage ran again on r27's routed database: the same (open), with
-       sign-off's clock-pin slew at 107.6 ps.
+       sign-off's clock-pin slew at 107.6 ps. Run r30: 0.831 ns at ss
+       (open). Run r31: 0.836 ns at ss and 0.390 ns at ff (open), and on
+       revision B's final database 0.841 and 0.392 ns (open); clock-pin
+       slew at tt 104.72 and 106.88 ps (PASS).
    * - 18
      - A tree gated only at its leaves runs its whole trunk while idle:
        about 340 to 580 leaf gates, 40 mm of clock wire and 80 buffers, 4 to
@@ -295,7 +310,9 @@ power, and gave cases 17 to 21.
        mW). On run r19's final database: 6.9% (4.610 of 66.729 mW, PASS);
        on run r20's: 6.7% (4.715 of 70.771 mW, PASS); on run r22's: 7.4%
        (5.327 of 72.315 mW, PASS); on run r27's: 7.3% (5.322 of 72.798
-       mW, PASS); on run r29's: 7.3% (5.322 of 72.797 mW, PASS).
+       mW, PASS); on run r29's: 7.3% (5.322 of 72.797 mW, PASS); on run
+       r31's: 7.2% (5.268 of 72.878 mW, PASS), and on revision B's final
+       database made on it 7.2% (5.280 of 72.990 mW, PASS).
    * - 19
      - Removal from ``rst_n`` in shift fails however the tree is built: in
        test mode the port drives the synchronizer's reset pin directly, with
@@ -308,7 +325,8 @@ power, and gave cases 17 to 21.
        shift (both resets constant), and the scan shift simulation passes
        on the final database; the same in runs r20 and r22 (removal in
        func passes at every corner in r22, +0.123 ns at ff), in r27
-       (+0.256 ns at ff) and in r29 (+0.256 ns at ff).
+       (+0.256 ns at ff), in r29 (+0.256 ns at ff) and in r31 (+0.235 ns
+       at ff; +0.236 ns on revision B's final database).
    * - 20
      - Scan steps between branches can miss hold. With 0.7 ns of skew,
        about 0.35 ns of variation on the unshared tree and 50 ps of
@@ -332,7 +350,10 @@ power, and gave cases 17 to 21.
        every corner (+0.087 / +0.090 / +0.063 ns at ss / tt / ff) and the
        scan shift simulation passes with 2,047 bits per chain. Run r27:
        the same (+0.116 / +0.085 / +0.057 ns, 2,047 bits per chain), and
-       run r29 (+0.115 / +0.085 / +0.057 ns, 2,047 bits per chain).
+       run r29 (+0.115 / +0.085 / +0.057 ns, 2,047 bits per chain). Run
+       r31: +0.180 / +0.077 / +0.048 ns and 2,047 bits per chain, and on
+       revision B's final database +0.180 / +0.075 / +0.050 ns and 2,048
+       bits per chain (PASS).
    * - 21
      - The pixel outputs would need an early output stage if the pixel
        budget counted from the start of the cycle: the output registers'
@@ -344,7 +365,8 @@ power, and gave cases 17 to 21.
      - Sign-off's port skew item: 0.406 ns at ss on run r19 and 0.273 ns
        on run r20 (PASS); 0.792 ns on run r21 at one port register behind
        the ECO stage's clock buffer (open; commit 26ad9ed takes that buffer
-       out); 0.367 ns on run r22 and 0.228 ns on runs r27 and r29 (PASS).
+       out); 0.367 ns on run r22, 0.228 ns on runs r27 and r29, and
+       0.235 ns on run r31 in both revisions (PASS).
 
 Findings after layout
 ---------------------
@@ -400,7 +422,8 @@ flow after the freeze.
        the new structure's reason: 8 of 8 entries pass on the placed
        database of the new RTL (run r26 at commit bac2453), and 8 of 8 on
        run r27's routed database (commit 25a35a7) and on the final
-       databases of runs r28 and r29.
+       databases of runs r28 and r29, and on run r31's final databases of
+       both revisions.
    * - 24
      - The 50% partial blockages beside both long edges of every SRAM
        shaped only global placement. They were removed before detailed
@@ -424,6 +447,8 @@ flow after the freeze.
        29.5% after global route and 29.0% at the end of the ECO stage, and
        ``pin_bands`` passes at 29.0% on the final database; the same in
        runs r28 and r29 and on revision B's final database in run r28.
+       Run r30: 32.0%, 31.9%, 29.6% and 29.4%; run r31 (r30's route)
+       29.4% on both revisions' final databases (PASS).
    * - 25
      - A write that the core performs just before a short core reset is
        carried out again after it. The reset cleared the core's request
@@ -450,4 +475,6 @@ flow after the freeze.
        release). Sign-off's function checks pass on the new RTL (12 of 12
        runs, 100% of lines, 27 of 30 and 19 of 20 mutants caught, the same
        four survivors). Sign-off's crossings check passes 8 of 8 on run r30's
-       final database, with the new reasons.
+       final database, with the new reasons, and on run r31's final
+       databases of both revisions; revision B's bench passes 13 of 13
+       there (``runs/r31_clock_gates.rst``).

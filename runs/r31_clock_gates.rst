@@ -195,7 +195,8 @@ at -0.136 ns. Path by path, sign-off's launch clock arrives 0.186 ns later
 against 11.152 ns), about 2% in all, with the same uncertainty and a like
 reconvergence credit (0.523 against 0.511 ns). So the own loop check, and
 ``loop_reserve`` on the same file, are optimistic by about 0.24 ns on this
-path. This is listed in ``signoff/pending`` (``revision_b_loop``).
+path. This is listed in the README's open items and in the
+``vdec_eco:slack`` row of ``signoff/pending``.
 
 Sign-off, revision B
 --------------------
