@@ -157,7 +157,8 @@ Closed:
   build products and not committed).
 - CI (`.ci/run`, which calls `make test`) passed 9 of 9 in 15 minutes on
   a clean clone of commit 74d3d1c run with an empty HOME on this machine.
-  The commit after it changes only this line.
+  The commits after it change only documents, run records and
+  `signoff/pending`, and `make function-b` passes on the last of them.
 
 Open:
 
